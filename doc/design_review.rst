@@ -1,0 +1,100 @@
+Madiun-RTU design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
+plan. Each finding was worked through as a concrete case and the plan was fixed. A second round of cases, read from the
+plan and the requirements, followed (S1 to S4). The table gives each case, its severity, the fix, and the test or run
+that covers it. Test names are the testbench runs in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A slot pops its last entry, a leaf. The completion could overtake the leaf while ``leafK_ready`` is low, the slot
+       would be reused, and the leaf's distance update would hit the new ray. Twelve controllers could also overfill the
+       leaf queue from one flopped room bit.
+     - high
+     - Per-slot count of leaves in flight, completion only at zero with no pop in flight, two leaf-queue credits per
+       stack controller.
+     - ``test=leaf_backpressure``
+   * - R2
+     - ``nreq0_ready`` drops for two cycles and grants made from a stale ready find the request register full, losing
+       two slots.
+     - high
+     - Two-entry queue behind each request port; grants count against flopped free space including grants in flight.
+     - ``test=request_stalls``
+   * - R3
+     - All 96 slots pending with ``nreq1_ready`` low for 200 cycles. One pick a cycle makes a slot wait 95 grant cycles.
+     - high
+     - A grant cycle needs room for two requests in the two queues together, and either pick can go to either port.
+     - ``test=port_stall``
+   * - R4
+     - At 13 or 14 tiles, 104 or 112 slots wait up to 52 or 56 grant cycles against 48.
+     - high
+     - At most 96 rays in flight at any ``TILES``.
+     - ``rtu_tiles14_tb`` (own bench at ``TILES = 14``)
+   * - R5
+     - A slot holds 31 or 32 entries and a node's nearest hit is a leaf. The farther hits fill the stack and the nearest
+       leaf is lost.
+     - high
+     - Pushes from the tile stop at 31 entries, so the leaf visit always fits. A dropped push sets the overflow flag.
+     - ``test=stack_edges`` (case set ``stack_edges``)
+   * - R6
+     - ``rst_n`` low for 10 cycles while node returns are offered, and the plan accepted returns during reset.
+     - high
+     - No transfer while ``rst_n`` is low, every ready and valid low during reset, returns accepted and discarded only
+       after it.
+     - ``test=core_reset``
+   * - R7
+     - A 47-cycle loop limits the rate to ``8 * TILES / 47``, short of the requirement below 10 tiles.
+     - medium
+     - Loop budget stated for each ``TILES`` in :doc:`plan`.
+     - ``test=workload`` (``FIGURE visits_per_cycle``)
+   * - R8
+     - A two-node tile buffer blocks a fifth of the arrivals.
+     - medium
+     - Node buffer enlarged (now eight entries, see S4).
+     - ``test=workload``, cycles with ``nretK_ready`` low
+   * - R9
+     - A tile outline at exactly the synthesized area over 0.68 ends at 73 to 85% after scan, tree and repair growth.
+     - medium
+     - Outline from the synthesized area times 1.24 over 0.68, reset from the first routed tile.
+     - floorplan check in CI
+   * - R10
+     - The listed units already need more flops than the first size estimates.
+     - medium
+     - Estimates restated, floorplan sized from trial synthesis.
+     - trial synthesis of both levels (``runs/``)
+   * - S1
+     - After a core reset, a node request that missed in the node cache, or a distance update for a leaf already sent,
+       can come back after any drain time and reach a new ray in the reused slot.
+     - high
+     - No drain timer. The core halts after a reset and discards node returns and distance updates until
+       ``CONTROL.run`` is written again, which software does only after the node cache and the intersection unit are
+       empty.
+     - ``test=core_reset``
+   * - S2
+     - A ray with a zero direction component lies on a face shared by two children. Zero times an infinite inverse
+       direction has no defined rounding, so one child is lost.
+     - high
+     - A zero difference times an infinite step gives minus infinity for a near plane and plus infinity for a far
+       plane (:doc:`arithmetic`).
+     - ``test=axis_parallel`` (case set ``axis_parallel``), child-tester unit check
+   * - S3
+     - After a core reset alone the shadow configuration is either stale against the ring registers or undefined.
+     - high
+     - The core reset clears the shadow and the core requests a fresh copy. ``ray_ready`` stays low until it is
+       captured with ``run`` set.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - S4
+     - With four node-buffer credits returned at a node's last result, blocked return ports cap the engine near 1.3
+       visits a cycle.
+     - medium
+     - Eight node-buffer entries, one for each slot, and no credits.
+     - ``test=workload`` (``FIGURE visits_per_cycle`` and blocked cycles)

@@ -1,0 +1,211 @@
+Madiun-RTU plan
+===============
+
+Madiun-RTU walks a space-time bounding volume hierarchy for up to 96 rays at once and streams leaf candidates to the
+intersection unit of a GPU ray-tracing core. The GPU has one engine per streaming multiprocessor. The engine is built
+in two levels: a hardened tile ``rtu_tile``, placed 12 times, and the top ``rtu``, which holds the shared control, the
+12 stack SRAMs and the tiles. It runs at 1.1 GHz (909 ps) at the slow corner (SS, 0.63 V, 100 C) on ASAP7.
+
+This document is the specification. The ports, records, registers and ordering rules are in :doc:`interface`, the
+slab arithmetic in :doc:`arithmetic`, and the plan review in :doc:`design_review`.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 909 ps (functional), 10 ns (scan shift)
+     - tiles, west and east strips, core side of the ring crossing
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - configuration ring in the north strip
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Every flop is a
+scan flop. The clock gates are the kit's ICG cells behind ``rtu_clock_gate``, with ``scan_en`` on their test enable,
+and they gate the storage arrays (ray file, node buffer, slot table, attribute table) one entry per gate.
+
+Both resets are synchronous to their own clock. Inside the core, ``rst_n`` is registered once and the registered copy
+resets the control flops. The raw ``rst_n`` also qualifies every port handshake, so that no port accepts a transfer
+while the logic behind it is in reset. Datapath and storage flops have no reset. The tiles get their reset from a top
+flop for each row and register it again. The configuration crosses to ``clk`` by a four-phase request and acknowledge
+through two-flop synchronizers (``rtu_sync``), and the status counters cross back the same way.
+
+Traversal
+---------
+
+A slot is free, fetching, testing, popping or completing.
+
+1. Intake takes a ray when a slot is free. The ray is written into its tile's ray file over the row bus, the tag and
+   sample time into the attribute table, and the slot's stack state is cleared. The root fetch becomes pending only
+   after the ray write has left, so the node can never arrive before the ray.
+2. The fetch arbiter grants two pending slots in a grant cycle and moves its pointer past the second grant in the same
+   cycle. The grants read their addresses from the slot table in the next cycle and enter the request queues.
+3. A node returns on either port. The top registers it at the west edge and sends it on the row bus of the slot's tile.
+4. The tile tests the node's children one a cycle. Hits other than the nearest leave as pushes. The nearest leaves last
+   as a visit, or the node ends with a pop request when nothing was hit.
+5. The tile's stack controller, in the east strip, writes pushes into the tile's SRAM. An internal visit becomes the
+   slot's next fetch. A leaf visit is pushed and popped first. Popping continues until an internal entry is found, which
+   becomes the next fetch, or the stack is empty, which ends the ray. Popped leaves within the slot's t-max become leaf
+   candidates, and entries beyond it are dropped.
+6. The completion is queued when the stack is empty, no leaf of the ray is still in flight and no pop of the slot is
+   pending. The slot is free again once the completion is transferred.
+
+The nearest-hit order and the stack rules are in :doc:`interface` and in the model (``model/``).
+
+Fetch loop and throughput
+-------------------------
+
+The arbiter loop is the pending vector, the thermometer-coded pointer, two parallel-prefix picks with wrap, and the
+pointer update, all in the west strip. Every other signal reaches it from a flop. A slot spends ``F`` fixed cycles
+per node visit in the engine plus the node memory's latency ``L``. With ``S = min(96, 8 * TILES)`` slots busy, the
+engine reaches at most ``S / (F + L)`` visits a cycle. The requirement is ``0.8 * min(2, TILES / 4)``, so with the
+workload's memory (``L`` uniform from 16 to 32 cycles, mean 24) the fixed part must stay within:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TILES``
+     - slots
+     - required visits a cycle
+     - largest ``F`` (cycles)
+   * - 7
+     - 56
+     - 1.4
+     - 16
+   * - 8
+     - 64
+     - 1.6
+     - 16
+   * - 9
+     - 72
+     - 1.6
+     - 21
+   * - 10
+     - 80
+     - 1.6
+     - 26
+   * - 11
+     - 88
+     - 1.6
+     - 31
+   * - 12 to 14
+     - 96
+     - 1.6
+     - 36
+
+The bound assumes that every slot is always busy. Pops, intake and row-bus conflicts lower the real rate, so the
+workload run of the top bench measures it (``FIGURE visits_per_cycle``).
+
+Fairness holds because two picks a grant cycle over at most 96 pending slots reach every slot within 48 grant cycles.
+The engine therefore never holds more than 96 rays, even at 13 or 14 tiles. An assertion in the arbiter checks the
+bound in every simulation.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - external delay
+     - left inside at 909 ps
+     - design rule
+   * - ray intake, distance update, ``rst_n``
+     - 410 ps
+     - about 470 ps
+     - straight into an input flop. The raw ``rst_n`` only gates handshakes.
+   * - node request and return
+     - 455 ps
+     - about 425 ps
+     - flop to pin and pin to flop, with the 1,024-bit returns registered at the west edge before the row buses
+   * - leaf candidates, completion
+     - 365 ps
+     - about 515 ps
+     - straight from output flops
+   * - ring, scan
+     - 4 ns of 10 ns
+     - about 6 ns
+     - ring logic is small and local to the north strip
+
+The inside budget is the period less the external delay and the 27 ps setup uncertainty, before the 5% derate.
+The row buses, the next-fetch channels and the tiles' result buses cross up to 300 um, so each crosses in a cycle of
+its own, registered at both ends. The tile's ports are registered at its pins.
+
+Floorplan
+---------
+
+The block is a rectangle whose west and east edges are 1.6 times its north and south edges. Data flows from west to
+east: node returns and rays enter the west strip, cross the tile array on the row buses, and the tiles' results go
+east to the stack controllers and the output queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - west strip
+     - port registers and skid buffers, intake and slot allocation, slot table, fetch arbiter, request queues, row
+       multiplexers
+   * - tile array
+     - 12 tiles in 3 columns and 4 rows, in R0, with 8 um channels. Tile ``t`` sits in row ``t % 4`` and column
+       ``t / 4``, so consecutive slots spread over the rows.
+   * - east strip
+     - stack controllers, 12 SRAMs in two columns of six with their pins facing the logic, attribute table, leaf and
+       completion queues, output registers
+   * - north strip
+     - configuration ring and its crossing
+
+Tiles route M1 to M5 and the top up to M7, crossing the tiles on M6 and M7 only. Ring pins sit on the north edge and
+scan pins on the south edge.
+
+The tile outline comes from its synthesized area. Cell area grows by 8 to 24% from the scan netlist to the routed
+tile, so the outline is the synthesized area times 1.24 divided by the 0.68 target, and the routed utilization is
+measured again from the first routed tile. The block width is the west strip plus three tile widths and two channels
+plus the east strip, and its height is 1.6 times that. The sizes of the present run are in the README, with the run
+that made them.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M4 and M5 straps, with its supply pins on M5. The top adds M6 and M7 straps,
+with its supply pins on M7. The static IR-drop limit of 3% is shared as 1% inside the tile and 2% at the top, because
+the drops add. Each stack SRAM counts 2 mW. At most 28% of each level's cells are SLVT.
+
+Memories
+--------
+
+Each tile's stack SRAM is a ``fakeram_256x64`` behind ``rtu_stack_ram``. Its address is ``{local_slot, entry}``, so
+each slot owns 32 entries of 64 bits. The SRAM has a typical-only timing view, so every figure that depends on it is an
+estimate. Its clock pin hangs on the register tree.
+
+Verification
+------------
+
+The Python model in ``model/`` defines the records, the slab arithmetic, the time filter, the nearest-hit order and
+the stack. Its generator writes the case sets in ``tests/cases``. The testbenches in ``tb/`` are written from this
+specification, not from the RTL. See ``tb/README.rst`` for the runs and what each checks.
+
+Changes from the first architecture
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The node buffer holds eight nodes, one for each slot, and needs no credits.
+     - With four entries and a credit returned at a node's last result, a busy tile blocks a return port often enough
+       to hold the engine near 1.3 visits a cycle. A slot has at most one node in flight, so eight entries never fill.
+   * - The drain timer after a core reset is replaced by a halt that ends only when ``CONTROL.run`` is written.
+     - No timer bounds the node cache's or the intersection unit's latency, and a stale node or distance update tagged
+       with a reused slot would reach a new ray.
+   * - A core reset clears the shadow configuration, and the core asks the ring for a fresh copy.
+     - Otherwise the core either runs from defaults that the ring registers no longer show or starts with an unknown
+       configuration.
+   * - The tile's ray file keeps 272 bits per slot.
+     - The tag is needed only by the top, which keeps it in the attribute table.

@@ -1,0 +1,1 @@
+"""Reference model of the space-time BVH traversal engine."""

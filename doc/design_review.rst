@@ -3,7 +3,8 @@ Madiun-RTU design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each finding was worked through as a concrete case and the plan was fixed. A second round of cases, read from the
-plan and the requirements, followed (S1 to S4). The table gives each case, its severity, the fix, and the test or run
+plan and the requirements, followed (S1 to S4). The plan's changes from S1 to S4 were reviewed again the same way
+(C1 to C10). The table gives each case, its severity, the fix, and the test or run
 that covers it. Test names are the testbench runs in ``tb/README.rst``.
 
 .. list-table::
@@ -98,3 +99,55 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
      - medium
      - Eight node-buffer entries, one for each slot, and no credits.
      - ``test=workload`` (``FIGURE visits_per_cycle`` and blocked cycles)
+   * - C1
+     - A ring write under way during a core reset completes after release and carries ``run = 1``, so the core would
+       leave its halt before the refresh cleared ``run``.
+     - high
+     - The refresh answer is marked, and the core ignores every transfer before it. The crossing's edge flops reset to
+       zero, so an open request is still acknowledged.
+     - ``test=core_reset`` (write of ``ROOT`` during the reset)
+   * - C2
+     - The loop has about 21 fixed cycles, so the requirement cannot hold at 7 to 10 tiles with eight slots a tile.
+     - medium
+     - Loop length stated in :doc:`plan`. The requirement holds from 11 tiles up. The plan keeps 12.
+     - ``test=workload``
+   * - C3
+     - A ring reset in the middle of a frame loses the frame count for good, and a later byte can be taken as a write.
+     - medium
+     - Frame bytes come in consecutive cycles, and an idle cycle restarts the byte count.
+     - ``test=ring_reset``
+   * - C4
+     - The nearest-hit tie and the push order were not written down, so a bench could not be bit-exact.
+     - medium
+     - Stated in :doc:`interface` (strictly nearer displaces, ties keep the lower child).
+     - tile bench ``test=vectors`` (case set ``tile`` has ties)
+   * - C5
+     - A write of ``run`` just after a core reset can be cleared by the refresh.
+     - low
+     - You write ``run`` once ``STATUS`` bit 1 reads 1.
+     - ``test=core_reset``
+   * - C6
+     - The skid buffer cannot absorb returns that keep arriving two a cycle for one row.
+     - low
+     - The interface states when ``nretK_ready`` falls.
+     - ``test=workload``, cycles with ``nretK_ready`` low
+   * - C7
+     - Granting one slot a cycle under a stalled port breaks the bound of 48 grant cycles.
+     - low
+     - Grants only with room for two requests, stated in :doc:`plan`.
+     - ``test=port_stall``
+   * - C8
+     - Writing ``CONTROL`` before ``ROOT`` transfers ``run = 1`` with the old root.
+     - low
+     - You write ``ROOT`` first, at bring-up and after a ring reset.
+     - every top bench run programs the ring in that order
+   * - C9
+     - A distance update in the same cycle as its ray's completion had no stated outcome.
+     - low
+     - It belongs to the old ray, and the new ray's write overwrites the tile's t-max later.
+     - ``test=distance_updates``
+   * - C10
+     - A short core reset can reload the status snapshot while the ring captures it.
+     - low
+     - none yet. A read may show a mixed snapshot once after a core reset, and the status registers are advisory.
+     - open

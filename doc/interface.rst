@@ -193,6 +193,14 @@ sample time and are internal or leaf are box-tested. The slab test and its round
    * - 31:24
      - reserved, zero
 
+Nearest-hit order
+-----------------
+
+A tile tests a node's children in order 0 to 3 and keeps the nearest hit so far. A hit whose entry distance is
+strictly smaller than the kept one displaces it, and the displaced hit is pushed. Otherwise the new hit is pushed. So a
+tie keeps the lower child index. After child 3 the kept hit leaves as the visit. Distances compare in the order of the
+1-8-10 values, with zero always positive.
+
 Slots
 -----
 
@@ -238,12 +246,15 @@ Ordering and conflicts
      - cannot meet: an update names a busy slot, and a slot is written only when it is free. If one arrives anyway it
        is ignored, because the slot was free when the update was checked.
    * - distance update and the completion of one slot
-     - an update accepted before the completion transfer is applied, one after it is ignored. The engine does not
-       hold the completion for a late update.
+     - an update accepted before or in the cycle of the completion transfer belongs to the old ray and never reaches a
+       new ray in that slot, because the new ray's write reaches the tile later and overwrites its t-max. An update
+       accepted later is ignored. The engine does not hold the completion for a late update.
    * - pushes against pops at a tile's stack SRAM
      - pushes from the tile always win, since the tile's result stream cannot stall. Pops wait.
    * - both node returns for one row or one tile in one cycle
-     - a pending ray write wins the row, then the two returns alternate. The loser waits one cycle in its skid buffer.
+     - a pending ray write wins the row, then the two returns alternate. The loser waits in its port's input register,
+       and the port's skid entry takes the next return. A port's ``nretK_ready`` falls when both are full, which
+       happens when more than one return a cycle keeps arriving for one row.
    * - two leaf candidates or two completions ready in one cycle
      - round-robin over the stack controllers. Order between different rays is free.
    * - leaf candidates against the completion of their ray
@@ -271,14 +282,16 @@ Core reset (``rst_n``)
    and ``valid`` output is low. The reset drops every ray, empties every queue, clears the shadow configuration and
    halts the core. After release, the core asks the ring for a fresh copy of its registers, and the ring clears
    ``CONTROL.run`` before sending it. While halted, ``ray_ready`` is low and node returns and distance updates are
-   accepted and discarded. The halt ends when the core captures a configuration with ``run`` set, that is, when you
-   write ``CONTROL.run = 1`` again. Write it only once the node cache and the intersection unit hold no work from
+   accepted and discarded. The transfer that answers the request is marked as the refresh, and the core ignores
+   every transfer before it, so a write that was under way during the reset cannot end the halt. The halt ends when
+   the core captures a configuration with ``run`` set after the refresh, that is, when you write ``CONTROL.run = 1``
+   again once ``STATUS`` bit 1 reads 1. Write it only once the node cache and the intersection unit hold no work from
    before the reset, because slot tags are reused and cannot tell old work from new.
 
 Ring reset (``ring_rst_n``)
    It returns the ring registers to their reset values and aborts a frame in progress. The core keeps its shadow
    configuration and traffic goes on. The next ring write transfers the whole register set, so rewrite ``ROOT`` and
-   ``CONTROL`` after a ring reset.
+   then ``CONTROL`` after a ring reset. Write ``ROOT`` first at bring-up too, because each write transfers both.
 
 Configuration ring
 ------------------
@@ -298,7 +311,9 @@ The ring links the engines of the GPU in a chain. Each byte that arrives with ``
    * - 2 to 5
      - data, least significant byte first. A read replaces them with the register value.
 
-A write takes effect after byte 5. The frame is forwarded whether or not it was for this engine.
+The bytes of a frame arrive in consecutive ``ring_clk`` cycles. A cycle with ``ring_in_valid`` low restarts the byte
+count, so the engine finds the next frame again after a ring reset in the middle of a frame. A write takes effect after
+byte 5. The frame is forwarded whether or not it was for this engine.
 
 .. list-table:: Ring registers
    :header-rows: 1

@@ -98,10 +98,17 @@ workload's memory (``L`` uniform from 16 to 32 cycles, mean 24) the fixed part m
      - 1.6
      - 36
 
-The bound assumes that every slot is always busy. Pops, intake and row-bus conflicts lower the real rate, so the
+The loop of the present design has about 21 fixed cycles with no waiting: grant, slot-table read, request register,
+return register, row bus, tile pin register, four children and the seven-cycle tester, keeper and result register,
+result bus, stack controller, next-fetch channel and pending bit. Tester load adds a few cycles at the required rate.
+So the requirement holds from 11 tiles up with this loop. Below 11 tiles it needs a shorter loop or more slots per
+tile, and the plan of 12 tiles leaves about 10 cycles of margin for pops and conflicts. The bound assumes that every
+slot is always busy. Pops, intake and row-bus conflicts lower the real rate, so the
 workload run of the top bench measures it (``FIGURE visits_per_cycle``).
 
 Fairness holds because two picks a grant cycle over at most 96 pending slots reach every slot within 48 grant cycles.
+The arbiter grants only when the two request queues together have room for two requests, so a stalled port halves the
+rate but never lets a slot be passed over more than once.
 The engine therefore never holds more than 96 rays, even at 13 or 14 tiles. An assertion in the arbiter checks the
 bound in every simulation.
 

@@ -1,0 +1,267 @@
+# Madiun-RTU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+BUILD := build
+DESIGNS ?= designs
+STAGES := floorplan scan_swap pdn place scan_stitch cts route finish
+EARLY_STAGE ?= scan_stitch
+SIGNOFF := signoff
+
+# Levels
+# Each level goes by a short name in targets: tile is rtu_tile, top is rtu.
+DESIGN_tile := rtu_tile
+DESIGN_top := rtu
+RESETS_tile := rst_n
+RESETS_top := rst_n ring_rst_n
+
+# Tile views for the top
+# The tile's finish stage writes its abstract and a timing view for each corner under these names.
+TILE_LEF := $(BUILD)/rtu_tile/rtu_tile.lef
+TILE_LIBS := $(BUILD)/rtu_tile/rtu_tile_ss.lib $(BUILD)/rtu_tile/rtu_tile_tt.lib $(BUILD)/rtu_tile/rtu_tile_ff.lib
+TILE_VIEWS := $(TILE_LEF) $(TILE_LIBS)
+
+# Sources of a level, from its design file
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
+    $(DESIGNS)/$(1).json $(2) 2>/dev/null)
+
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(shell find flow -type f 2>/dev/null | sort))
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+# Content stamps
+# A stamp holds the sha256 of a step's inputs and settings and is rewritten only when they change, so that a step
+# reruns when content changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@for input in $(1); do test -e $$input || { echo "$@: missing input $$input"; exit 1; }; done
+	@{ sha256sum $(1); printf '%s\n' "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: all synth-tile synth-top tile top bench unit signoff ci help
+all: top
+
+help:
+	@echo "make synth-tile, synth-top            synthesis of each level"
+	@echo "make tile-STAGE, top-STAGE            a layout stage: $(STAGES)"
+	@echo "make bench, unit                       simulation benches and unit checks"
+	@echo "make signoff-early-tile, -top          constraints and taps on the placed layout"
+	@echo "make signoff                           whole sign-off of both levels"
+	@echo "make ci                                all that CI runs"
+
+# Synthesis
+# $(1) is the short name of the level, $(2) its top module.
+define synth_rules
+$(BUILD)/synth/$(2)/inputs.sha256: FORCE
+	$$(call stamp,$(DESIGNS)/$(2).json $$(call design_list,$(2),files) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	    $$(MACRO_LIBS_$(1)),$$(SLOW_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_LEAK_PRICE) $$(SYNTH_EFFORT))
+
+$(BUILD)/$(2)/synth.v: $(BUILD)/synth/$(2)/inputs.sha256
+	@test -n "$$(call design_list,$(2),files)" || { echo "$(DESIGNS)/$(2).json lists no files"; exit 1; }
+	@mkdir -p $(BUILD)/synth/$(2) $(BUILD)/$(2)
+	@echo "synthesis of $(2)"
+	SYNTH_TOP=$(2) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/synth/$(2) SYNTH_SDC=constraints/$(2)_func.sdc \
+	    SYNTH_FILES="$$(call design_list,$(2),files)" SYNTH_INCLUDES="$$(call design_list,$(2),inc)" \
+	    SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
+	    $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/synth/$(2)/synth.log
+
+synth-$(1): $(BUILD)/$(2)/synth.v
+endef
+
+BLACKBOXES_tile :=
+MACRO_LIBS_tile :=
+BLACKBOXES_top := rtu_tile
+MACRO_LIBS_top = $(SRAM_LIB) $(shell ls $(BUILD)/rtu_tile/rtu_tile_ss.lib 2>/dev/null)
+
+$(eval $(call synth_rules,tile,rtu_tile))
+$(eval $(call synth_rules,top,rtu))
+
+# Netlist figures
+# Count cells, flops and thresholds, and refuse an SLVT share over the limit or a barred cell.
+define netlist_figures
+	@awk -v level=$(2) -v limit=$(SLVT_SHARE_MAX) ' \
+	    match($$0, /^ *[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM) /) { \
+	        cell = $$1; cells++; vt = cell; sub(/.*_75t_/, "", vt); count[vt]++; \
+	        if (cell ~ /^(DFF|SDF)/) flops++; \
+	        if (cell ~ /^(DFFHQx4|DFFLQx4|DFFASRHQN|DHL|DLL)/) barred[cell]++ } \
+	    END { \
+	        if (!cells) { print level ": no standard cells found"; exit 1 } \
+	        share = 100 * count["SL"] / cells; \
+	        printf "%s: %d cells, %d flops, RVT %d, LVT %d, SLVT %d (%.1f%%, limit %d%%)\n", \
+	            level, cells, flops, count["R"], count["L"], count["SL"], share, limit; \
+	        bad = 0; for (cell in barred) { print level ": barred cell " cell " used " barred[cell] " times"; bad = 1 } \
+	        if (share > limit) { print level ": SLVT share over the limit"; bad = 1 } \
+	        exit bad }' $(1)
+endef
+
+.PHONY: netlist-tile netlist-top
+netlist-tile: $(BUILD)/rtu_tile/synth.v
+	$(call netlist_figures,$<,rtu_tile)
+
+netlist-top: $(BUILD)/rtu/synth.v
+	$(call netlist_figures,$<,rtu)
+
+# Equivalence of each netlist with the RTL
+define equiv_rule
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(DESIGN_$(1))/synth.v
+	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$$< EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages \
+	    EQUIV_DIR=$(BUILD)/equiv/$(DESIGN_$(1)) EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
+	    EQUIV_LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" EQUIV_CLOCKS="$$(CLOCKS_$(1))" \
+	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
+endef
+
+$(eval $(call equiv_rule,tile))
+$(eval $(call equiv_rule,top))
+
+CLOCKS_tile := clk
+CLOCKS_top := clk ring_clk
+
+# Layout stages
+# Each stage restarts from the database of the stage before. $(1) is the short name, $(2) the design, $(3) the
+# stage and $(4) the file it starts from. The top's stages need the tile's views first, so that the top's netlist
+# is built against the tile's timing view.
+define stage_rules
+$(BUILD)/$(2)/$(3).sha256: $$(EXTRA_INPUTS_$(1)) $(4) FORCE
+	$$(call stamp,$(4) flow/$(3).tcl $$(FLOW_SHARED) $$(CONSTRAINTS) tools/tools.mk $$(EXTRA_INPUTS_$(1)),$$(THREADS))
+
+$(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/$(3).sha256
+	@test -f flow/$(3).tcl || { echo "flow/$(3).tcl is missing"; exit 1; }
+	@mkdir -p $(BUILD)/$(2)/logs
+	@echo "$(2): $(3)"
+	DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=constraints/$(2)_flow.sdc \
+	    $$(PNR) -log $(BUILD)/$(2)/logs/$(3).log flow/$(3).tcl
+	@test -f $$@ || { echo "flow/$(3).tcl wrote no $$@"; exit 1; }
+
+.PHONY: $(1)-$(3)
+$(1)-$(3): $(BUILD)/$(2)/$(3).odb
+endef
+
+EXTRA_INPUTS_tile :=
+EXTRA_INPUTS_top = $(TILE_VIEWS)
+
+# Stage before each stage
+PRIOR_scan_swap := floorplan
+PRIOR_pdn := scan_swap
+PRIOR_place := pdn
+PRIOR_scan_stitch := place
+PRIOR_cts := scan_stitch
+PRIOR_route := cts
+PRIOR_finish := route
+start_file = $(if $(PRIOR_$(1)),$(PRIOR_$(1)).odb,synth.v)
+
+$(foreach stage,$(STAGES),\
+    $(eval $(call stage_rules,tile,rtu_tile,$(stage),$(BUILD)/rtu_tile/$(call start_file,$(stage))))\
+    $(eval $(call stage_rules,top,rtu,$(stage),$(BUILD)/rtu/$(call start_file,$(stage)))))
+
+$(TILE_VIEWS): $(BUILD)/rtu_tile/finish.odb
+	@test -f $@ || { echo "the tile's finish stage wrote no $@"; exit 1; }
+
+tile: tile-finish
+top: top-finish
+
+# Databases as DEF
+$(BUILD)/%.def: $(BUILD)/%.odb
+	DB_IN=$< DEF_OUT=$@ $(PNR_DEF)
+
+# Early sign-off
+# Constraints and taps of a level on its placed layout, or on its netlist with EARLY_STAGE=synth.
+early_database = $(BUILD)/$(1)/$(if $(filter synth,$(EARLY_STAGE)),synth.v,$(EARLY_STAGE).def)
+
+.PHONY: signoff-early-tile signoff-early-top
+signoff-early-tile: $(call early_database,rtu_tile)
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --early $< --out $(BUILD)/signoff/rtu_tile.early
+
+signoff-early-top: $(call early_database,rtu)
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --early $< --out $(BUILD)/signoff/rtu.early
+
+# Macros and supplies of the placed layout
+.PHONY: signoff-placed-tile signoff-placed-top
+signoff-placed-tile: $(BUILD)/rtu_tile/$(EARLY_STAGE).def
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --only macros,grid -D layout=$(EARLY_STAGE) --out $(BUILD)/signoff/rtu_tile.placed
+
+signoff-placed-top: $(BUILD)/rtu/$(EARLY_STAGE).def
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only macros,grid -D layout=$(EARLY_STAGE) --out $(BUILD)/signoff/rtu.placed
+
+# Floorplan and scan targets of the placed layout
+.PHONY: floorplan-check-tile floorplan-check-top
+floorplan-check-tile: $(BUILD)/rtu_tile/$(EARLY_STAGE).def
+	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile openroad -exit -no_splash scripts/floorplan_check.tcl
+
+floorplan-check-top: $(BUILD)/rtu/$(EARLY_STAGE).def
+	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu openroad -exit -no_splash scripts/floorplan_check.tcl
+
+# Configuration, lock, design and bench
+.PHONY: validate-tile validate-top function-tile function-top
+validate-tile:
+	$(SIGNOFF) validate signoff/rtu_tile.toml
+
+validate-top:
+	$(SIGNOFF) validate signoff/rtu.toml
+
+function-tile:
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --only lock,design,bench --out $(BUILD)/signoff/rtu_tile.function
+
+function-top:
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only lock,design,bench --out $(BUILD)/signoff/rtu.function
+
+# Whole sign-off
+signoff: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu_tile/finish.gds $(BUILD)/rtu/finish.def $(BUILD)/rtu/finish.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml
+
+# Benches and unit checks
+UNIT_CHECKS := $(patsubst tests/unit/%/run.sh,unit-%,$(wildcard tests/unit/*/run.sh))
+
+bench:
+	@test -f tb/run.sh || { echo "tb/run.sh is missing"; exit 1; }
+	bash tb/run.sh
+
+unit: $(UNIT_CHECKS)
+	@test -n "$(UNIT_CHECKS)" || { echo "no unit checks under tests/unit"; exit 1; }
+
+unit-%: FORCE
+	bash tests/unit/$*/run.sh
+
+# Checks that CI runs
+# Each check is NAME or NAME:NEEDED, where NEEDED is a check that must have passed first; a check whose need
+# failed is counted as failed without running.
+CI_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_CHECKS) \
+    synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
+    tile-floorplan:synth-tile $(call chain,tile) \
+    signoff-early-tile:tile-$(EARLY_STAGE) signoff-placed-tile:tile-$(EARLY_STAGE) \
+    floorplan-check-tile:tile-$(EARLY_STAGE) \
+    synth-top netlist-top:synth-top equiv-top:synth-top \
+    top-floorplan:tile-finish $(call chain,top) \
+    signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
+    floorplan-check-top:top-$(EARLY_STAGE)
+
+chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; failures=""; \
+	for entry in $(CI_CHECKS); do \
+	    check=$${entry%%:*}; need=$${entry#*:}; [ "$$need" = "$$entry" ] && need=""; \
+	    log=$(BUILD)/ci/$$check.log; \
+	    if [ -n "$$need" ] && [[ " $$failures " == *" $$need "* ]]; then \
+	        echo "check $$check: failed, not run because $$need failed"; \
+	        failed=$$((failed + 1)); failures="$$failures $$check"; continue; \
+	    fi; \
+	    echo "check $$check: running"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
+	        echo "check $$check: passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	    else \
+	        echo "check $$check: failed in $$((SECONDS - start)) s, last lines of $$log:"; \
+	        tail -n 25 $$log | sed 's/^/    /'; \
+	        failed=$$((failed + 1)); failures="$$failures $$check"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

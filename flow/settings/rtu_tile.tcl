@@ -1,0 +1,98 @@
+# Tile layout settings
+
+set settings(threads) 4
+
+# Libraries
+set settings(libraries,threshold_voltages) {R L SL}
+set settings(libraries,corner) SS
+set settings(libraries,memories) {}
+set settings(libraries,blocks) {}
+set settings(libraries,dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDF*}
+
+# Timing
+# The layout's constraints leave scan_en free, so that shift paths are timed and repaired too.
+set settings(timing,constraints) flow
+
+# Routing
+set settings(routing,signal_layers) M2-M5
+set settings(routing,clock_layers) M4-M5
+set settings(routing,adjustment) 0.25
+
+# Floorplan
+# The core holds the scan netlist's cell area times its growth over the routed utilization. The growth of
+# 1.24 is the first estimate; the growth that the first routed tile showed replaces it.
+set settings(floorplan,outline) area
+set settings(floorplan,growth) 1.24
+set settings(floorplan,routed_growth) 1.074
+set settings(floorplan,utilization) 0.68
+set settings(floorplan,core_margin) 1.08
+set settings(floorplan,grid) {0.432 2.16}
+set settings(floorplan,site) asap7sc7p5t
+set settings(floorplan,tap_cell) TAPCELL_ASAP7_75t_R
+set settings(floorplan,tap_distance) 25
+set settings(floorplan,macro_halo) {0 0}
+
+# Pins
+# Each entry is an edge, the stretch of it as fractions, and the ports kept together in order.
+set settings(pins,horizontal_layers) {M4}
+set settings(pins,vertical_layers) {M5}
+set settings(pins,min_distance) 1
+set settings(pins,groups) {
+  {left   0.54 0.98 {in_valid in_kind in_slot in_data}}
+  {left   0.48 0.52 {clk}}
+  {left   0.04 0.46 {rst_n upd_valid upd_slot upd_tmax}}
+  {right  0.04 0.96 {res_valid res_kind res_slot res_leaf res_ref res_dist}}
+  {bottom 0.47 0.53 {scan_en}}
+}
+# Each chain's scan_in and scan_out sit on the bottom edge below its share of the flops.
+set settings(pins,scan_edge) bottom
+set settings(pins,scan_stripes) 1
+
+# Power grid
+# Straps are {layer width spacing pitch offset first net}. The M4 straps are thin and lie midway
+# between rails, since a wider strap, or one over a rail, keeps the rails' vias from reaching M5.
+set settings(pdn,pin_layer) M5
+set settings(pdn,rails) {M1 M2}
+set settings(pdn,rail_width) 0.018
+set settings(pdn,rail_pitch) 0.54
+set settings(pdn,straps) {
+  {M4 0.024 0.246 5.4 0.123 POWER}
+  {M5 0.12 0.072 5.4 1.5}
+}
+set settings(pdn,connections) {{M1 M2} {M2 M5} {M4 M5}}
+set settings(pdn,macro_grids) {}
+
+# Placement
+set settings(place,density) 0.70
+set settings(place,utilization_range) {0.50 0.72}
+
+# Clock tree
+# Tree wires are priced on M5, whose resistance is well under the platform's clock wire value.
+set settings(cts,wire_layer) M5
+set settings(cts,buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set settings(cts,root_buffer) BUFx16f_ASAP7_75t_R
+set settings(cts,max_skew) 40
+set settings(cts,setup_margin) 10
+set settings(cts,hold_margin) 10
+
+# Routing repairs
+set settings(route,repair) 1
+set settings(route,setup_margin) 5
+set settings(route,hold_margin) 5
+
+# Finishing
+# Fillers are named without their threshold voltage, and each voltage in use gets its own.
+set settings(finish,fillers) {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}
+set settings(finish,view_corners) {SS TT FF}
+
+# Scan
+# Chains by root clock: {clock, number of chains}; they take the last bits of scan_in and scan_out.
+set settings(scan,chains) {{clk 4}}
+set settings(scan,enable) scan_en
+set settings(scan,lockup_rising) DLLx1_ASAP7_75t_R
+set settings(scan,lockup_falling) DHLx1_ASAP7_75t_R
+set settings(scan,inverter) INVx2_ASAP7_75t_R
+set settings(scan,enable_buffer) BUFx4_ASAP7_75t_R
+set settings(scan,enable_fanout) 24
+set settings(scan,enable_trunk_buffer) BUFx12f_ASAP7_75t_R
+set settings(scan,enable_trunk_fanout) 16

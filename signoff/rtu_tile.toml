@@ -1,0 +1,34 @@
+# Madiun-RTU tile: sign-off configuration
+include = "signoff/rtu_tile.limits.toml"
+design = "designs/rtu_tile.json"
+
+# The layout stage whose DEF is judged; CI sets it to the placed stage.
+[vars]
+layout = "finish"
+
+[files]
+synth = "build/rtu_tile/synth.v"
+def = "build/rtu_tile/$layout.def"
+gds = "build/rtu_tile/finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_tile_shift.sdc"]
+
+# Ports, budgeted from the top's plan
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps every flop for its scan twin and stitches the four chains by location; the RTL ties scan_out low."

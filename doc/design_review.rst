@@ -103,8 +103,8 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
      - A ring write under way during a core reset completes after release and carries ``run = 1``, so the core would
        leave its halt before the refresh cleared ``run``.
      - high
-     - The refresh answer is marked, and the core ignores every transfer before it. The crossing's edge flops reset to
-       zero, so an open request is still acknowledged.
+     - While its refresh request is up, the core takes only a transfer that began after the reset with ``run``
+       cleared, and acknowledges and drops any other, so an open request is still closed.
      - ``test=core_reset`` (write of ``ROOT`` during the reset)
    * - C2
      - The loop has about 21 fixed cycles, so the requirement cannot hold at 7 to 10 tiles with eight slots a tile.
@@ -114,7 +114,7 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
    * - C3
      - A ring reset in the middle of a frame loses the frame count for good, and a later byte can be taken as a write.
      - medium
-     - Frame bytes come in consecutive cycles, and an idle cycle restarts the byte count.
+     - Eight idle ring cycles in a row end a frame and restart the byte count.
      - ``test=ring_reset``
    * - C4
      - The nearest-hit tie and the push order were not written down, so a bench could not be bit-exact.

@@ -282,8 +282,9 @@ Core reset (``rst_n``)
    and ``valid`` output is low. The reset drops every ray, empties every queue, clears the shadow configuration and
    halts the core. After release, the core asks the ring for a fresh copy of its registers, and the ring clears
    ``CONTROL.run`` before sending it. While halted, ``ray_ready`` is low and node returns and distance updates are
-   accepted and discarded. The transfer that answers the request is marked as the refresh, and the core ignores
-   every transfer before it, so a write that was under way during the reset cannot end the halt. The halt ends when
+   accepted and discarded. While the refresh request is up, the core takes only a transfer that began after
+   the reset and carries ``run`` cleared, which is the ring's answer. It acknowledges and drops any other, so a write
+   that was under way during the reset cannot end the halt. The halt ends when
    the core captures a configuration with ``run`` set after the refresh, that is, when you write ``CONTROL.run = 1``
    again once ``STATUS`` bit 1 reads 1. Write it only once the node cache and the intersection unit hold no work from
    before the reset, because slot tags are reused and cannot tell old work from new.
@@ -311,8 +312,9 @@ The ring links the engines of the GPU in a chain. Each byte that arrives with ``
    * - 2 to 5
      - data, least significant byte first. A read replaces them with the register value.
 
-The bytes of a frame arrive in consecutive ``ring_clk`` cycles. A cycle with ``ring_in_valid`` low restarts the byte
-count, so the engine finds the next frame again after a ring reset in the middle of a frame. A write takes effect after
+The bytes of a frame may have idle cycles between them, up to six in a row. Eight idle ``ring_clk`` cycles in a row
+end a frame and restart the byte count, so the engine finds the next frame again after a ring reset that fell in the
+middle of a frame. A write takes effect after
 byte 5. The frame is forwarded whether or not it was for this engine.
 
 .. list-table:: Ring registers

@@ -14,6 +14,11 @@
   localparam int FILL_CYCLES = 200;
   localparam int RING_PERIOD_PS = 10000;
   localparam logic [31:0] ROOT_ADDRESS = 32'h4000_0000;
+  localparam logic [31:0] ROOT_MOVED = 32'h6000_0000;
+  localparam int RING_IDLE_END = 8;
+  localparam int RING_GAP_MAX = 6;
+  localparam int STATUS_LAG_READS = 3;
+  localparam int HALT_HOLD_CYCLES = 600;
   localparam logic [31:0] ID_VALUE = 32'h5254_0001;
   localparam logic [31:0] POSITIVE_INFINITY = 32'h7F80_0000;
 
@@ -199,6 +204,10 @@
   int ring_frames_done = 0;
   logic [7:0] ring_result [6];
   int ring_reset_cycles = 0;
+  int ring_idle_run = 0;
+  int ring_frames_cut = 0;
+  bit ring_last_in_reset = 1'b0;
+  logic [31:0] root_address = ROOT_ADDRESS;
 
   // Register patterns
   logic [31:0] value_patterns [4] = '{32'hFFFF_FF80, 32'h5555_5500, 32'hAAAA_AA80, 32'h0000_0080};
@@ -637,8 +646,8 @@
       fail($sformatf("nreq%0d: slot %0d asks again with a request outstanding", port, slot));
     line = -1;
     if (!slot_active[slot]) begin
-      if (address != ROOT_ADDRESS)
-        fail($sformatf("nreq%0d: first request of slot %0d is %h, not the root %h", port, slot, address, ROOT_ADDRESS));
+      if (address != root_address)
+        fail($sformatf("nreq%0d: first request of slot %0d is %h, not the root %h", port, slot, address, root_address));
       line = 0;
     end
     else if (address[6:0] != 7'd0 || address >= 32'(node_count) * 32'd128)
@@ -997,6 +1006,19 @@
       ring_position = 0;
       ring_reset_cycles++;
     end
+
+    // End a frame after eight idle cycles in a row
+    if (!ring_rst_n || transfer)
+      ring_idle_run = 0;
+    else if (ring_idle_run < RING_IDLE_END) begin
+      ring_idle_run++;
+      if (ring_idle_run == RING_IDLE_END && ring_position != 0) begin
+        ring_frames_cut++;
+        ring_position = 0;
+      end
+    end
+    if (transfer && ring_position == 5)
+      ring_last_in_reset = !rst_n;
     if (transfer) begin
       value = ring_in;
       ring_expect_position = ring_position;
@@ -1042,6 +1064,30 @@
       ring_send_gap.push_back(gap_max == 0 ? 0 : random_range(0, gap_max));
     end
   endfunction
+
+  // Queue a frame with the same number of idle cycles after every byte
+  function automatic void ring_queue_spaced(input logic [7:0] hop, input logic [7:0] command, input logic [31:0] data, input int gap);
+    ring_queue_frame(hop, command, data, 0);
+    for (int i = 0; i < 6; i++)
+      ring_send_gap[ring_send_gap.size() - 6 + i] = gap;
+  endfunction
+
+  // Start a frame without waiting for it
+  task automatic ring_begin_frame(input logic [7:0] hop, input logic [7:0] command, input logic [31:0] data, output int frames);
+    @(negedge ring_clk);
+    frames = ring_frames_done;
+    ring_queue_frame(hop, command, data, 0);
+  endtask
+
+  // Wait until the ring has taken one byte of the frame under way
+  task automatic wait_ring_byte(input int position);
+    for (int waited = 0; waited < 40; waited++) begin
+      @(negedge ring_clk);
+      if (ring_expect_valid && ring_expect_position == position)
+        return;
+    end
+    fail($sformatf("byte %0d of the frame under way was not taken", position));
+  endtask
 
   // Wait for the forwarded copy of a frame
   task automatic ring_wait_frame(input int frames, input logic [7:0] command, output logic [7:0] forwarded [6]);
@@ -1090,6 +1136,17 @@
       fail($sformatf("write frame data forwarded as %h, sent %h", frame_data(forwarded), value));
   endtask
 
+  task automatic ring_write_spaced(input logic [6:0] index, input logic [31:0] value, input int gap);
+    logic [7:0] forwarded [6];
+    int frames;
+    @(negedge ring_clk);
+    frames = ring_frames_done;
+    ring_queue_spaced(8'd0, {1'b1, index}, value, gap);
+    ring_wait_frame(frames, {1'b1, index}, forwarded);
+    if (frame_data(forwarded) !== value)
+      fail($sformatf("spaced write frame data forwarded as %h, sent %h", frame_data(forwarded), value));
+  endtask
+
   task automatic ring_expect(input logic [6:0] index, input logic [31:0] expected, input string name);
     logic [31:0] value;
     ring_read(index, value);
@@ -1115,26 +1172,51 @@
 
   // Start the engine as software does after a reset
   task automatic start_engine();
+    restart_engine(1'b1, ROOT_ADDRESS);
+  endtask
+
+  // Start with ROOT rewritten, or with the value the ring already holds
+  task automatic restart_engine(input bit write_root, input logic [31:0] root);
     logic [31:0] status;
+    int reads;
     bit ready;
+
+    // Wait for the refresh before anything else
     status = '0;
     for (int attempt = 0; attempt < 40 && status !== 32'h0000_0003; attempt++)
       ring_read(REGISTER_STATUS, status);
     if (status !== 32'h0000_0003)
       fail($sformatf("STATUS reads %h after the reset, expected halted with a valid configuration", status));
     ring_expect(REGISTER_CONTROL, 32'd0, "CONTROL after the core reset");
-    ring_write(REGISTER_ROOT, ROOT_ADDRESS);
+    if (write_root)
+      ring_write(REGISTER_ROOT, root);
+    else
+      ring_expect(REGISTER_ROOT, root, "ROOT written across the core reset");
+    root_address = root;
+
+    // Write run while STATUS still shows the halt
+    ring_expect(REGISTER_STATUS, 32'h0000_0003, "STATUS just before CONTROL.run is written");
     expect_halt = 1'b0;
     ring_write(REGISTER_CONTROL, 32'd1);
-    ready = 1'b0;
+
+    // Check that the halt bit falls within the status lag and stays low
+    reads = 0;
+    status = 32'h0000_0003;
+    while (status === 32'h0000_0003 && reads < STATUS_LAG_READS) begin
+      ring_read(REGISTER_STATUS, status);
+      reads++;
+    end
+    if (status !== 32'h0000_0002)
+      fail($sformatf("STATUS reads %h at read %0d after CONTROL.run was written, expected 00000002", status, reads));
+    ring_expect(REGISTER_STATUS, 32'h0000_0002, "STATUS once the halt has ended");
+    ready = ray_ready === 1'b1;
     for (int waited = 0; waited < 1000 && !ready; waited++) begin
       @(negedge clk);
       ready = ray_ready === 1'b1;
     end
     if (!ready)
       fail("ray_ready did not rise after CONTROL.run was written");
-    ring_settle(REGISTER_STATUS, 32'h0000_0002, "STATUS while running");
-    note($sformatf("engine started at cycle %0d", cycle));
+    note($sformatf("engine started at cycle %0d with root %h, STATUS showed the halt end at read %0d", cycle, root, reads));
   endtask
 
   // Wait until every accepted ray has completed
@@ -1358,40 +1440,46 @@
     check_counters();
   endtask
 
-  // Core reset in mid-traffic
-  task automatic test_core_reset();
+  // Fill the engine and wait for returns, leaves and completions in flight
+  task automatic fill_for_reset();
     int waited;
-    int accepted_before;
-    bit taken;
-    load_cases("workload");
-    start_engine();
+    int completed_before;
+    completed_before = rays_completed;
     intake_repeat = 1'b1;
     intake_enable = 1'b1;
     wait_load(FULL_LOAD, 3000);
     waited = 0;
-    while ((pending_count < 4 || rays_completed < 16 || !leaf_valid[0]) && waited < 3000) begin
+    while ((pending_count < 4 || rays_completed - completed_before < 16 || !leaf_valid[0]) && waited < 3000) begin
       wait_cycles(1);
       waited++;
     end
-    if (pending_count < 4 || rays_completed < 16)
+    if (pending_count < 4 || rays_completed - completed_before < 16)
       fail("traffic did not reach the middle of the run before the core reset");
+  endtask
 
-    // Reset for ten cycles
-    note($sformatf("core reset from cycle %0d with %0d rays in flight and %0d returns pending", cycle, in_flight, pending_count));
+  // Pulse the core reset, aligned to clk
+  task automatic reset_core(input int length);
+    @(negedge clk);
+    note($sformatf("core reset from cycle %0d for %0d cycles with %0d rays in flight and %0d returns pending", cycle, length, in_flight, pending_count));
     expect_halt = 1'b1;
     rst_n = 1'b0;
-    wait_cycles(10);
+    wait_cycles(length);
     rst_n = 1'b1;
-    accepted_before = stale_returns;
+  endtask
 
-    // Check that old returns are taken and dropped while halted
+  // Check that old returns and an update are taken and dropped right after the reset
+  task automatic check_reset_drain();
+    int waited;
+    int stale_before;
+    bit taken;
+    stale_before = stale_returns;
     update_slot_queue.push_back(0);
     update_tmax_queue.push_back(32'd0);
     update_instance_queue.push_back(-1);
     taken = 1'b0;
     for (waited = 0; waited < 10 && !taken; waited++) begin
       wait_cycles(1);
-      taken = stale_returns > accepted_before;
+      taken = stale_returns > stale_before;
     end
     if (!taken)
       fail("no node return was accepted in the ten cycles after the core reset");
@@ -1404,16 +1492,131 @@
       fail($sformatf("%0d stale node returns not accepted while halted", pending_count));
     if (dist_valid)
       fail("a distance update was not accepted while halted");
-    note($sformatf("%0d stale node returns accepted and dropped while halted", stale_returns));
-    wait_cycles(300);
+    note($sformatf("%0d stale node returns accepted and dropped while halted", stale_returns - stale_before));
+  endtask
 
-    // Resume after software writes run again
+  // Keep the core halted after the refresh and feed it returns and updates
+  task automatic hold_halt();
+    logic [31:0] status;
+    int waited;
+    status = '0;
+    for (int attempt = 0; attempt < 40 && status !== 32'h0000_0003; attempt++)
+      ring_read(REGISTER_STATUS, status);
+    if (status !== 32'h0000_0003)
+      fail($sformatf("STATUS reads %h after the core reset, expected halted with a valid configuration", status));
+    if (!ray_valid)
+      fail("no ray is offered to the halted core");
+    return_to_free_slots();
+    for (int slot = 0; slot < 128; slot += 5)
+      if (slot_exists(7'(slot))) begin
+        update_slot_queue.push_back(slot);
+        update_tmax_queue.push_back(32'd0);
+        update_instance_queue.push_back(-1);
+      end
+    waited = 0;
+    while ((update_slot_queue.size() != 0 || dist_valid) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (update_slot_queue.size() != 0 || dist_valid)
+      fail("distance updates were not accepted while halted after the refresh");
+    wait_cycles(HALT_HOLD_CYCLES);
+    ring_expect(REGISTER_STATUS, 32'h0000_0003, "STATUS while the core waits for run");
+    note($sformatf("core still halted at cycle %0d with a ray offered", cycle));
+  endtask
+
+  // Core reset in mid-traffic, twice, each against a ring write
+  task automatic test_core_reset();
+    int frames;
+    logic [7:0] forwarded [6];
+    load_cases("workload");
+    start_engine();
+
+    // Reset from the edge that takes byte 4 of a ROOT write
+    // An eight-cycle reset then ends about two nanoseconds before byte 5, so the write completes right after release,
+    // before the refresh can have cleared run in the ring, and its transfer carries run set.
+    fill_for_reset();
+    ring_begin_frame(8'd0, {1'b1, REGISTER_ROOT}, ROOT_MOVED, frames);
+    wait_ring_byte(3);
+    @(posedge ring_clk);
+    reset_core(8);
+    check_reset_drain();
+    ring_wait_frame(frames, {1'b1, REGISTER_ROOT}, forwarded);
+    if (ring_last_in_reset)
+      fail("the ROOT write ended during the core reset, not after it");
+    hold_halt();
+
+    // Restart without rewriting ROOT, so rays must fetch the moved root
     intake_repeat = 1'b0;
     while (offer_queue.size() > FULL_LOAD + 32)
       void'(offer_queue.pop_back());
-    start_engine();
+    restart_engine(1'b0, ROOT_MOVED);
     run_rays(15000);
     check_counters();
+
+    // Reset across the last byte of a CONTROL write with run set
+    fill_for_reset();
+    ring_begin_frame(8'd0, {1'b1, REGISTER_CONTROL}, 32'd1, frames);
+    wait_ring_byte(4);
+    reset_core(20);
+    check_reset_drain();
+    ring_wait_frame(frames, {1'b1, REGISTER_CONTROL}, forwarded);
+    if (!ring_last_in_reset)
+      fail("the CONTROL write did not end during the core reset");
+    hold_halt();
+
+    // Restart with the usual root
+    intake_repeat = 1'b0;
+    while (offer_queue.size() > FULL_LOAD + 32)
+      void'(offer_queue.pop_back());
+    restart_engine(1'b1, ROOT_ADDRESS);
+    run_rays(15000);
+    check_counters();
+  endtask
+
+  // Cut a frame with a ring reset and send its tail after release
+  task automatic ring_reset_tail();
+    int accepted_before;
+    int cut_before;
+
+    // Reset after byte 2 of a ROOT write whose tail reads as a write of CONTROL.run
+    note($sformatf("ring reset after byte 2 of a frame at ring cycle %0d", ring_cycle));
+    accepted_before = rays_accepted;
+    cut_before = ring_frames_cut;
+    @(negedge ring_clk);
+    ring_send_byte.push_back(8'd0);
+    ring_send_gap.push_back(0);
+    ring_send_byte.push_back({1'b1, REGISTER_ROOT});
+    ring_send_gap.push_back(0);
+    ring_send_byte.push_back(8'h80);
+    ring_send_gap.push_back(0);
+    wait_ring_byte(2);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+
+    // Send bytes 3 to 5 from the first edge after release, then exactly eight idle cycles
+    ring_rst_n = 1'b1;
+    ring_in = 8'h00;
+    ring_in_valid = 1'b1;
+    ring_gap_left = 0;
+    ring_send_byte.push_back({1'b1, REGISTER_CONTROL});
+    ring_send_gap.push_back(0);
+    ring_send_byte.push_back(8'h01);
+    ring_send_gap.push_back(RING_IDLE_END);
+    ring_expect(REGISTER_ROOT, 32'd0, "ROOT after the tail of a cut frame");
+    ring_expect(REGISTER_CONTROL, 32'd0, "CONTROL after the tail of a cut frame");
+    if (ring_frames_cut != cut_before + 1)
+      fail($sformatf("%0d frames ended by idle cycles around the ring reset, expected one", ring_frames_cut - cut_before));
+    ring_expect(REGISTER_ID, ID_VALUE, "ID after the tail of a cut frame");
+
+    // Write ROOT with the longest gaps a frame may have, then CONTROL
+    ring_write_spaced(REGISTER_ROOT, ROOT_ADDRESS, RING_GAP_MAX);
+    ring_expect(REGISTER_ROOT, ROOT_ADDRESS, "ROOT written with six idle cycles between bytes");
+    ring_write(REGISTER_CONTROL, 32'd1);
+    ring_expect(REGISTER_CONTROL, 32'd1, "CONTROL after the cut frame");
+    wait_cycles(300);
+    if (rays_accepted - accepted_before < 20)
+      fail($sformatf("only %0d rays accepted around the cut frame", rays_accepted - accepted_before));
   endtask
 
   // Ring reset in mid-traffic
@@ -1465,6 +1668,7 @@
     ring_expect(REGISTER_ROOT, ROOT_ADDRESS, "ROOT after the rewrite");
     ring_expect(REGISTER_CONTROL, 32'd1, "CONTROL after the rewrite");
     wait_cycles(500);
+    ring_reset_tail();
     intake_enable = 1'b0;
     intake_repeat = 1'b0;
     offer_queue.delete();

@@ -59,7 +59,7 @@ help:
 # $(1) is the short name of the level, $(2) its top module.
 define synth_rules
 $(BUILD)/synth/$(2)/inputs.sha256: FORCE
-	$$(call stamp,$(DESIGNS)/$(2).json $$(call design_list,$(2),files) $$(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	$$(call stamp,$(DESIGNS)/$(2).json $$(call design_list,$(2),files) $$(filter-out %_flow.sdc,$$(CONSTRAINTS)) tools/synth.tcl tools/tools.mk \
 	    $$(MACRO_LIBS_$(1)),$$(SLOW_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_LEAK_PRICE) $$(SYNTH_EFFORT))
 
 $(BUILD)/$(2)/synth.v: $(BUILD)/synth/$(2)/inputs.sha256
@@ -197,6 +197,14 @@ floorplan-check-tile: $(BUILD)/rtu_tile/$(EARLY_STAGE).def
 floorplan-check-top: $(BUILD)/rtu/$(EARLY_STAGE).def
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu openroad -exit -no_splash scripts/floorplan_check.tcl
 
+# Routed layout against the pending list
+.PHONY: route-check-tile route-check-top
+route-check-tile: $(BUILD)/rtu_tile/route.odb
+	python3 scripts/route_check.py rtu_tile $(BUILD)/rtu_tile/reports signoff/pending
+
+route-check-top: $(BUILD)/rtu/route.odb
+	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports signoff/pending
+
 # Configuration, lock, design and bench
 .PHONY: validate-tile validate-top function-tile function-top
 validate-tile:
@@ -205,11 +213,13 @@ validate-tile:
 validate-top:
 	$(SIGNOFF) validate signoff/rtu.toml
 
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function-tile:
-	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --only lock,design,bench --out $(BUILD)/signoff/rtu_tile.function
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/rtu_tile.function
 
 function-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only lock,design,bench --out $(BUILD)/signoff/rtu.function
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/rtu.function
 
 # Whole sign-off
 signoff: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu_tile/finish.gds $(BUILD)/rtu/finish.def $(BUILD)/rtu/finish.gds
@@ -236,11 +246,11 @@ CI_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_C
     synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     tile-floorplan:synth-tile $(call chain,tile) \
     signoff-early-tile:tile-$(EARLY_STAGE) signoff-placed-tile:tile-$(EARLY_STAGE) \
-    floorplan-check-tile:tile-$(EARLY_STAGE) \
+    floorplan-check-tile:tile-$(EARLY_STAGE) route-check-tile:tile-route \
     synth-top netlist-top:synth-top equiv-top:synth-top \
     top-floorplan:tile-finish $(call chain,top) \
     signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
-    floorplan-check-top:top-$(EARLY_STAGE)
+    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-route
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

@@ -172,8 +172,9 @@ scan pins on the south edge.
 
 The tile outline comes from its synthesized area. Cell area grows by 8 to 24% from the scan netlist to the routed
 tile, so the outline is the synthesized area times 1.24 divided by the 0.68 target, and the routed utilization is
-measured again from the first routed tile. The block width is the west strip plus three tile widths and two channels
-plus the east strip, and its height is 1.6 times that. The sizes of the present run are in the README, with the run
+measured again from the first routed tile. The block width is the west strip (60 um, widened from 40 um after global
+routing overflowed there) plus three tile widths and two channels plus the east strip (58 um), and its height is 1.6
+times that. The sizes of the present run are in the README, with the run
 that made them.
 
 Power

@@ -23,6 +23,7 @@ if {[info exists ::env(ABSTRACT_SOURCE)]} {
 if {[info exists ::env(ABSTRACT_CORNER)]} {
   set settings(libraries,corner) [string toupper $::env(ABSTRACT_CORNER)]
 }
+set settings(libraries,corners) [list $settings(libraries,corner)]
 flow::load $origin
 if {$origin ni {route finish}} {
   flow::note "abstract from the $origin stage: an early view, before the tree and routing"

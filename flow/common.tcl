@@ -22,7 +22,6 @@ proc flow::begin {stage} {
   set ::stage $stage
   array unset settings
   flow::read_settings $::design settings
-  set_thread_count $settings(threads)
   flow::note "design $::design, build folder $::build_dir"
 }
 
@@ -64,6 +63,7 @@ proc flow::block_file {block suffix} {
 }
 
 # Read LEF and Liberty views
+# A session with more than one corner names them slow and fast, and each corner reads its own libraries.
 proc flow::read_libraries {} {
   global settings
   set platform [flow::platform_dir]
@@ -82,28 +82,60 @@ proc flow::read_libraries {} {
     read_lef $lef
   }
   suppress_message STA 1212
-  set corner $settings(libraries,corner)
+  set corners [flow::corners]
+  set ::flow::scenes {}
+  if {[llength $corners] > 1} {
+    set ::flow::scenes [lmap corner $corners {flow::scene_name $corner}]
+    define_corners {*}$::flow::scenes
+  }
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner [flow::scene_name $corner]] : {}}]
+    foreach file [flow::liberty_files $corner] {
+      read_liberty {*}$scene $file
+    }
+  }
+}
+
+# Name the corners of this session
+# ABSTRACT_CORNER or a single corner in the settings gives a one-corner session.
+proc flow::corners {} {
+  global settings
+  if {[info exists settings(libraries,corners)]} {
+    return $settings(libraries,corners)
+  }
+  return [list $settings(libraries,corner)]
+}
+
+proc flow::scene_name {corner} {
+  return [dict get {SS slow TT typical FF fast} $corner]
+}
+
+# List the Liberty files of one corner
+proc flow::liberty_files {corner} {
+  global settings
+  set platform [flow::platform_dir]
+  set files {}
   foreach vt $settings(libraries,threshold_voltages) {
     set tag [dict get {R RVT L LVT SL SLVT} $vt]
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      set files [glob -nocomplain [file join $platform lib NLDM asap7sc7p5t_${group}_${tag}_${corner}_nldm_$date.lib*]]
-      if {[llength $files] != 1} {
-        error "expected one $group $tag $corner library, found [llength $files]"
+      set found [glob -nocomplain [file join $platform lib NLDM asap7sc7p5t_${group}_${tag}_${corner}_nldm_$date.lib*]]
+      if {[llength $found] != 1} {
+        error "expected one $group $tag $corner library, found [llength $found]"
       }
-      read_liberty [lindex $files 0]
+      lappend files [lindex $found 0]
     }
   }
   foreach macro $settings(libraries,memories) {
-    read_liberty [file join $platform lib NLDM $macro.lib]
+    lappend files [file join $platform lib NLDM $macro.lib]
   }
   foreach block $settings(libraries,blocks) {
     set lib [flow::block_file $block _[string tolower $corner].lib]
-    if {[file exists $lib]} {
-      read_liberty $lib
-    } else {
-      flow::note "no timing view of $block ($lib): paths through it are not timed"
+    if {![file exists $lib]} {
+      error "no $corner timing view of $block: $lib"
     }
+    lappend files $lib
   }
+  return $files
 }
 
 # Read the constraints and wire values
@@ -134,11 +166,43 @@ proc flow::read_constraints {} {
   }
 }
 
+# Repair hold with the kit's delay cells
+# The platform bars every fractional drive, the delay cells too; hold repair alone may take these, which give
+# the input pins their padding in one cell where buffers took several.
+proc flow::repair_hold {margin} {
+  global settings
+  set cells $settings(libraries,hold_cells)
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # Set the routing layers
 proc flow::set_layers {} {
   global settings
   set_routing_layers -signal $settings(routing,signal_layers) -clock $settings(routing,clock_layers)
   set_global_routing_layer_adjustment $settings(routing,signal_layers) $settings(routing,adjustment)
+  if {[info exists settings(routing,layer_adjustments)]} {
+    foreach {layer adjustment} $settings(routing,layer_adjustments) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  if {[info exists settings(routing,port_net_layers)]} {
+    foreach entry $settings(routing,port_net_layers) {
+      lassign $entry patterns layers
+      set nets {}
+      foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+          if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]
+          }
+        }
+      }
+      if {[llength $nets] > 0} {
+        set_net_routing -layers $layers [get_nets $nets]
+      }
+    }
+  }
 }
 
 # Load the previous stage
@@ -161,8 +225,28 @@ proc flow::load {previous} {
   }
 }
 
+# Join every cell's supply pins
+# Scan, the clock tree, repairs and fill add cells after the grid is built, so each stage joins them before it saves.
+proc flow::connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are on no net"
+  }
+}
+
 # Save the stage
 proc flow::save {{def 0}} {
+  flow::connect_supplies
   set db [file join $::build_dir $::stage.odb]
   write_db $db
   flow::note "wrote $db"
@@ -241,12 +325,22 @@ proc flow::report_utilization {file} {
 }
 
 # Report slack and the worst paths
+# Setup is read at the slow corner and hold at every corner of the session.
 proc flow::report_timing {name} {
   set file [file join $::reports_dir ${name}_timing.rpt]
   set summary [file join $::reports_dir ${name}_summary.rpt]
   report_worst_slack -max -digits 1 > $summary
   report_tns -digits 1 >> $summary
-  report_worst_slack -min -digits 1 >> $summary
+  if {[llength $::flow::scenes] > 1} {
+    foreach scene $::flow::scenes {
+      set slack [sta::worst_slack_scene [sta::find_scene $scene] min]
+      set channel [open $summary a]
+      puts $channel [format "worst slack min %s %.1f" $scene [sta::time_sta_ui $slack]]
+      close $channel
+    }
+  } else {
+    report_worst_slack -min -digits 1 >> $summary
+  }
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file

@@ -12,7 +12,6 @@ foreach vt $settings(libraries,threshold_voltages) {
   }
 }
 filler_placement $fillers
-global_connect
 check_placement -verbose
 
 # Write the layout and netlist before extraction
@@ -32,6 +31,49 @@ foreach corner $settings(finish,view_corners) {
   flow::note "writing the $corner views"
   set ::env(ABSTRACT_SOURCE) finish
   set ::env(ABSTRACT_CORNER) $corner
-  exec [info nameofexecutable] -exit [file join [file dirname [info script]] abstract.tcl] \
+  exec [info nameofexecutable] -exit -no_splash -threads [thread_count] \
+    [file join [file dirname [info script]] abstract.tcl] \
     > [file join $::build_dir abstract_[string tolower $corner].log] 2>@1
 }
+
+# Merge the cells' layouts into the stream
+# KLayout reads the DEF through a technology file whose LEF paths count from the DEF's folder, then takes each
+# cell's shapes from the kit's and the blocks' GDS. A cell left empty stops the stage, unless it is one of the
+# memories, which the kit ships without a layout.
+set platform [flow::platform_dir]
+set lefs [list [file join $platform lef asap7_tech_1x_201209.lef]]
+set streams {}
+foreach vt $settings(libraries,threshold_voltages) {
+  lappend lefs [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  lappend streams [file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds]
+}
+foreach macro $settings(libraries,memories) {
+  lappend lefs [file join $platform lef $macro.lef]
+}
+foreach block $settings(libraries,blocks) {
+  lappend lefs [flow::block_file $block .lef]
+  set stream [flow::block_file $block .gds]
+  if {![file exists $stream]} {
+    error "no layout of $block: $stream"
+  }
+  lappend streams $stream
+}
+set technology [file join $::build_dir klayout.lyt]
+exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
+  --template [file join $platform KLayout asap7.lyt] --output $technology \
+  --lef-files {*}$lefs --reference-dir $::build_dir
+set stream [file join $::build_dir finish.gds]
+file delete -force $stream
+set ::env(GDS_ALLOW_EMPTY) [join [lmap macro $settings(libraries,memories) {string cat $macro}] |]
+flow::note "merging the layout into $stream"
+file mkdir [file join $::build_dir logs]
+set status [catch {
+  exec klayout -zz -rd design_name=$::design -rd in_def=[file join $::build_dir finish.def] \
+    -rd in_files=[join $streams " "] -rd seal_file= -rd out_file=$stream -rd tech_file=$technology \
+    -rd layer_map= -r [file join $::env(FLOW_HOME) util def2stream.py] \
+    > [file join $::build_dir logs gds_merge.log] 2>@1
+} message]
+if {$status || ![file exists $stream]} {
+  error "the merge wrote no $stream: $message (see logs/gds_merge.log)"
+}
+flow::note "wrote $stream"

@@ -348,14 +348,19 @@ proc floorplan::place_ports {width height} {
   }
 
   # Keep each chain's ports below its share of the flops
+  # A level whose flops stand in strips names a stretch of the edge for each of its own chains instead.
   set edge $settings(pins,scan_edge)
   set first [expr {[llength [floorplan::ports_of scan_in]] - [flow::own_chain_count]}]
+  set own 0
   foreach domain $settings(scan,chains) {
     lassign $domain clock count
     for {set chain 0} {$chain < $count} {incr chain} {
       set bit [expr {$first + $chain}]
       set names [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
-      if {$settings(pins,scan_stripes)} {
+      if {[info exists settings(pins,scan_regions)]} {
+        lassign [lindex $settings(pins,scan_regions) $own] from to
+        set region [floorplan::region $edge $from $to $width $height]
+      } elseif {$settings(pins,scan_stripes)} {
         set region [floorplan::region $edge [expr {double($chain) / $count}] \
                       [expr {double($chain + 1) / $count}] $width $height]
       } else {
@@ -363,18 +368,25 @@ proc floorplan::place_ports {width height} {
       }
       set_io_pin_constraint -region $region -pin_names $names
       lappend placed {*}$names
+      incr own
     }
     incr first $count
   }
+
+  # Put each block's chain ports on the edge below the block's column
   if {[info exists settings(pins,block_scan_edge)]} {
-    set names {}
+    set chains $settings(plan,block_chains)
     foreach name [floorplan::ports_of {scan_in scan_out}] {
-      if {[lsearch -exact $placed $name] < 0} {
-        lappend names $name
+      if {[lsearch -exact $placed $name] >= 0 || ![regexp {\[([0-9]+)\]$} $name -> bit]} {
+        continue
       }
+      set column [expr {$bit / $chains / $settings(plan,rows)}]
+      set left [expr {[dict get $::floorplan::array x] + $column * [dict get $::floorplan::array pitch_x]}]
+      set right [expr {$left + [dict get $::floorplan::array width]}]
+      set region [format "%s:%.3f-%.3f" $settings(pins,block_scan_edge) $left $right]
+      set_io_pin_constraint -region $region -pin_names [list $name]
+      lappend placed $name
     }
-    set_io_pin_constraint -region "$settings(pins,block_scan_edge):*" -pin_names $names
-    lappend placed {*}$names
   }
 
   # Refuse ports without a rule
@@ -447,6 +459,127 @@ tapcell -distance $settings(floorplan,tap_distance) -tapcell_master $settings(fl
 
 # Place the ports
 floorplan::place_ports $width $height
+
+# Keep modules in their strips
+# Each region holds the registers whose names begin with its patterns, less those that its exceptions name, and
+# the logic that feeds them alone. Global placement keeps other cells out; the place stage then lifts the regions.
+proc floorplan::region_box {name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set array $::floorplan::array
+  set left [floorplan::dbu [dict get $array x]]
+  set columns [expr {$::settings(plan,columns) - 1}]
+  set rows [expr {$::settings(plan,rows) - 1}]
+  set right [floorplan::dbu [expr {[dict get $array x] + $columns * [dict get $array pitch_x] + [dict get $array width]}]]
+  set top [floorplan::dbu [expr {[dict get $array y] + $rows * [dict get $array pitch_y] + [dict get $array height]}]]
+  switch -- $name {
+    west { return [list [$core xMin] [$core yMin] $left [$core yMax]] }
+    east { return [list $right [$core yMin] [$core xMax] [$core yMax]] }
+    north_west {
+      return [list [$core xMin] $top [expr {[$core xMin] + [floorplan::dbu $::settings(floorplan,control_width)]}] \
+                [$core yMax]]
+    }
+  }
+  error "unknown region $name"
+}
+
+# Give each logic cell the region of the registers it feeds
+# Synthesis names registers by their module but not the logic between them, so a logic cell joins a region when
+# every register that its output reaches through logic belongs to that region. The rest stay free.
+proc floorplan::is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && [flow::is_standard_cell $inst]
+                && ![flow::is_physical $inst]}]
+}
+
+proc floorplan::logic_regions {members} {
+  set reached [dict create]
+  dict for {group registers} $members {
+    set front {}
+    foreach inst $registers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend front [$iterm getNet]
+        }
+      }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {![floorplan::is_logic $inst]} {
+            continue
+          }
+          dict set reached $inst $group 1
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $reached
+}
+
+if {[info exists settings(floorplan,regions)]} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set members [dict create]
+  foreach entry $settings(floorplan,regions) {
+    lassign $entry name place patterns exceptions
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[floorplan::region_box $place]
+    $region setRegionType INCLUSIVE
+    dict set groups $name [odb::dbGroup_create $region $name]
+    dict set members $name {}
+    foreach inst [$block getInsts] {
+      if {[floorplan::is_logic $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set inst_name [$inst getName]
+      set wanted 0
+      foreach pattern $patterns {
+        if {[string match $pattern $inst_name]} {
+          set wanted 1
+        }
+      }
+      foreach pattern $exceptions {
+        if {[string match $pattern $inst_name]} {
+          set wanted 0
+        }
+      }
+      if {$wanted} {
+        [dict get $groups $name] addInst $inst
+        dict lappend members $name $inst
+      }
+    }
+  }
+  set logic [dict create]
+  dict for {inst reached} [floorplan::logic_regions $members] {
+    if {[dict size $reached] == 1} {
+      set name [lindex [dict keys $reached] 0]
+      [dict get $groups $name] addInst $inst
+      dict incr logic $name
+    }
+  }
+  foreach entry $settings(floorplan,regions) {
+    set name [lindex $entry 0]
+    set count [expr {[dict exists $logic $name] ? [dict get $logic $name] : 0}]
+    flow::note "region $name ([lindex $entry 1]): [llength [dict get $members $name]] registers, $count logic cells"
+  }
+}
 
 flow::report_utilization [file join $::reports_dir floorplan_utilization.rpt]
 flow::save 1

@@ -8,10 +8,25 @@ flow::load pdn
 flow::note "global placement"
 global_placement -timing_driven -density $settings(place,density)
 
-# Mend slew, capacitance and fanout
+# Lift the regions once the cells stand in them
+# Buffers that the repairs add join no region, and legalizing would push them out of one, so the regions steer
+# global placement alone.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Mend slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 flow::note "repairing the design rules"
 repair_design
+if {$settings(place,repair_timing)} {
+  flow::note "repairing setup"
+  repair_timing -setup -setup_margin $settings(place,setup_margin)
+}
 
 # Legalize
 flow::note "legalizing"

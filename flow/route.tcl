@@ -11,9 +11,11 @@ estimate_parasitics -global_routing
 if {$settings(route,repair)} {
   flow::note "repairing timing on global routes"
   global_route -start_incremental
-  repair_design
+  if {$settings(route,repair_design)} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $settings(route,setup_margin)
-  repair_timing -hold -hold_margin $settings(route,hold_margin)
+  flow::repair_hold $settings(route,hold_margin)
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -24,6 +26,21 @@ flow::report_timing global_route
 flow::note "detailed routing"
 detailed_route -output_drc [file join $::reports_dir route_drc.rpt] -verbose 1
 check_placement -verbose
+
+# Repair on extracted wires
+# Hold near the ports read a few picoseconds better on estimates than once extracted, so the last repair of
+# setup and hold looks at the extracted routes at both corners, and routes its changes.
+if {$settings(route,routed_repair)} {
+  flow::note "repairing timing on extracted routes"
+  set rules [file join [flow::platform_dir] rcx_patterns.rules]
+  unset_dont_use $settings(libraries,hold_cells)
+  repair_routed_timing -setup_margin $settings(route,routed_setup_margin) \
+    -hold_margin $settings(route,routed_hold_margin) -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc [file join $::reports_dir route_drc.rpt]]
+  set_dont_use $settings(libraries,hold_cells)
+  extract_parasitics -for_timing -ext_model_file $rules
+  flow::report_timing route
+}
 
 flow::report_utilization [file join $::reports_dir route_utilization.rpt]
 

@@ -142,17 +142,33 @@ proc stitch::perimeter {items} {
   return [expr {($x1 - $x0) + ($y1 - $y0)}]
 }
 
+# A cut may move by up to a sixth of the items to the widest gap near its place, so that a group does not reach
+# across a macro from one strip of flops into another.
 proc stitch::split {items count} {
   if {$count <= 1 || [llength $items] <= 1} {
     return [list $items]
   }
   set low_count [expr {$count / 2}]
-  set size [expr {round(double([llength $items]) * $low_count / $count)}]
+  set total [llength $items]
+  set size [expr {round(double($total) * $low_count / $count)}]
+  set reach [expr {$total / 6}]
   set best ""
   foreach axis {1 2} {
     set sorted [lsort -real -index $axis $items]
-    set low [lrange $sorted 0 [expr {$size - 1}]]
-    set high [lrange $sorted $size end]
+    set cut $size
+    set widest 0.0
+    for {set index [expr {max(1, $size - $reach)}]} {$index <= min($total - 1, $size + $reach)} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    if {$widest < 5.0} {
+      set cut $size
+    }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
     set cost [expr {[stitch::perimeter $low] + [stitch::perimeter $high]}]
     if {$best eq "" || $cost < $best} {
       set best $cost
@@ -587,7 +603,7 @@ foreach inst [$stitch::block getInsts] {
   }
 }
 
-# Buffer long scan wires and legalize the new cells
+# Buffer long scan wires, repair setup and legalize the new cells
 # The tree's own buffers keep their size here, so that the repair adds repeaters on long wires only.
 flow::note "placing $stitch::created new cells"
 foreach buffer $tree {
@@ -597,6 +613,9 @@ estimate_parasitics -placement
 repair_design
 foreach buffer $tree {
   $buffer setDoNotTouch 0
+}
+if {$settings(scan,repair_timing)} {
+  repair_timing -setup -setup_margin $settings(place,setup_margin)
 }
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@ flow::load floorplan
 
 namespace eval scan {}
 
-# Replace one flop, keeping its name and nets
+# Replace one flop, keeping its name, nets and region
 proc scan::swap {inst twin invert inverter} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -18,8 +18,12 @@ proc scan::swap {inst twin invert inverter} {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set new [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $new
+  }
   if {[dict exists $nets CLK]} {
     [$new findITerm CLK] connect [dict get $nets CLK]
   }
@@ -30,6 +34,9 @@ proc scan::swap {inst twin invert inverter} {
   if {[dict exists $nets D]} {
     if {$invert} {
       set gate [odb::dbInst_create $block [$db findMaster $inverter] "${name}_data_inverter"]
+      if {$group ne "NULL"} {
+        $group addInst $gate
+      }
       set net [odb::dbNet_create $block "${name}_data_inverted"]
       [$gate findITerm A] connect [dict get $nets D]
       [$gate findITerm Y] connect $net

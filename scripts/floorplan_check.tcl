@@ -34,11 +34,11 @@ proc need {path what} {
 
 # Targets of each level, from the floorplan and scan plans
 set targets(rtu_tile) {
-  top_layer M5 supply_pin_layer M5 routed_utilization {0.66 0.70}
+  top_layer M5 supply_pin_layer M5 routed_utilization {0.66 0.70} clock_position 0.25
   own_chains {clk 4} block_chains 0
 }
 set targets(rtu) {
-  top_layer M7 supply_pin_layer M7 ratio 1.6 ratio_tolerance 0.01
+  top_layer M7 supply_pin_layer M7 ratio 1.6 ratio_tolerance 0.01 clock_position 0.5
   block rtu_tile columns 3 rows 4 channel {8 10} memory fakeram_256x64 memories 12 memory_columns 2
   own_chains {clk 8 ring_clk 1} block_chains 4
 }
@@ -273,9 +273,10 @@ foreach {port edge} $expected_edges {
   verdict [expr {$found eq [list $edge]}] "$port on the $edge edge" "found on [join $found {, }]"
 }
 set clock [$block findBTerm clk]
-set middle [position_of $clock left]
-verdict [expr {[edge_of $clock] eq "left" && abs($middle - 0.5) < 0.05}] "clk in the middle of the west edge" \
-  [format "at %.3f of the %s edge" $middle [edge_of $clock]]
+set position [position_of $clock left]
+set wanted [dict get $target clock_position]
+verdict [expr {[edge_of $clock] eq "left" && abs($position - $wanted) < 0.05}] "clk at $wanted of the west edge" \
+  [format "at %.3f of the %s edge" $position [edge_of $clock]]
 
 # Sum the cell area of a netlist, with flops counted as their scan twins
 proc netlist_area {file} {

@@ -1,13 +1,14 @@
 # Top layout settings
 
-set settings(threads) 4
-
 # Libraries
 set settings(libraries,threshold_voltages) {R L SL}
 set settings(libraries,corner) SS
+# Layout stages load the slow and the fast corner, so that every repair of hold sees both.
+set settings(libraries,corners) {SS FF}
 set settings(libraries,memories) {fakeram_256x64}
 set settings(libraries,blocks) {rtu_tile}
 set settings(libraries,dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDF*}
+set settings(libraries,hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Timing
 # The layout's constraints leave scan_en free, so that shift paths are timed and repaired too.
@@ -20,6 +21,14 @@ set settings(timing,memory_derate) 1.2
 set settings(routing,signal_layers) M2-M7
 set settings(routing,clock_layers) M4-M7
 set settings(routing,adjustment) 0.25
+# Upper layers carry long straight wires and lose little to pin access, so global routing keeps less of them
+# in reserve.
+set settings(routing,layer_adjustments) {M2 0.35 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+# The tiles' chains run from the south edge to tiles up to 450 um away, over the tiles, so their port nets and
+# the repeaters on them keep to M6 and M7.
+set settings(routing,port_net_layers) {
+  {{scan_in* scan_out*} M6-M7}
+}
 
 # Block plan
 # Strips are widths in microns, the ratio is the west edge over the south edge.
@@ -27,7 +36,9 @@ set settings(plan,columns) 3
 set settings(plan,rows) 4
 set settings(plan,channel) 8
 set settings(plan,max_channel) 10
-set settings(plan,west_strip) 40
+# The west strip carries both node returns and the ray to all four rows; at 40 um its middle asked for
+# 160% of the tracks in global routing.
+set settings(plan,west_strip) 60
 set settings(plan,east_strip) 58
 set settings(plan,north_strip) 16
 set settings(plan,south_strip) 14.4
@@ -46,22 +57,45 @@ set settings(floorplan,tap_cell) TAPCELL_ASAP7_75t_R
 set settings(floorplan,tap_distance) 25
 set settings(floorplan,macro_halo) {2 2}
 
+# Regions
+# Each entry is a name, a place, the register names that it holds and those that it leaves out. The strips
+# keep their modules' registers beside their ports. The ring and the core control's configuration and crossing
+# registers share the north strip's west end, while the reset register and the status counters stay free to
+# sit between their loads and sources.
+set settings(floorplan,control_width) 120
+set settings(floorplan,regions) {
+  {west_strip west {u_west_strip.*} {}}
+  {east_strip east {u_east_strip.*} {}}
+  {control north_west {u_ring.* u_core_ctrl.*}
+    {u_core_ctrl.reset* u_core_ctrl.tile_rst_n* u_core_ctrl.rays_done* u_core_ctrl.nodes* u_core_ctrl.overflows*}}
+}
+
 # Pins
 set settings(pins,horizontal_layers) {M4 M6}
 set settings(pins,vertical_layers) {M5 M7}
 set settings(pins,min_distance) 1
+# The ring's pins sit at the west end of the north edge, above the ring and the core control. Each node
+# return port keeps its valid, ready and slot pins at the end of its data nearest the middle, where the skid
+# buffers' control logic stands.
 set settings(pins,groups) {
   {left   0.02 0.40 {nret0_* nreq0_*}}
   {left   0.40 0.47 {ray_*}}
   {left   0.48 0.52 {clk rst_n}}
   {left   0.53 0.60 {dist_*}}
-  {left   0.60 0.98 {nreq1_* nret1_*}}
+  {left   0.60 0.98 {nreq1_* nret1_valid nret1_ready nret1_slot nret1_data}}
   {right  0.02 0.98 {leaf0_* leaf1_* done_*}}
-  {top    0.05 0.95 {ring_*}}
+  {top    0.02 0.20 {ring_*}}
   {bottom 0.48 0.52 {scan_en}}
 }
+# The top's own clk chains split between the strips, four below each, and the ring_clk chain goes between.
 set settings(pins,scan_edge) bottom
 set settings(pins,scan_stripes) 0
+set settings(pins,scan_regions) {
+  {0.005 0.11} {0.005 0.11} {0.005 0.11} {0.005 0.11}
+  {0.84 0.995} {0.84 0.995} {0.84 0.995} {0.84 0.995}
+  {0.44 0.47}
+}
+# A tile's chain ports sit on the south edge below the tile's column.
 set settings(pins,block_scan_edge) bottom
 
 # Power grid
@@ -88,22 +122,32 @@ set settings(pdn,macro_grids) {
 # Placement
 set settings(place,density) 0.60
 set settings(place,utilization_range) {0.10 0.70}
+set settings(place,repair_timing) 1
+set settings(place,setup_margin) 0
 
 # Clock tree
 # Tree wires are priced on M5, whose resistance is well under the platform's clock wire value.
 set settings(cts,wire_layer) M5
-set settings(cts,buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set settings(cts,buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set settings(cts,root_buffer) BUFx16f_ASAP7_75t_R
 set settings(cts,max_skew) 40
+set settings(cts,buffer_distance) 150
+set settings(cts,cluster_size) 16
 set settings(cts,setup_margin) 10
-set settings(cts,hold_margin) 10
+set settings(cts,hold_margin) 3
 
 # Routing repairs
-# Repairs on global routes are off here: with the scan enable into the tiles missing by far under the
-# layout constraints, they ran over ten minutes without an end.
-set settings(route,repair) 0
+# Design rule repair on global routes ran over half an hour at the top without an end, while the tree stage's
+# repair on placed wires had left no slew or load to mend; setup and hold repair take half a minute there.
+set settings(route,repair) 1
+set settings(route,repair_design) 0
 set settings(route,setup_margin) 5
 set settings(route,hold_margin) 5
+# The repair on extracted routes is off here: at the top its rounds of rerouting left 6,000 to 13,000
+# router faults where the first route left 95.
+set settings(route,routed_repair) 0
+set settings(route,routed_setup_margin) 0
+set settings(route,routed_hold_margin) 3
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.
@@ -121,3 +165,4 @@ set settings(scan,enable_buffer) BUFx4_ASAP7_75t_R
 set settings(scan,enable_fanout) 24
 set settings(scan,enable_trunk_buffer) BUFx12f_ASAP7_75t_R
 set settings(scan,enable_trunk_fanout) 16
+set settings(scan,repair_timing) 1

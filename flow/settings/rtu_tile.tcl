@@ -1,13 +1,14 @@
 # Tile layout settings
 
-set settings(threads) 4
-
 # Libraries
 set settings(libraries,threshold_voltages) {R L SL}
 set settings(libraries,corner) SS
+# Layout stages load the slow and the fast corner, so that every repair of hold sees both.
+set settings(libraries,corners) {SS FF}
 set settings(libraries,memories) {}
 set settings(libraries,blocks) {}
 set settings(libraries,dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* SDF*}
+set settings(libraries,hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Timing
 # The layout's constraints leave scan_en free, so that shift paths are timed and repaired too.
@@ -23,7 +24,7 @@ set settings(routing,adjustment) 0.25
 # 1.24 is the first estimate; the growth that the first routed tile showed replaces it.
 set settings(floorplan,outline) area
 set settings(floorplan,growth) 1.24
-set settings(floorplan,routed_growth) 1.074
+set settings(floorplan,routed_growth) 1.097
 set settings(floorplan,utilization) 0.68
 set settings(floorplan,core_margin) 1.08
 set settings(floorplan,grid) {0.432 2.16}
@@ -37,10 +38,12 @@ set settings(floorplan,macro_halo) {0 0}
 set settings(pins,horizontal_layers) {M4}
 set settings(pins,vertical_layers) {M5}
 set settings(pins,min_distance) 1
+# The input bus spreads over most of the west edge, since the top brings it down from M6 in the channel
+# beside the tile, where 575 pins on 57 um crowded the routes.
 set settings(pins,groups) {
-  {left   0.54 0.98 {in_valid in_kind in_slot in_data}}
-  {left   0.48 0.52 {clk}}
-  {left   0.04 0.46 {rst_n upd_valid upd_slot upd_tmax}}
+  {left   0.30 0.98 {in_valid in_kind in_slot in_data}}
+  {left   0.24 0.27 {clk}}
+  {left   0.02 0.22 {rst_n upd_valid upd_slot upd_tmax}}
   {right  0.04 0.96 {res_valid res_kind res_slot res_leaf res_ref res_dist}}
   {bottom 0.47 0.53 {scan_en}}
 }
@@ -65,6 +68,8 @@ set settings(pdn,macro_grids) {}
 # Placement
 set settings(place,density) 0.70
 set settings(place,utilization_range) {0.50 0.72}
+set settings(place,repair_timing) 1
+set settings(place,setup_margin) 0
 
 # Clock tree
 # Tree wires are priced on M5, whose resistance is well under the platform's clock wire value.
@@ -72,13 +77,20 @@ set settings(cts,wire_layer) M5
 set settings(cts,buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set settings(cts,root_buffer) BUFx16f_ASAP7_75t_R
 set settings(cts,max_skew) 40
+set settings(cts,buffer_distance) 150
 set settings(cts,setup_margin) 10
-set settings(cts,hold_margin) 10
+# Hold at the scan inputs of neighbouring flops misses by a few picoseconds at the fast corner, where a margin
+# of 10 ps took 1,000 more cells than one of 3 ps; the repair on extracted routes keeps the last margin.
+set settings(cts,hold_margin) 3
 
 # Routing repairs
 set settings(route,repair) 1
+set settings(route,repair_design) 1
 set settings(route,setup_margin) 5
-set settings(route,hold_margin) 5
+set settings(route,hold_margin) 3
+set settings(route,routed_repair) 1
+set settings(route,routed_setup_margin) 0
+set settings(route,routed_hold_margin) 3
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.
@@ -96,3 +108,4 @@ set settings(scan,enable_buffer) BUFx4_ASAP7_75t_R
 set settings(scan,enable_fanout) 24
 set settings(scan,enable_trunk_buffer) BUFx12f_ASAP7_75t_R
 set settings(scan,enable_trunk_fanout) 16
+set settings(scan,repair_timing) 1

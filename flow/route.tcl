@@ -38,9 +38,11 @@ if {$settings(route,routed_repair)} {
     -hold_margin $settings(route,routed_hold_margin) -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc [file join $::reports_dir route_drc.rpt]]
   set_dont_use $settings(libraries,hold_cells)
-  extract_parasitics -for_timing -ext_model_file $rules
-  flow::report_timing route
 }
+
+# Report timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
+flow::report_timing route
 
 flow::report_utilization [file join $::reports_dir route_utilization.rpt]
 

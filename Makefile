@@ -237,13 +237,15 @@ unit: $(UNIT_CHECKS)
 	@test -n "$(UNIT_CHECKS)" || { echo "no unit checks under tests/unit"; exit 1; }
 
 unit-%: FORCE
-	bash tests/unit/$*/run.sh
+	RTU_BUILD=$(abspath $(BUILD))/unit bash tests/unit/$*/run.sh
 
 # Checks that CI runs
 # Each check is NAME or NAME:NEEDED, where NEEDED is a check that must have passed first; a check whose need
-# failed is counted as failed without running.
-CI_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_CHECKS) \
-    synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
+# failed is counted as failed without running. The function checks and the layout flow run side by side in two
+# lanes, the function lane on four threads and the layout lane on THREADS.
+CI_FUNCTION_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_CHECKS)
+
+CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     tile-floorplan:synth-tile $(call chain,tile) \
     signoff-early-tile:tile-$(EARLY_STAGE) signoff-placed-tile:tile-$(EARLY_STAGE) \
     floorplan-check-tile:tile-$(EARLY_STAGE) route-check-tile:tile-route \
@@ -254,10 +256,11 @@ CI_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_C
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 
-ci:
+.PHONY: ci-lane
+ci-lane:
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; failures=""; \
-	for entry in $(CI_CHECKS); do \
+	for entry in $(CI_LIST); do \
 	    check=$${entry%%:*}; need=$${entry#*:}; [ "$$need" = "$$entry" ] && need=""; \
 	    log=$(BUILD)/ci/$$check.log; \
 	    if [ -n "$$need" ] && [[ " $$failures " == *" $$need "* ]]; then \
@@ -273,5 +276,17 @@ ci:
 	        failed=$$((failed + 1)); failures="$$failures $$check"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed $$failed" > $(BUILD)/ci/$(CI_NAME).counts
+
+ci:
+	@rm -f $(BUILD)/ci/function.counts $(BUILD)/ci/layout.counts
+	@$(MAKE) --no-print-directory ci-lane CI_NAME=function CI_LIST="$(CI_FUNCTION_CHECKS)" THREADS=4 \
+	    2>&1 | sed -u 's/^/[function] /' & \
+	$(MAKE) --no-print-directory ci-lane CI_NAME=layout CI_LIST="$(CI_LAYOUT_CHECKS)" \
+	    2>&1 | sed -u 's/^/[layout] /'; \
+	wait
+	@for lane in function layout; do \
+	    test -f $(BUILD)/ci/$$lane.counts || { echo "the $$lane lane wrote no counts"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
+	@awk '{ passed += $$1; failed += $$2 } END { print passed " passed, " failed " failed"; exit failed != 0 }' \
+	    $(BUILD)/ci/function.counts $(BUILD)/ci/layout.counts

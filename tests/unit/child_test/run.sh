@@ -4,7 +4,7 @@ set -euo pipefail
 export PYTHONDONTWRITEBYTECODE=1
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${RTU_BUILD:-/var/cache/rtu/h1}/child_test
+build=${RTU_BUILD:-$root/build/unit}/child_test
 count=${CHILD_TEST_VECTORS:-8000}
 mkdir -p "$build"
 

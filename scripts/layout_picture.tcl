@@ -38,5 +38,6 @@ read_def $def
 # Draw and save
 puts "layout_picture: drawing $def"
 set supplies [expr {[info exists ::env(PICTURE_SUPPLIES)] && $::env(PICTURE_SUPPLIES)}]
-save_image -width 1400 -display_option [list Nets/Power $supplies] -display_option [list Nets/Ground $supplies] $picture
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+save_image -width $width -display_option [list Nets/Power $supplies] -display_option [list Nets/Ground $supplies] $picture
 puts "layout_picture: wrote $picture"

@@ -1,0 +1,72 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS with 5% derates and the specification's uncertainty; hold is the
+worse of SS and FF where both were read. Area is the standard-cell area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`01_trial_synthesis`
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile 5,679
+   * - :doc:`02_tile_first_layout`
+     - ``rtu_tile``
+     - finish
+     - +25.9
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 7,035
+   * - :doc:`02_tile_first_layout` (hold at both corners)
+     - ``rtu_tile``
+     - finish
+     - +26.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 7,005
+   * - :doc:`03_first_bench_pass`
+     - both
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`04_top_placement_and_route` (first)
+     - ``rtu``
+     - place
+     - -481
+     - -191,456
+     - -5.4
+     - 
+     - 
+     - 
+   * - :doc:`04_top_placement_and_route` (best)
+     - ``rtu``
+     - route
+     - -71.9
+     - -2,753
+     - 0.0 (FF)
+     - 0
+     - 95
+     - 

@@ -1,0 +1,88 @@
+# Madiun-RTU
+
+Madiun-RTU is the space-time BVH traversal engine of a GPU ray-tracing core. It walks a bounding volume hierarchy
+whose nodes split space or time for up to 96 rays at once, tests four children of a node a cycle per tile with
+directed-rounding 1-8-10 arithmetic, keeps per-ray stacks in SRAM, and streams leaf candidates to the intersection
+unit. It is hardened on ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) in two levels: a tile `rtu_tile`,
+placed 12 times, and the top `rtu` with its 12 stack SRAMs.
+
+![Placed top: west strip, 3 x 4 tiles, SRAM columns in the east strip](doc/images/rtu_placed.png)
+
+The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/scan_stitch.def`.
+
+**Status: not signed off.** Both levels are synthesized and placed at full size from this repository, the tile is
+routed, and the benches pass. The open items are listed in `signoff/pending` and below.
+
+## Targets and results
+
+Figures come from the runs recorded in `runs/` at commit `b80e7ed` and later; a figure marked with a run name was
+read from that run. Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own
+extraction; no whole sign-off run has been made yet.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +26.7 ps routed; top -25.6 ps placed, -71.9 ps routed (28 endpoints) | runs 02, 04 |
+| Hold | >= 0 at SS and FF | tile +19.1 / +4.6 ps; top +18.6 / 0.0 ps routed | runs 02, 04 |
+| Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
+| Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
+| Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
+| SLVT share | <= 28% of cells at each level | tile 1.1%, top 0.6% (synthesized netlists) | `make netlist-tile`, `netlist-top` |
+| Tile utilization | 68% routed | 67.4% | run 02 (outline reset from the first routed tile) |
+| Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make top-floorplan` report |
+| Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
+| Flop skew, top and tiles | <= 120 ps | not measured on the routed layout; after the tree the top's flops arrive at 630 to 659 ps and the tiles' about 25 ps earlier | run 04 |
+| Static IR drop | 1% tile, 2% top | not run | |
+| Router violations | 0 | tile 0, top 94 | runs 02, 04 |
+| Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
+| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 17 of 20; tile 17 of 30 (open) | sign-off mutants |
+| Equivalence | synthesized netlist equal to the RTL | proved at both levels | `make equiv-tile`, `equiv-top` |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface, arithmetic and review table, with the second review round (S1 to S4) and the review of
+  the plan's own changes (C1 to C10).
+- Reference model and generated case sets. RTL of both levels at full size, 12 tiles. The benches pass with the
+  fairness assertion on, at 12 tiles and at 14.
+- The tile goes to GDS with positive setup and hold at SS and FF and no router violation.
+- The top places within the 5% target (-25.6 ps) and routes without overflow.
+
+Open (each is in `signoff/pending` or below):
+
+- The routed top misses setup by 72 ps (port paths and the stack-pointer-to-SRAM-address paths) and has 94 router
+  violations at the pin columns of the tiles and SRAMs.
+- The tile bench catches 17 of 30 drawn mutants; the survivors are rounding and infinity cases of the child tester.
+- No whole sign-off run at either level yet, so DRC, LVS, antennas, IR drop, power, crossings on the final netlist,
+  gate-level simulation and the timing views are unjudged. The project's own scripts for flat timing, skew, scan
+  shift and four-state reset simulation are not written yet.
+- The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because
+  the throughput requirement cannot be met below 11 tiles with this loop (see `runs/01_trial_synthesis.rst`).
+- RTL freeze is not declared.
+
+## Using the repository
+
+You need the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator and Python 3. Make `build/` a link
+to a folder outside the checkout (for example under `/var/cache`).
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, the layout flow of both levels and the early sign-off on the placed layouts |
+| `make bench` | all bench runs in the simulator (`tb/run.sh`) |
+| `make synth-tile`, `make synth-top` | synthesis of a level |
+| `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, finish), restarting from the stage before |
+| `make signoff` | both levels to GDS and a whole sign-off run of each (outside CI) |
+| `python3 -m model.generate` | writes the case sets in `tests/cases` again |
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and the changes from the first
+  architecture.
+- [doc/interface.rst](doc/interface.rst): ports, records, ring registers and what happens where requests meet.
+- [doc/arithmetic.rst](doc/arithmetic.rst): the bit-exact slab arithmetic.
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [runs/README.rst](runs/README.rst): the table of runs and a record of each that decided something.
+- [tb/README.rst](tb/README.rst), [flow/README.rst](flow/README.rst), [tools/README.rst](tools/README.rst).

@@ -52,7 +52,7 @@ foreach macro $settings(libraries,memories) {
 }
 foreach block $settings(libraries,blocks) {
   lappend lefs [flow::block_file $block .lef]
-  set stream [flow::block_file $block .gds]
+  set stream [file join [file dirname [flow::block_file $block .lef]] finish.gds]
   if {![file exists $stream]} {
     error "no layout of $block: $stream"
   }

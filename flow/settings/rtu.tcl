@@ -152,7 +152,9 @@ set settings(route,routed_hold_margin) 3
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.
 set settings(finish,fillers) {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}
-set settings(finish,view_corners) {}
+
+# Hand-off views of the block, one session a corner
+set settings(finish,view_corners) {SS TT FF}
 
 # Scan
 # Chains of the top's own flops by root clock: {clock, number of chains}; they take the last scan ports.

@@ -205,8 +205,9 @@ Slots
 -----
 
 A slot number is ``{local[2:0], tile[3:0]}``, so the eight slots of a tile are 16 apart. Numbers whose tile field is
-``TILES`` or more do not exist. A slot is free until a ray is accepted into it and free again in the cycle after its
-completion is transferred on ``done``. While busy, a slot has at most one node request outstanding.
+``TILES`` or more do not exist. A slot is free until a ray is accepted into it and free again after its completion is
+transferred on ``done``. The freed slot reaches intake in time for ``ray_ready`` to rise at the fourth rising edge
+after the completion transfer. While busy, a slot has at most one node request outstanding.
 
 Normal operation
 ----------------
@@ -261,7 +262,7 @@ Ordering and conflicts
      - every leaf candidate of a ray is transferred before its completion is offered (a per-slot count of leaves in
        flight gates the completion).
    * - slot reuse
-     - a slot freed by a completion transfer can take a new ray from the next cycles on. Its stack pointer, overflow
+     - a slot freed by a completion transfer can take a new ray from the fourth edge after the transfer on. Its stack pointer, overflow
        flag and leaf count restart at zero when the new ray is accepted.
    * - node return for a free slot
      - accepted and discarded.

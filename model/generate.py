@@ -7,11 +7,11 @@ import random
 import sys
 from fractions import Fraction
 
-from .formats import (RESULT_POP, TILE_NODE, TILE_RAY, TILE_UPDATE, Ray, expect_completion_line,
+from .formats import (RESULT_POP, TILE_NODE, TILE_RAY, TILE_UPDATE, Node, Ray, expect_completion_line,
                       expect_leaf_line, hex_line, tile_in_line, tile_out_line)
-from .r19 import POS_INF, f32_bits, f32_value
+from .r19 import POS_INF, f32_bits, f32_value, is_inf, r19_value
 from .scene import (NODE_BYTES, TIME_SPAN, Builder, Primitive, exact_ray_hits_box, make_node)
-from .slab import CHILD_INTERNAL, CHILD_LEAF
+from .slab import CHILD_INTERNAL, CHILD_LEAF, child_test, node_setup
 from .traversal import test_node, trace_ray
 
 F32_POS_INF = 0x7F800000
@@ -173,7 +173,7 @@ def box(x_low, x_high, y_low=-4.0, y_high=4.0, z_low=-4.0, z_high=4.0):
 
 
 def case_stack_edges(folder):
-    """Chains that leave 28 to 31 entries on the stack before a node with four leaf hits."""
+    """Chains that leave 28 to 31 entries on the stack before a node with four leaf hits, and shorter rays."""
     nodes = [None, None]
     leaf_counter = [0x2000]
 
@@ -249,13 +249,49 @@ def case_stack_edges(folder):
         if trace.max_depth != 32:
             raise AssertionError("ray {} does not fill the stack".format(ray.tag))
     summary["depths_before_leaf_node"] = " ".join(str(depth) for depth in edges)
+
+    # Add rays that start inside each chain, past the siblings of its first levels, and so stay below the limit
+    for index, time in enumerate(times):
+        for start_x, tag in ((9.75, 32 + index), (19.75, 48 + index)):
+            ray = make_ray((start_x, 0.25, -0.5), (1.0, 0.01, -0.005), time + 2, tag)
+            trace = trace_ray(ray, nodes)
+            if trace.overflow or trace.max_depth < 16:
+                raise AssertionError("ray {} should fill {} entries without overflow".format(tag, trace.max_depth))
+            rays.append(ray)
+    summary["rays"] = len(rays)
     write_case(folder, "stack_edges", scene_files(nodes, rays, summary), summary)
 
 
 # Axis-parallel rays on shared faces
 
+AXIS_PARALLEL_FACES = (100, 0, 200)
+AXIS_PARALLEL_ROTATIONS = 12
+
+
+def axis_parallel_ray(rng, axis, face_q, zero, variant, tag, origin, unit):
+    """A ray with a zero direction component on one axis, lying on a face of the node's children."""
+    time = (TIME_SPAN * (2 * axis + 1)) // 8
+    ray_origin = [0.0, 0.0, 0.0]
+    direction = [0.0, 0.0, 0.0]
+    arrival = rng.uniform(20.0, 60.0)
+    for other in range(3):
+        if other == axis:
+            continue
+        inside = origin + rng.uniform(20, 230) * unit
+        direction[other] = rng.choice((-1.0, 1.0)) * rng.uniform(0.5, 2.0)
+        ray_origin[other] = inside - direction[other] * arrival
+    ray_origin[axis] = origin + face_q * unit
+    direction[axis] = zero
+    tmax = None if variant == 0 else 200.0
+    return make_ray(ray_origin, direction, time + variant, tag, tmax=tmax)
+
+
 def case_axis_parallel(folder):
-    """Rays with one zero direction component that lie on the face two children share."""
+    """Rays with one zero direction component that lie on the face two children share, in rotated blocks.
+
+    Each block holds the 36 kinds once, rotated by one place from the block before, so that blocks offered one at a
+    time to an empty engine that takes the lowest free slot put every kind on every tile.
+    """
     nodes = [None]
     origin = 5.0
     unit = 0.125
@@ -276,27 +312,18 @@ def case_axis_parallel(folder):
     root_specs = [(whole[0], whole[1], 64 * axis, 64 * axis + 63, face_nodes[axis], CHILD_INTERNAL)
                   for axis in range(3)]
     nodes[0] = make_node(root_specs)
+    kinds = [(axis, face_q, zero, variant) for axis in range(3) for face_q in AXIS_PARALLEL_FACES
+             for zero in (0.0, -0.0) for variant in range(2)]
     rays = []
     rng = random.Random(404)
-    for axis in range(3):
-        time = (TIME_SPAN * (2 * axis + 1)) // 8
-        for face_q in (100, 0, 200):
-            for zero in (0.0, -0.0):
-                for variant in range(2):
-                    ray_origin = [0.0, 0.0, 0.0]
-                    direction = [0.0, 0.0, 0.0]
-                    arrival = rng.uniform(20.0, 60.0)
-                    for other in range(3):
-                        if other == axis:
-                            continue
-                        inside = origin + rng.uniform(20, 230) * unit
-                        direction[other] = rng.choice((-1.0, 1.0)) * rng.uniform(0.5, 2.0)
-                        ray_origin[other] = inside - direction[other] * arrival
-                    ray_origin[axis] = origin + face_q * unit
-                    direction[axis] = zero
-                    tmax = None if variant == 0 else 200.0
-                    rays.append(make_ray(ray_origin, direction, time + variant, len(rays), tmax=tmax))
-    summary = {"nodes": len(nodes), "rays": len(rays)}
+    for kind in kinds:
+        rays.append(axis_parallel_ray(rng, *kind, len(rays), origin, unit))
+    rng = random.Random(405)
+    for rotation in range(1, AXIS_PARALLEL_ROTATIONS):
+        for position in range(len(kinds)):
+            kind = kinds[(position + rotation) % len(kinds)]
+            rays.append(axis_parallel_ray(rng, *kind, len(rays), origin, unit))
+    summary = {"nodes": len(nodes), "rays": len(rays), "block": len(kinds)}
     for ray in rays:
         trace = trace_ray(ray, nodes)
         face = f32_value(ray.origin[[index for index in range(3) if ray.inverse[index] in
@@ -372,6 +399,163 @@ def crafted_node(rng, ray, hits):
 
 
 CHILD_EMPTY_VALUES = (0, 3, 0x80, 0xFF)
+TILE_CORNER_NODES = 1600
+
+# Arithmetic corners for the tile bench
+
+def corner_f32(rng, low_exponent=-150, high_exponent=129):
+    """Any FP32 value but NaN, with zeros, subnormals and infinities often."""
+    sign = rng.randrange(2) << 31
+    choice = rng.random()
+    if choice < 0.06:
+        return sign
+    if choice < 0.12:
+        return sign | F32_POS_INF
+    if choice < 0.18:
+        return sign | rng.randrange(1, 1 << 23)
+    biased = max(1, min(254, rng.randrange(low_exponent, high_exponent) + 127))
+    fraction = rng.choice((0, (1 << 23) - 1, rng.randrange(1 << 23), rng.randrange(1 << 10) << 13))
+    return sign | biased << 23 | fraction
+
+
+def corner_inverse(rng):
+    choice = rng.random()
+    if choice < 0.2:
+        return rng.choice((F32_POS_INF, F32_NEG_INF))
+    if choice < 0.3:
+        return rng.choice((0, 0x80000000))
+    if choice < 0.6:
+        return corner_f32(rng, -12, 12)
+    return corner_f32(rng)
+
+
+def corner_axis(rng):
+    """Ray origin, node origin, scale exponent and inverse direction of one axis, aimed at one corner."""
+    kind = rng.randrange(7)
+    inverse = corner_inverse(rng)
+    if kind == 0:
+        # Ray origin on a grid point or half way between two
+        node_origin = f32_bits(rng.uniform(-1000.0, 1000.0))
+        scale = rng.randrange(-6, 4)
+        cell = Fraction(rng.randrange(-2, 258)) + rng.choice((0, 0, Fraction(1, 2)))
+        origin = f32_bits(float(f32_value(node_origin) + cell * Fraction(2) ** scale))
+        return origin, node_origin, scale, inverse
+    if kind == 1:
+        # A difference of a few units of the last place, scaled up or down to the edges of the range
+        node_origin = corner_f32(rng, -40, 40) & 0x7FFFFFFF
+        if node_origin >= F32_POS_INF or node_origin == 0:
+            node_origin = f32_bits(rng.uniform(1.0, 100.0))
+        origin = max(0, min(0x7F7FFFFF, node_origin + rng.randrange(-6, 7)))
+        if rng.random() < 0.5:
+            origin, node_origin = origin | 0x80000000, node_origin | 0x80000000
+        return origin, node_origin, rng.randrange(-128, 128), inverse
+    if kind == 2:
+        # Origins far apart, with the scale pushing the offset towards overflow
+        origin = rng.choice((0x7F7FFFFF, 0xFF7FFFFF, corner_f32(rng, 100, 128)))
+        node_origin = rng.choice((0xFF7FFFFF, 0x7F7FFFFF, 0, corner_f32(rng, 100, 128)))
+        return origin, node_origin, rng.randrange(-128, -90), inverse
+    if kind == 3:
+        # Infinite origins, including the undefined difference of two equal infinities
+        origin = rng.choice((F32_POS_INF, F32_NEG_INF, corner_f32(rng, -10, 10)))
+        node_origin = rng.choice((F32_POS_INF, F32_NEG_INF, corner_f32(rng, -10, 10)))
+        if origin & 0x7FFFFFFF != F32_POS_INF and node_origin & 0x7FFFFFFF != F32_POS_INF:
+            origin = F32_NEG_INF
+        return origin, node_origin, rng.randrange(-20, 21), inverse
+    if kind == 4:
+        # Steps at the edges of the exponent range
+        origin = f32_bits(rng.uniform(-50.0, 300.0))
+        node_origin = f32_bits(rng.uniform(-50.0, 50.0))
+        inverse = rng.choice((corner_f32(rng, 100, 128), corner_f32(rng, -150, -100), 0x00000001, 0x807FFFFF,
+                              0x7F7FFFFF, 0xFF7FFFFF))
+        return origin, node_origin, rng.choice((-128, 127, rng.randrange(-128, 128))), inverse
+    if kind == 5:
+        # An offset at the largest finite R19 magnitude, where a rounded-up difference carries into infinity
+        largest = 0x7F7FE000 + rng.choice((0, 0, -1, -2, 1))
+        return largest | rng.randrange(2) << 31, 0, 0, inverse
+    origin = corner_f32(rng) if rng.random() < 0.3 else corner_f32(rng, -20, 30)
+    node_origin = corner_f32(rng) if rng.random() < 0.3 else corner_f32(rng, -20, 30)
+    return origin, node_origin, rng.randrange(-128, 128), inverse
+
+
+def corner_bounds(rng, setup):
+    """Bounds of one axis: random, around the ray's offset, the whole range or inverted."""
+    choice = rng.random()
+    low, high = sorted((rng.randrange(256), rng.randrange(256)))
+    offset = r19_value(setup.u_down)
+    if choice < 0.35 and not isinstance(offset, float) and 0 <= offset <= 255:
+        near = math.floor(offset)
+        low = near if rng.random() < 0.5 else max(0, near - rng.randrange(4))
+        high = min(255, math.ceil(offset) + rng.choice((0, 0, 1, rng.randrange(8))))
+    elif choice < 0.45:
+        low, high = 0, 255
+    elif choice < 0.55:
+        low = high = rng.choice((0, 255, rng.randrange(256)))
+    elif choice < 0.6:
+        low, high = high, low
+    return low, high
+
+
+def r19_as_f32(bits):
+    if (bits >> 10) & 0xFF == 0:
+        return 0
+    return ((bits >> 18) & 1) << 31 | ((bits >> 10) & 0xFF) << 23 | (bits & 0x3FF) << 13
+
+
+def corner_case(rng):
+    """A ray and a node whose children meet arithmetic corners on one axis or on all three."""
+    tested = rng.randrange(3)
+    every_axis = rng.random() < 0.25
+    origin, node_origin, scales, inverse = [], [], [], []
+    for axis in range(3):
+        if axis == tested or every_axis:
+            values = corner_axis(rng)
+        else:
+            # Leave the axis unconstrained: inside the whole range, with an infinite step
+            values = (f32_bits(rng.uniform(1.0, 254.0)), 0, 0, rng.choice((F32_POS_INF, F32_NEG_INF)))
+        origin.append(values[0])
+        node_origin.append(values[1])
+        scales.append(values[2])
+        inverse.append(values[3])
+    time = rng.randrange(1 << 16)
+    tmin = rng.choice((F32_NEG_INF, F32_NEG_INF, 0, 0x80000000, corner_f32(rng, -10, 10)))
+    tmax = rng.choice((F32_POS_INF, F32_POS_INF, corner_f32(rng, -10, 20)))
+    if tmax & 0x7FFFFFFF > F32_POS_INF:
+        tmax = F32_POS_INF
+    ray = Ray(tuple(origin), tuple(inverse), tmin, tmax, time, 0)
+    node = Node(tuple(node_origin), tuple(scales), time, 0xFFFF)
+    setups = node_setup(node, ray)
+    for child in node.children:
+        bounds = []
+        for axis in range(3):
+            if axis == tested or every_axis:
+                bounds.extend(corner_bounds(rng, setups[axis]))
+            else:
+                bounds.extend((0, 255))
+        child.bounds = tuple(bounds)
+        child.time_low, child.time_high = 0, 255
+        child.type = rng.choice((CHILD_INTERNAL, CHILD_LEAF, CHILD_LEAF, CHILD_INTERNAL, 0))
+        child.reference = rng.randrange(1 << 32)
+
+    # Put t-min or t-max on a plane of the first child, so that one rounding step decides the hit
+    choice = rng.random()
+    outcome = child_test(node, node.children[0], ray, setups=setups)
+    if choice < 0.25 and not is_inf(r19_value(outcome.far[tested])):
+        ray.tmin = r19_as_f32(r19_neighbour(outcome.far[tested], rng.choice((0, 0, 1))))
+    elif choice < 0.4 and not is_inf(r19_value(outcome.near[tested])):
+        ray.tmax = r19_as_f32(r19_neighbour(outcome.near[tested], -rng.choice((0, 0, 1))))
+    return node, ray
+
+
+def r19_neighbour(bits, direction):
+    """The next R19 value above (1) or below (-1) a finite one, or the value itself (0)."""
+    if direction == 0:
+        return bits
+    if bits == 0:
+        return 1 << 10 if direction > 0 else 1 << 18 | 1 << 10
+    magnitude_up = (direction > 0) != bool(bits >> 18)
+    moved = bits + 1 if magnitude_up else bits - 1
+    return 0 if moved & 0x3FFFF < 1 << 10 else moved
+
 
 
 def case_tile(folder):
@@ -435,7 +619,21 @@ def case_tile(folder):
                 send_node(slot, upcoming)
             continue
         send_node(slot, crafted_node(rng, rays[slot], rng.randrange(5)))
+
+    # Add arithmetic corners, each node after a ray write of its own
+    corner_rng = random.Random(506)
+    corner_hits = 0
+    for index in range(TILE_CORNER_NODES):
+        slot = index % 8
+        node, ray = corner_case(corner_rng)
+        rays[slot] = ray
+        original_tmax[slot] = ray.tmax
+        lines_in.append(hex_line(tile_in_line(TILE_RAY, slot, ray.pack() & ((1 << 272) - 1)), 576))
+        before = len(lines_out)
+        send_node(slot, node)
+        corner_hits += int(not lines_out[before].startswith("12"))
     summary = {"lines_in": len(lines_in), "results": len(lines_out), "updates": updates,
+               "corner_nodes": TILE_CORNER_NODES, "corner_nodes_with_hits": corner_hits,
                "nodes_changed_by_updates": counters["update_sensitive"], "nodes_with_ties": counters["ties"],
                "hit_histogram": "/".join(str(count) for count in hit_counts)}
     write_case(folder, "tile", {"tile_in.hex": lines_in, "tile_out.hex": lines_out}, summary)

@@ -13,6 +13,13 @@
   localparam int WINDOW_CYCLES = 3000;
   localparam int FILL_CYCLES = 200;
   localparam int RING_PERIOD_PS = 10000;
+  localparam int RING_FAST_PS = 700;
+  localparam int RING_FAST_PERIODS [8] = '{700, 530, 410, 620, 470, 350, 680, 590};
+  localparam int RING_FAST_WRITES = 8;
+  localparam int CROSSING_CYCLES = 40;
+  localparam int READY_LAG = 4;
+  localparam int AXIS_WAVE = 36;
+  localparam int LEAF_QUEUE_HELD = 4;
   localparam logic [31:0] ROOT_ADDRESS = 32'h4000_0000;
   localparam logic [31:0] ROOT_MOVED = 32'h6000_0000;
   localparam int RING_IDLE_END = 8;
@@ -176,6 +183,35 @@
   int stall_requests [2];
   bit high_tile_seen = 1'b0;
 
+  // Ray intake check
+  bit ready_check = 1'b0;
+  bit ready_arm_pending = 1'b0;
+  int ready_low_run = 0;
+  int ready_low_longest = 0;
+
+  // Coverage of the directed runs
+  bit axis_seen [16][3][2];
+  longint instance_accept_cycle [INSTANCES];
+  longint instance_done_cycle [INSTANCES];
+  bit instance_overflow [INSTANCES];
+
+  // Leaf round-robin check
+  bit leaf_hold = 1'b0;
+  bit fairness_armed = 1'b0;
+  bit fairness_waiting [16];
+  int fairness_first [16];
+  int fairness_leaves = 0;
+
+  // Row alternation check
+  int return_hold_row = -1;
+  int return_only_row = -1;
+  bit row_window = 1'b0;
+  int row_window_taken [2];
+  int row_last_port = -1;
+  bit row_other_broken [2];
+  int row_window_rays = 0;
+  int row_checked_pairs = 0;
+
   // Previous samples
   int reset_run = 0;
   int reset_run_before = 0;
@@ -204,6 +240,7 @@
   int ring_frames_done = 0;
   logic [7:0] ring_result [6];
   int ring_reset_cycles = 0;
+  int ring_period_ps = RING_PERIOD_PS;
   int ring_idle_run = 0;
   int ring_frames_cut = 0;
   bit ring_last_in_reset = 1'b0;
@@ -547,7 +584,11 @@
       check_limit(index[port], leaf_data[port]);
       if (slot[3:0] >= 4'd12)
         high_tile_seen = 1'b1;
+      if (fairness_armed && fairness_waiting[slot[3:0]] && fairness_first[slot[3:0]] < 0)
+        fairness_first[slot[3:0]] = fairness_leaves;
     end
+    if (fairness_armed)
+      fairness_leaves += int'(transfer[0]) + int'(transfer[1]);
     if (index[0] >= 0 && index[0] == index[1]) begin
       same_cycle_pairs++;
       check_leaves(index[0], leaf_data[0], 1'b1, leaf_data[1]);
@@ -618,6 +659,11 @@
       overflow_completions++;
     if (slot[3:0] >= 4'd12)
       high_tile_seen = 1'b1;
+    instance_done_cycle[index] = cycle;
+    instance_overflow[index] = done_data[23];
+    for (int axis = 0; axis < 3; axis++)
+      if (ray_file[ray][96 + 32 * axis +: 31] == 31'h7F80_0000)
+        axis_seen[slot[3:0]][axis][ray_file[ray][96 + 32 * axis + 31]] = 1'b1;
     slot_active[slot] = 1'b0;
     slot_instance[slot] = -1;
     instance_state[index] = INSTANCE_DONE;
@@ -646,6 +692,8 @@
       fail($sformatf("nreq%0d: slot %0d asks again with a request outstanding", port, slot));
     line = -1;
     if (!slot_active[slot]) begin
+      if (return_only_row >= 0 && slot % 4 == return_only_row)
+        row_window_rays++;
       if (address != root_address)
         fail($sformatf("nreq%0d: first request of slot %0d is %h, not the root %h", port, slot, address, root_address));
       line = 0;
@@ -700,19 +748,30 @@
     return_entry[port] = -1;
   endtask
 
+  // Offer due nodes, held back or picked by row in the row contention rounds
+  function automatic bit return_allowed(input int entry);
+    if (!pending_used[entry] || pending_due[entry] > cycle || entry == return_entry[0] || entry == return_entry[1])
+      return 1'b0;
+    if (return_hold_row >= 0 && pending_slot[entry] % 4 == return_hold_row)
+      return 1'b0;
+    if (return_only_row >= 0 && pending_slot[entry] % 4 != return_only_row)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Pick a due node for a return port
   function automatic int pick_return();
     int count;
     int choice;
     count = 0;
     for (int i = 0; i < PENDING; i++)
-      if (pending_used[i] && pending_due[i] <= cycle && i != return_entry[0] && i != return_entry[1])
+      if (return_allowed(i))
         count++;
     if (count == 0)
       return -1;
     choice = random_range(0, count - 1);
     for (int i = 0; i < PENDING; i++)
-      if (pending_used[i] && pending_due[i] <= cycle && i != return_entry[0] && i != return_entry[1]) begin
+      if (return_allowed(i)) begin
         if (choice == 0)
           return i;
         choice--;
@@ -730,6 +789,35 @@
     nret_valid[port] <= 1'b1;
     nret_slot[port] <= 7'(pending_slot[entry]);
     nret_data[port] <= data;
+  endtask
+
+  // Check that the two return ports alternate on one row
+  // In a window the memory offers returns of one row only, so once each port has taken two of them, both ports'
+  // entries are for that row. A port that takes two returns while the other stays full throughout has won the row
+  // twice in a row.
+  task automatic check_row_alternation(input bit [1:0] transfer);
+    bit [1:0] refused;
+    refused = nret_valid & ~nret_ready;
+    for (int port = 0; port < 2; port++)
+      if (!refused[port])
+        row_other_broken[port] = 1'b1;
+    if (transfer == 2'b11)
+      row_last_port = -1;
+    else if (transfer != 2'b00) begin
+      for (int port = 0; port < 2; port++)
+        if (transfer[port]) begin
+          if (row_window_taken[0] >= 2 && row_window_taken[1] >= 2) begin
+            if (row_last_port == port && !row_other_broken[1 - port])
+              fail($sformatf("nret%0d took two returns for row %0d while nret%0d waited full with one for the same row", port, return_only_row, 1 - port));
+            else if (refused[1 - port])
+              row_checked_pairs++;
+          end
+          row_last_port = port;
+          row_other_broken[1 - port] = 1'b0;
+        end
+    end
+    for (int port = 0; port < 2; port++)
+      row_window_taken[port] += int'(transfer[port]);
   endtask
 
   // Drop everything in flight at a core reset
@@ -849,6 +937,8 @@
     for (int port = 0; port < 2; port++)
       if (return_transfer[port])
         take_return(port);
+    if (row_window)
+      check_row_alternation(return_transfer);
 
     // Take leaves and completions
     take_leaves(leaf_transfer);
@@ -859,6 +949,7 @@
     if (ray_transfer) begin
       index = offered_instance;
       instance_state[index] = INSTANCE_FLYING;
+      instance_accept_cycle[index] = cycle;
       offered_instance = -1;
       in_flight++;
       rays_accepted++;
@@ -872,6 +963,23 @@
       if (full_load_cycle < 0)
         full_load_cycle = cycle;
     end
+
+    // Check that ray_ready is high while fewer than the full load of rays are in flight
+    // A completion frees its slot a few cycles after its transfer, so ray_ready may stay low for READY_LAG edges.
+    if (ready_arm_pending && rst_n && ray_ready === 1'b1) begin
+      ready_arm_pending = 1'b0;
+      ready_check = 1'b1;
+      ready_low_run = 0;
+    end
+    if (ready_check && rst_n && in_flight < FULL_LOAD && ray_ready !== 1'b1) begin
+      ready_low_run++;
+      if (ready_low_run > ready_low_longest)
+        ready_low_longest = ready_low_run;
+      if (ready_low_run == READY_LAG + 1)
+        fail($sformatf("ray_ready low for %0d edges with %0d rays in flight", ready_low_run, in_flight));
+    end
+    else
+      ready_low_run = 0;
 
     // Count the throughput window
     if (window_start < 0 && window_armed >= 0 && ((full_load_cycle >= 0 && cycle >= full_load_cycle + FILL_CYCLES) || cycle >= window_armed + 1500))
@@ -953,7 +1061,9 @@
     end
 
     // Set east readiness
-    if (leaf_pattern)
+    if (leaf_hold)
+      leaf_ready <= 2'b00;
+    else if (leaf_pattern)
       leaf_ready <= (cycle % 30 < 20) ? 2'b00 : 2'b11;
     else if (east_random_stalls)
       leaf_ready <= {random_range(0, 3) != 0, random_range(0, 3) != 0};
@@ -1129,12 +1239,23 @@
     value = frame_data(forwarded);
   endtask
 
+  // Write a register, and follow CONTROL.run with the ray_ready check
   task automatic ring_write(input logic [6:0] index, input logic [31:0] value);
     logic [7:0] forwarded [6];
+    if (index == REGISTER_CONTROL)
+      stop_ready_check();
     ring_frame(8'd0, {1'b1, index}, value, 0, forwarded);
     if (frame_data(forwarded) !== value)
       fail($sformatf("write frame data forwarded as %h, sent %h", frame_data(forwarded), value));
+    if (index == REGISTER_CONTROL && value[0])
+      ready_arm_pending = 1'b1;
   endtask
+
+  function automatic void stop_ready_check();
+    ready_check = 1'b0;
+    ready_arm_pending = 1'b0;
+    ready_low_run = 0;
+  endfunction
 
   task automatic ring_write_spaced(input logic [6:0] index, input logic [31:0] value, input int gap);
     logic [7:0] forwarded [6];
@@ -1246,6 +1367,7 @@
     ring_expect(REGISTER_STATUS, 32'h0000_0002, "STATUS");
     ring_expect(REGISTER_ID, ID_VALUE, "ID");
     note($sformatf("%0d rays, %0d node returns, %0d leaves (%0d pairs of one ray in one cycle), %0d overflows, %0d updates, peak %0d rays in flight", rays_completed, returns_counted, leaves_seen, same_cycle_pairs, overflow_completions, updates_sent, in_flight_peak));
+    note($sformatf("%0d cycles at full load, ray_ready low at most %0d edges in a row below it", full_load_cycles, ready_low_longest));
   endtask
 
   // Run the queued rays to the end
@@ -1378,6 +1500,8 @@
         fail($sformatf("port %0d carried only %0d requests while port %0d was stalled", 1 - port, stall_requests[1 - port] - carried_before[1 - port], port));
     end
     wait_cycles(600);
+    if (!both)
+      row_contention();
     intake_enable = 1'b0;
     intake_repeat = 1'b0;
     offer_queue.delete();
@@ -1405,6 +1529,8 @@
     leaf_pattern = 1'b1;
     run_rays(15000);
     leaf_pattern = 1'b0;
+    check_counters();
+    leaf_round_robin();
     check_counters();
   endtask
 
@@ -1462,6 +1588,7 @@
     @(negedge clk);
     note($sformatf("core reset from cycle %0d for %0d cycles with %0d rays in flight and %0d returns pending", cycle, length, in_flight, pending_count));
     expect_halt = 1'b1;
+    stop_ready_check();
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
@@ -1591,6 +1718,7 @@
     ring_send_byte.push_back(8'h80);
     ring_send_gap.push_back(0);
     wait_ring_byte(2);
+    stop_ready_check();
     ring_rst_n = 1'b0;
     repeat (3) @(negedge ring_clk);
 
@@ -1639,6 +1767,7 @@
     ring_send_byte.push_back(8'h80);
     ring_send_gap.push_back(0);
     repeat (4) @(negedge ring_clk);
+    stop_ready_check();
     ring_rst_n = 1'b0;
     ring_send_byte.push_back(8'h33);
     ring_send_gap.push_back(0);
@@ -1744,6 +1873,258 @@
     wait_quiet(15000);
     intake_enable = 1'b0;
     check_counters();
+    ring_fast_clock();
+  endtask
+
+  // Axis-parallel rays in waves, so that every tile meets every kind
+  task automatic test_axis_parallel();
+    int missing;
+    load_cases("axis_parallel");
+    start_engine();
+    for (int first = 0; first < ray_count; first += AXIS_WAVE) begin
+      for (int ray = first; ray < first + AXIS_WAVE && ray < ray_count; ray++)
+        offer_queue.push_back(ray);
+      run_rays(3000);
+    end
+
+    // Check that each tile completed rays parallel to every axis with both signs of zero
+    missing = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int axis = 0; axis < 3; axis++)
+        for (int sign = 0; sign < 2; sign++)
+          if (!axis_seen[tile][axis][sign]) begin
+            missing++;
+            if (missing <= 5)
+              note($sformatf("  tile %0d saw no ray parallel to axis %0d with inverse direction %s infinity", tile, axis, sign ? "minus" : "plus"));
+          end
+    if (missing != 0)
+      fail($sformatf("%0d of %0d tile, axis and sign combinations were never exercised", missing, TILES * 6));
+    else
+      note($sformatf("every tile completed rays parallel to each axis with both signs of zero, %0d waves", (ray_count + AXIS_WAVE - 1) / AXIS_WAVE));
+    return_to_free_slots();
+    check_counters();
+  endtask
+
+  // Queue a full load in which, with slots taken lowest first, each tile gets one overflowing ray among clean ones
+  // The overflowing ray takes a different local slot in each tile, so every local slot once holds the only ray of its
+  // tile whose pushes are dropped.
+  task automatic queue_one_overflow_per_tile();
+    int overflowing [$];
+    int clean [$];
+    int tile;
+    int local_slot;
+    for (int ray = 0; ray < ray_count; ray++)
+      if (ray_overflow[ray])
+        overflowing.push_back(ray);
+      else
+        clean.push_back(ray);
+    if (overflowing.size() == 0 || clean.size() == 0) begin
+      fail("the stack_edges set needs rays with and without overflow");
+      return;
+    end
+    for (int position = 0; position < FULL_LOAD; position++) begin
+      tile = position % TILES;
+      local_slot = position / TILES;
+      if (local_slot == tile % 8)
+        offer_queue.push_back(overflowing[position % overflowing.size()]);
+      else
+        offer_queue.push_back(clean[position % clean.size()]);
+    end
+  endtask
+
+  // Deep stacks, with rays that overflow next to rays that do not in the same tile
+  task automatic test_stack_edges();
+    int mixed;
+    bit tile_mixed [16];
+    load_cases("stack_edges");
+    start_engine();
+    queue_one_overflow_per_tile();
+    queue_all_rays();
+    run_rays(20000);
+
+    // Find tiles where an overflowing and a clean ray were in flight together
+    for (int tile = 0; tile < 16; tile++)
+      tile_mixed[tile] = 1'b0;
+    for (int a = 0; a < instance_count; a++)
+      for (int b = 0; b < instance_count; b++)
+        if (instance_state[a] == INSTANCE_DONE && instance_state[b] == INSTANCE_DONE && instance_overflow[a] && !instance_overflow[b]
+            && instance_slot[a] % 16 == instance_slot[b] % 16 && instance_accept_cycle[a] < instance_done_cycle[b]
+            && instance_accept_cycle[b] < instance_done_cycle[a])
+          tile_mixed[instance_slot[a] % 16] = 1'b1;
+    mixed = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      mixed += int'(tile_mixed[tile]);
+    note($sformatf("%0d of %0d tiles held an overflowing and a clean ray at once", mixed, TILES));
+    if (mixed != TILES)
+      fail("some tiles never held an overflowing and a clean ray at once");
+    return_to_free_slots();
+    check_counters();
+  endtask
+
+  // Change the ring period between frames, so that the crossings meet clk at many phases
+  task automatic ring_fast_period(input int choice);
+    @(negedge ring_clk);
+    ring_period_ps = RING_FAST_PERIODS[choice % 8];
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  // Run the ring faster than the core clock and check that every write crosses
+  task automatic ring_fast_clock();
+    logic [31:0] root;
+    int accepted_before;
+    int next_ray;
+    note($sformatf("ring_clk period %0d ps and shorter from cycle %0d", RING_FAST_PS, cycle));
+    @(negedge ring_clk);
+    ring_period_ps = RING_FAST_PS;
+    repeat (4) @(negedge ring_clk);
+    ring_expect(REGISTER_ID, ID_VALUE, "ID with the fast ring clock");
+    ring_expect(REGISTER_STATUS, 32'h0000_0002, "STATUS with the fast ring clock");
+    next_ray = 0;
+
+    // Move the root with every write, and check the first request of the rays that follow
+    for (int write = 0; write < RING_FAST_WRITES; write++) begin
+      ring_fast_period(write);
+      root = ROOT_ADDRESS + 32'(write + 1) * 32'h0010_0000;
+      ring_write(REGISTER_ROOT, root);
+      root_address = root;
+      wait_cycles(CROSSING_CYCLES);
+      for (int ray = 0; ray < 6; ray++) begin
+        offer_queue.push_back(next_ray);
+        next_ray = (next_ray + 1) % ray_count;
+      end
+      run_rays(3000);
+      ring_expect(REGISTER_ROOT, root, "ROOT with the fast ring clock");
+    end
+
+    // Stop and restart intake through CONTROL.run
+    for (int toggle = 0; toggle < 3; toggle++) begin
+      ring_fast_period(2 * toggle + 1);
+      ring_write(REGISTER_CONTROL, 32'd0);
+      wait_cycles(CROSSING_CYCLES);
+      accepted_before = rays_accepted;
+      offer_queue.push_back(next_ray);
+      next_ray = (next_ray + 1) % ray_count;
+      intake_enable = 1'b1;
+      wait_cycles(200);
+      if (rays_accepted != accepted_before)
+        fail("a ray was accepted after CONTROL.run = 0 was written with the fast ring clock");
+      ring_expect(REGISTER_CONTROL, 32'd0, "CONTROL with the fast ring clock");
+      ring_fast_period(2 * toggle + 2);
+      ring_write(REGISTER_CONTROL, 32'd1);
+      wait_quiet(3000);
+      intake_enable = 1'b0;
+      if (rays_accepted == accepted_before)
+        fail("no ray was accepted after CONTROL.run = 1 was written with the fast ring clock");
+    end
+    check_counters();
+    @(negedge ring_clk);
+    ring_period_ps = RING_PERIOD_PS;
+  endtask
+
+  // Hold both leaf ports until the engine stops fetching, then check the round-robin over the controllers
+  task automatic leaf_round_robin();
+    int quiet;
+    int waited;
+    int requests_before;
+    int waiting_tiles;
+    int bound;
+    int worst;
+    int worst_tile;
+    leaf_hold = 1'b1;
+    for (int ray = 0; ray < ray_count && offer_queue.size() < FULL_LOAD; ray++)
+      if (ray_leaves[ray] >= 2 && !ray_overflow[ray])
+        offer_queue.push_back(ray);
+    intake_enable = 1'b1;
+    waited = 0;
+    while ((offer_queue.size() != 0 || ray_valid) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    intake_enable = 1'b0;
+
+    // Wait until no request or return has moved for 100 cycles
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100 && waited < 6000) begin
+      requests_before = requests_seen;
+      wait_cycles(1);
+      waited++;
+      if (requests_seen == requests_before && pending_count == 0 && !nret_valid[0] && !nret_valid[1])
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 100)
+      fail("the engine kept fetching while both leaf ports were held low");
+
+    // Every tile with a busy slot now has a leaf waiting
+    waiting_tiles = 0;
+    for (int tile = 0; tile < 16; tile++) begin
+      fairness_waiting[tile] = 1'b0;
+      fairness_first[tile] = -1;
+    end
+    for (int slot = 0; slot < 128; slot++)
+      if (slot_active[slot] && !fairness_waiting[slot % 16]) begin
+        fairness_waiting[slot % 16] = 1'b1;
+        waiting_tiles++;
+      end
+    note($sformatf("leaf ports released at cycle %0d with %0d rays in flight on %0d tiles", cycle, in_flight, waiting_tiles));
+    if (waiting_tiles < TILES)
+      fail($sformatf("only %0d tiles hold leaves when the leaf ports are released", waiting_tiles));
+    fairness_leaves = 0;
+    fairness_armed = 1'b1;
+    leaf_hold = 1'b0;
+    wait_quiet(15000);
+    fairness_armed = 1'b0;
+
+    // Each tile's first leaf may follow the leaves the queue already held and one of every other tile
+    bound = LEAF_QUEUE_HELD + TILES - 1;
+    worst = 0;
+    worst_tile = -1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (!fairness_waiting[tile])
+        continue;
+      if (fairness_first[tile] < 0)
+        fail($sformatf("tile %0d held a leaf but none left after the release", tile));
+      else if (fairness_first[tile] > worst) begin
+        worst = fairness_first[tile];
+        worst_tile = tile;
+      end
+    end
+    note($sformatf("the first leaf of every waiting tile followed at most %0d others (tile %0d), bound %0d", worst, worst_tile, bound));
+    if (worst > bound)
+      fail($sformatf("tile %0d waited behind %0d leaves of other tiles after the release, more than %0d", worst_tile, worst, bound));
+  endtask
+
+  // Make both return ports contend for one row while new rays are written
+  task automatic row_contention();
+    int row;
+    for (int round = 0; round < 8; round++) begin
+      row = round % 4;
+
+      // Let completions free slots in every row, then hold the row's returns
+      intake_enable = 1'b0;
+      wait_cycles(80);
+      return_hold_row = row;
+      wait_cycles(80);
+
+      // Offer only the row's returns on both ports, and rays at the same time
+      return_hold_row = -1;
+      return_only_row = row;
+      row_window_taken[0] = 0;
+      row_window_taken[1] = 0;
+      row_last_port = -1;
+      row_window = 1'b1;
+      intake_enable = 1'b1;
+      wait_cycles(40);
+      row_window = 1'b0;
+      return_only_row = -1;
+    end
+    note($sformatf("row contention: %0d returns taken while the other port waited full, %0d rays started in the contended row meanwhile", row_checked_pairs, row_window_rays));
+    if (row_checked_pairs < 20)
+      fail("the return ports hardly ever contended for one row");
+    if (row_window_rays < 8)
+      fail("hardly any ray was written into the contended row");
   endtask
 
   // Pick the run
@@ -1751,8 +2132,8 @@
     case (test_name)
       "workload": test_workload();
       "basic": test_set("basic", 1);
-      "stack_edges": test_set("stack_edges", 3);
-      "axis_parallel": test_set("axis_parallel", 1);
+      "stack_edges": test_stack_edges();
+      "axis_parallel": test_axis_parallel();
       "request_stalls": test_request_stalls();
       "port_stall": test_port_stall(1, 200, 1'b0);
       "leaf_backpressure": test_leaf_backpressure();
@@ -1783,9 +2164,9 @@
     #1234;
     forever begin
       ring_clk = 1'b1;
-      #(RING_PERIOD_PS / 2);
+      #(ring_period_ps / 2);
       ring_clk = 1'b0;
-      #(RING_PERIOD_PS / 2);
+      #(ring_period_ps - ring_period_ps / 2);
     end
   end
 

@@ -12,6 +12,8 @@ module rtu_tile_tb;
   localparam int UPDATE_GAP = 2;
   localparam int BURSTS = 4;
   localparam int STALL_LIMIT = 400;
+  localparam int NODE_CYCLES = 4;
+  localparam int SHORT_RESET = 2;
 
   // Step kinds, as in tile_in.hex
   localparam int STEP_RAY = 1;
@@ -113,6 +115,11 @@ module rtu_tile_tb;
   int overlapped_updates = 0;
   int shadow_updates = 0;
   longint last_node_edge = -10;
+  longint burst_first_edge = -1;
+  int burst_position [8];
+  longint burst_start [8];
+  int burst_slack_min = 1000;
+  int burst_nodes_checked = 0;
   int reset_edges = 0;
 
   // Report failures
@@ -274,6 +281,22 @@ module rtu_tile_tb;
     end
   endfunction
 
+  // Check that a node of a burst finishes within the single-node latency plus four cycles for each node ahead
+  // The tile tests one child a cycle, so the k-th node of a burst into an empty tile starts at most 4 k cycles after
+  // the first.
+  task automatic check_burst_node(input int slot);
+    int allowed;
+    int elapsed;
+    allowed = LATENCY_LIMIT + NODE_CYCLES * burst_position[slot];
+    elapsed = int'(cycle - burst_start[slot]);
+    burst_nodes_checked++;
+    if (allowed - elapsed < burst_slack_min)
+      burst_slack_min = allowed - elapsed;
+    if (elapsed > allowed)
+      fail($sformatf("node %0d of a burst finished %0d cycles after the burst began, the limit is %0d", burst_position[slot], elapsed, allowed));
+    burst_position[slot] = -1;
+  endtask
+
   // Check one result
   task automatic take_result();
     int index;
@@ -303,6 +326,8 @@ module rtu_tile_tb;
       fail($sformatf("result %0d is %s, expected %s", index + 1, result_text(res_kind, res_slot, res_leaf, res_ref, res_dist), expected_text(index)));
     else if (res_kind != RESULT_POP && (res_leaf != entry[51] || res_ref != entry[31:0] || res_dist != entry[50:32]))
       fail($sformatf("result %0d is %s, expected %s", index + 1, result_text(res_kind, res_slot, res_leaf, res_ref, res_dist), expected_text(index)));
+    if (res_kind != RESULT_PUSH && burst_position[slot] >= 0)
+      check_burst_node(slot);
     if (res_kind != RESULT_PUSH) begin
       slot_busy[slot] = 1'b0;
       nodes_inside--;
@@ -364,8 +389,17 @@ module rtu_tile_tb;
         nodes_sent++;
         for (int index = node_first[line]; index < node_first[line] + node_results[line]; index++)
           expected.push_back(index);
+        burst_position[slot] = -1;
         if (step_burst[step]) begin
           burst_run = last_node_edge == cycle ? burst_run + 1 : 1;
+
+          // Remember where the node stands in a burst that began in an empty tile
+          if (step_isolated[step])
+            burst_first_edge = cycle + 1;
+          else if (burst_run == 1)
+            burst_first_edge = -1;
+          burst_position[slot] = burst_first_edge >= 0 ? burst_run - 1 : -1;
+          burst_start[slot] = burst_first_edge;
           if (burst_run == 8)
             bursts_seen++;
         end
@@ -462,6 +496,7 @@ module rtu_tile_tb;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
     for (int slot = 0; slot < 8; slot++) begin
+      burst_position[slot] = -1;
       slot_busy[slot] = 1'b0;
       slot_entry[slot] = 0;
       slot_update[slot] = -100;
@@ -492,8 +527,8 @@ module rtu_tile_tb;
     endcase
     $display("%0d steps", step_count);
 
-    // Reset the tile
-    repeat (8) @(negedge clk);
+    // Reset the tile, briefly in the latency run, where every flop must still start clean
+    repeat (test_name == "latency" ? SHORT_RESET : 8) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     last_progress = cycle;
@@ -511,7 +546,9 @@ module rtu_tile_tb;
         fail($sformatf("a result left %0d cycles after its node entered, the limit is %0d", latency_max, LATENCY_LIMIT));
     end
     if (test_name == "buffer_full") begin
-      $display("%0d bursts of eight nodes on consecutive cycles", bursts_seen);
+      $display("%0d bursts of eight nodes on consecutive cycles, %0d of their nodes checked, least slack %0d cycles", bursts_seen, burst_nodes_checked, burst_slack_min);
+      if (burst_nodes_checked < 8 * bursts_seen)
+        fail("the nodes of a burst were not all checked against the burst limit");
       if (bursts_seen == 0)
         fail("no burst of eight nodes entered on consecutive cycles");
     end
@@ -522,7 +559,7 @@ module rtu_tile_tb;
 
   // Stop a hung run
   initial begin
-    #(64'd50_000_000);
+    #(64'd400_000_000);
     fail("watchdog");
     finish_run();
   end

@@ -32,10 +32,10 @@ extraction; no whole sign-off run has been made yet.
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
 | Flop skew, top and tiles | <= 120 ps | not measured on the routed layout; after the tree the top's flops arrive at 630 to 659 ps and the tiles' about 25 ps earlier | run 04 |
 | Static IR drop | 1% tile, 2% top | not run | |
-| Router violations | 0 | tile 0, top 94 | runs 02, 04 |
+| Router violations | 0 | tile 0, top 95 | runs 02, 04 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
-| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 17 of 20; tile 17 of 30 (open) | sign-off mutants |
+| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench passes | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off mutants |
 | Equivalence | synthesized netlist equal to the RTL | proved at both levels | `make equiv-tile`, `equiv-top` |
 
 ## What is closed and what is open
@@ -45,15 +45,15 @@ Closed:
 - Specification, interface, arithmetic and review table, with the second review round (S1 to S4) and the review of
   the plan's own changes (C1 to C10).
 - Reference model and generated case sets. RTL of both levels at full size, 12 tiles. The benches pass with the
-  fairness assertion on, at 12 tiles and at 14.
+  fairness assertion on, at 12 tiles and at 14, and catch the drawn mutants at both levels. The surviving mutants
+  and why they survive are listed in `tb/README.rst`.
 - The tile goes to GDS with positive setup and hold at SS and FF and no router violation.
 - The top places within the 5% target (-25.6 ps) and routes without overflow.
 
 Open (each is in `signoff/pending` or below):
 
-- The routed top misses setup by 72 ps (port paths and the stack-pointer-to-SRAM-address paths) and has 94 router
+- The routed top misses setup by 72 ps (port paths and the stack-pointer-to-SRAM-address paths) and has 95 router
   violations at the pin columns of the tiles and SRAMs.
-- The tile bench catches 17 of 30 drawn mutants; the survivors are rounding and infinity cases of the child tester.
 - No whole sign-off run at either level yet, so DRC, LVS, antennas, IR drop, power, crossings on the final netlist,
   gate-level simulation and the timing views are unjudged. The project's own scripts for flat timing, skew, scan
   shift and four-state reset simulation are not written yet.

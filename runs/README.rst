@@ -70,3 +70,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 95
      - 
+   * - :doc:`05_mutants`
+     - both
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -30,9 +30,9 @@ check_placement -verbose
 # Repair on extracted wires
 # Hold near the ports read a few picoseconds better on estimates than once extracted, so the last repair of
 # setup and hold looks at the extracted routes at both corners, and routes its changes.
+set rules [file join [flow::platform_dir] rcx_patterns.rules]
 if {$settings(route,routed_repair)} {
   flow::note "repairing timing on extracted routes"
-  set rules [file join [flow::platform_dir] rcx_patterns.rules]
   unset_dont_use $settings(libraries,hold_cells)
   repair_routed_timing -setup_margin $settings(route,routed_setup_margin) \
     -hold_margin $settings(route,routed_hold_margin) -extract_args [list -ext_model_file $rules] \
@@ -41,7 +41,7 @@ if {$settings(route,routed_repair)} {
 }
 
 # Report timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $rules
 flow::report_timing route
 
 flow::report_utilization [file join $::reports_dir route_utilization.rpt]

@@ -8,7 +8,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Leave scan_en free, so that the layout also repairs the shift paths and buffers the enable.
 
 # Port budgets
-array set delay {intake 410 nodes 455 results 365 ring 4000 core_scan 364 ring_scan 4000}
+array set delay {intake 410 nodes 455 results 365 ring 4000 core_scan 91 ring_scan 4000}
 
 source constraints/rtu_common.sdc
 

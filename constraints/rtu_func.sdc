@@ -9,7 +9,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port budgets
-# The idle scan chains are timed as ordinary ports at 40% of their clock, so that no endpoint is left open.
-array set delay {intake 410 nodes 455 results 365 ring 4000 core_scan 364 ring_scan 4000}
+# The idle scan chains are timed as ordinary ports, so that no endpoint is left open. They carry no data in this
+# mode, so the core clock's chains take 10% of the period outside and leave the rest to the wires that cross the
+# block from the far tiles to the south edge. The ring chain keeps 40% of its own clock.
+array set delay {intake 410 nodes 455 results 365 ring 4000 core_scan 91 ring_scan 4000}
 
 source constraints/rtu_common.sdc

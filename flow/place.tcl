@@ -19,6 +19,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that no port pin meets logic directly and each port
+# sees one known load.
+flow::note "buffering the ports"
+buffer_ports -inputs -outputs
+
 # Mend slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 flow::note "repairing the design rules"

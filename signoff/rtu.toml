@@ -19,12 +19,12 @@ sdc = ["constraints/rtu_func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_shift.sdc"]
 
-# Idle scan chains in functional mode
+# Idle scan chains in functional mode, at 10% outside since they carry no data there
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # Every port in shift mode
 [[timing.port]]

@@ -35,8 +35,12 @@ foreach connection $settings(pdn,connections) {
 
 # Join macros to the straps above them
 foreach grid $settings(pdn,macro_grids) {
-  lassign $grid master connections
-  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE
+  lassign $grid master connections halo
+  if {$halo eq ""} {
+    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE
+  } else {
+    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo $halo
+  }
   foreach connection $connections {
     lassign $connection lower upper cut_pitch
     if {$cut_pitch eq ""} {

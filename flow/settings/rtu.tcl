@@ -114,8 +114,11 @@ set settings(pdn,straps) {
 }
 # Vias between M6 and M7 straps need 45 nm between cuts, which the default array misses.
 set settings(pdn,connections) {{M1 M2} {M2 M5} {M4 M5} {M5 M6} {M6 M7 {0.08 0.08}}}
+# The core grid keeps 1 um from the tiles, since a channel strap 0.17 um from column 1's west pins left the
+# router 95 faults there (M3 end-of-line, V3 cut spacing) and none at the other columns. Each channel keeps at
+# least one M5 strap at this halo.
 set settings(pdn,macro_grids) {
-  {rtu_tile {{M5 M6}}}
+  {rtu_tile {{M5 M6}} {1.0 1.0 1.0 1.0}}
   {fakeram_256x64 {{M4 M5}}}
 }
 

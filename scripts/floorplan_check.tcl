@@ -402,6 +402,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 verdict [expr {[llength $overlaps] == 0}] "macros inside the core and apart" "[lindex $overlaps 0]"
 
+# Tell a buffer or a hold delay cell
+proc passes_through {master} {
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
 # Follow a pin back through buffers to a port
 proc source_port {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -415,7 +420,7 @@ proc source_port {iterm} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![passes_through [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set iterm [[$driver getInst] findITerm A]
@@ -436,7 +441,7 @@ proc sink_port {iterm} {
     }
     set next ""
     foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+      if {[$other isInputSignal] && [passes_through [[[$other getInst] getMaster] getName]]} {
         set next [[$other getInst] findITerm Y]
       }
     }
@@ -462,7 +467,7 @@ proc upstream {net} {
     set master [[[$driver getInst] getMaster] getName]
     if {[string match INV* $master]} {
       set parity [expr {1 - $parity}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![passes_through $master]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]

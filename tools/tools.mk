@@ -22,6 +22,9 @@ SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
         $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
         $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
+# Fast corner libraries, the same cells at FF
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
 CELL_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
     $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -205,6 +205,31 @@ route-check-tile: $(BUILD)/rtu_tile/route.odb
 route-check-top: $(BUILD)/rtu/route.odb
 	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports signoff/pending
 
+# Scan shift and four-state reset simulations of the final netlists
+NETLIST_BUILD ?= $(BUILD)/netlist
+NETLIST_SIMS := scan-shift-tile scan-shift-top reset-known-tile reset-known-top
+.PHONY: $(NETLIST_SIMS)
+$(NETLIST_SIMS):
+	RTU_NETLIST_INPUTS=$(BUILD) RTU_NETLIST_BUILD=$(NETLIST_BUILD) bash tests/netlist/run.sh $@
+
+# Flat timing of the top with its tiles, flop skew, SLVT share and the routed floorplan
+FLAT_TIMING_OUT ?= $(BUILD)/rtu/reports
+LIBS_ss = $(SLOW_LIBS)
+LIBS_ff = $(FAST_LIBS)
+.PHONY: flat-timing-ss flat-timing-ff cell-mix routed-check
+flat-timing-ss flat-timing-ff: flat-timing-%: $(BUILD)/rtu/finish.odb $(BUILD)/rtu_tile/finish.odb
+	CORNER=$* OUT=$(FLAT_TIMING_OUT) LIBERTY="$(LIBS_$*) $(SRAM_LIB)" \
+	    TOP_NETLIST=$(BUILD)/rtu/finish.v TILE_NETLIST=$(BUILD)/rtu_tile/finish.v \
+	    TOP_SPEF=$(BUILD)/rtu/finish.spef TILE_SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    $(PNR) scripts/flat_timing.tcl
+
+cell-mix: $(BUILD)/rtu_tile/finish.odb $(BUILD)/rtu/finish.odb
+	python3 scripts/cell_mix.py --limit $(SLVT_SHARE_MAX) $(BUILD)/rtu_tile/finish.v $(BUILD)/rtu/finish.v
+
+routed-check: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
+	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
+	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
+
 # Configuration, lock, design and bench
 .PHONY: validate-tile validate-top function-tile function-top
 validate-tile:

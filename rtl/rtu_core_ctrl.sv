@@ -138,6 +138,17 @@ module rtu_core_ctrl (
     end
   end
 
+  // Step a count by one
+  // A bit flips when the step is set and every bit below it is set, so each carry is an AND tree, not a ripple.
+  function automatic logic [31:0] count_up(input logic [31:0] count, input logic step);
+    logic [31:0] carry;
+    carry[0] = step;
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      carry[bit_index] = step && &(count | ~((32'd1 << bit_index) - 32'd1));
+    end
+    count_up = count ^ carry;
+  endfunction
+
   // Count completions, node returns and overflows
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -146,9 +157,9 @@ module rtu_core_ctrl (
       overflows <= 32'd0;
     end
     else begin
-      rays_done <= rays_done + {31'd0, done_q};
+      rays_done <= count_up(rays_done, done_q);
       nodes <= nodes + {30'd0, node_accepted_q};
-      overflows <= overflows + {31'd0, overflow_q};
+      overflows <= count_up(overflows, overflow_q);
     end
   end
 

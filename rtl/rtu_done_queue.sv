@@ -36,8 +36,10 @@ module rtu_done_queue #(
   logic [TILES-1:0]       following;
   logic                   pick_valid;
   logic [23:0]            pick_data;
+  logic                   taken;
   logic                   transfer;
   logic                   out_open;
+  logic                   out_load;
   logic                   spare_load;
   logic                   spare_valid;
   logic [23:0]            spare_data;
@@ -86,9 +88,13 @@ module rtu_done_queue #(
   end
 
   // Keep a spare register behind the output register, so that the pick never waits on done_ready
-  assign transfer = done_valid && done_ready && rst_n;
+  // The data registers move on valid and ready without rst_n, since a core reset clears the valid flags at the
+  // next edge, and only the valid flags and the release see rst_n.
+  assign taken = done_valid && done_ready;
+  assign transfer = taken && rst_n;
   assign out_open = transfer || !done_valid;
-  assign spare_load = pick_valid && (!out_open || spare_valid);
+  assign out_load = taken || !done_valid;
+  assign spare_load = pick_valid && (!out_load || spare_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -103,7 +109,7 @@ module rtu_done_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_open) begin
+    if (out_load) begin
       out_data <= spare_valid ? spare_data : pick_data;
     end
   end

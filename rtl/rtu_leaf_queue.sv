@@ -28,22 +28,26 @@ module rtu_leaf_queue #(
   logic [TILES-1:0][89:0] candidate;
   logic [TILES-1:0]       request;
   logic [TILES-1:1]       upper;
-  logic [2*TILES-1:0]     doubled;
-  logic [2*TILES-1:0]     doubled_first;
+  logic [TILES-1:0]       masked;
+  logic [2*TILES-1:0]     one_before;
+  logic [2*TILES-1:0]     two_before;
+  logic [TILES-1:0]       one_ahead;
+  logic [TILES-1:0]       two_ahead;
   logic [TILES-1:0]       first;
-  logic [TILES-1:0]       remaining;
-  logic [2*TILES-1:0]     doubled_rest;
-  logic [2*TILES-1:0]     doubled_second;
   logic [TILES-1:0]       second;
+  logic [TILES-1:0]       first_before;
+  logic [TILES-1:0]       second_before;
+  logic                   second_last;
   logic [1:0]             room;
   logic [1:0][TILES-1:0]  select;
   logic [1:0]             pick_valid;
   logic [1:0][89:0]       pick_data;
   logic [TILES-1:0]       granted;
-  logic [TILES-1:0]       last;
   logic [TILES-1:0]       following;
+  logic [1:0]             taken;
   logic [1:0]             transfer;
   logic [1:0]             out_open;
+  logic [1:0]             out_load;
   logic [1:0]             spare_load;
   logic [1:0]             spare_valid;
   logic [1:0][89:0]       spare_data;
@@ -58,13 +62,29 @@ module rtu_leaf_queue #(
   assign request = offer_valid & ~offer_taken;
 
   // Pick two round-robin
-  assign doubled = {request, request & {upper, 1'b0}};
-  assign doubled_first = doubled & (~doubled + 1'b1);
-  assign first = doubled_first[2*TILES-1:TILES] | doubled_first[TILES-1:0];
-  assign remaining = request & ~first;
-  assign doubled_rest = {remaining, remaining & {upper, 1'b0}};
-  assign doubled_second = doubled_rest & (~doubled_rest + 1'b1);
-  assign second = doubled_second[2*TILES-1:TILES] | doubled_second[TILES-1:0];
+  // Each controller counts the requests ahead of it in circular order, from the masked requests followed by all
+  // requests, so both picks come from one scan.
+  assign masked = request & {upper, 1'b0};
+
+  rtu_prefix_scan #(
+    .WIDTH (2 * TILES)
+  ) u_scan (
+    .request    ({request, masked}),
+    .one_before (one_before),
+    .two_before (two_before),
+    .one_total  (),
+    .two_total  ()
+  );
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      one_ahead[tile] = masked[tile] ? one_before[tile] : one_before[TILES+tile];
+      two_ahead[tile] = masked[tile] ? two_before[tile] : two_before[TILES+tile];
+    end
+  end
+
+  assign first = request & ~one_ahead;
+  assign second = request & one_ahead & ~two_ahead;
 
   // Route picks to ports with room
   assign room[0] = !(leaf_valid[0] && spare_valid[0]);
@@ -74,7 +94,6 @@ module rtu_leaf_queue #(
   assign pick_valid[0] = |select[0];
   assign pick_valid[1] = |select[1];
   assign granted = select[0] | select[1];
-  assign last = |select[1] ? select[1] : select[0];
 
   always_comb begin
     pick_data = '0;
@@ -86,7 +105,29 @@ module rtu_leaf_queue #(
   end
 
   // Move the pointer past the last pick
-  assign following = ~(last | (last - 1'b1));
+  // The positions above each pick come straight from the picks, and only then is the last pick chosen.
+  rtu_prefix_scan #(
+    .WIDTH (TILES)
+  ) u_first_scan (
+    .request    (first),
+    .one_before (first_before),
+    .two_before (),
+    .one_total  (),
+    .two_total  ()
+  );
+
+  rtu_prefix_scan #(
+    .WIDTH (TILES)
+  ) u_second_scan (
+    .request    (second),
+    .one_before (second_before),
+    .two_before (),
+    .one_total  (),
+    .two_total  ()
+  );
+
+  assign second_last = room[0] && room[1] && |second;
+  assign following = second_last ? second_before : first_before;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,10 +146,14 @@ module rtu_leaf_queue #(
   end
 
   // Keep a spare register behind each output register, so that the picks never wait on leafK_ready
+  // The data registers move on valid and ready without rst_n, since a core reset clears the valid flags at the
+  // next edge, and only the valid flags and the credit return see rst_n.
   for (genvar port = 0; port < 2; port++) begin : gen_port
-    assign transfer[port] = leaf_valid[port] && leaf_ready[port] && rst_n;
+    assign taken[port] = leaf_valid[port] && leaf_ready[port];
+    assign transfer[port] = taken[port] && rst_n;
     assign out_open[port] = transfer[port] || !leaf_valid[port];
-    assign spare_load[port] = pick_valid[port] && (!out_open[port] || spare_valid[port]);
+    assign out_load[port] = taken[port] || !leaf_valid[port];
+    assign spare_load[port] = pick_valid[port] && (!out_load[port] || spare_valid[port]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -123,7 +168,7 @@ module rtu_leaf_queue #(
     end
 
     always_ff @(posedge clk) begin
-      if (out_open[port]) begin
+      if (out_load[port]) begin
         out_data[port] <= spare_valid[port] ? spare_data[port] : pick_data[port];
       end
     end

@@ -17,96 +17,98 @@ module rtu_skid_buffer (
   input  logic         head_taken
 );
 
+  logic         head_select;
   logic         head_valid;
+  logic         spare_valid;
   logic         head_busy;
   logic [3:0]   head_row;
-  logic [3:0]   skid_row;
-  logic [3:0]   arrive_row;
-  logic         skid_valid;
-  logic         skid_busy;
-  logic [6:0]   skid_slot;
-  logic [567:0] skid_data;
   logic         arrive;
-  logic         arrive_busy;
   logic         discard;
   logic         head_request;
   logic         head_open;
-  logic         skid_load;
+  logic         head_turn;
   logic         head_valid_next;
-  logic         skid_valid_next;
-  logic         head_clock;
-  logic         skid_clock;
+  logic         spare_valid_next;
+  logic [1:0]   entry_load;
+  logic [1:0]   entry_clock;
+  logic [6:0]   entry_slot [2];
+  logic [567:0] entry_data [2];
 
-  // Look up the slot on arrival
-  // A return for a free slot, or any return while halted, leaves without a row. A slot cannot be freed
-  // while its node is on the way, so the lookup at acceptance holds until the return leaves.
+  // Offer the head of the two entries
+  // A return lands in the entry that is not the head, straight from the port, so no logic sits between the
+  // port and the registers.
+  assign head_slot = head_select ? entry_slot[1] : entry_slot[0];
+  assign head_data = head_select ? entry_data[1] : entry_data[0];
+
+  // Look up the slot of the head
+  // The lookup uses the registered slot, one or more cycles after acceptance, and gives the answer a lookup at
+  // acceptance would give: a slot cannot complete while its node is on the way, and returns for free slots come
+  // only from before a core reset. Those are all taken before the write that ends the halt, and intake can make a
+  // slot busy no earlier than the second edge after that capture, when they have left.
   assign arrive = nret_valid & nret_ready & rst_n;
-  assign arrive_busy = slot_busy[nret_slot];
+  assign head_busy = slot_busy[head_slot];
   assign discard = head_valid & (halted | !head_busy);
   assign head_request = head_valid & !halted & head_busy;
-  assign head_rows = head_row & {4{head_request}};
 
-  // Decode the row on arrival
+  // Decode the row of the head
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      arrive_row[row] = nret_slot[1:0] == 2'(row);
+      head_row[row] = head_slot[1:0] == 2'(row);
     end
   end
 
-  // Refill from the skid entry first
+  assign head_rows = head_row & {4{head_request}};
+
+  // Refill from the spare entry first
   assign head_open = !head_valid | discard | head_taken;
-  assign skid_load = arrive & !head_open;
-  assign head_valid_next = !head_open | skid_valid | arrive;
-  assign skid_valid_next = skid_load | (skid_valid & !head_open);
+  assign head_turn = head_open & (spare_valid | arrive);
+  assign head_valid_next = !head_open | spare_valid | arrive;
+  assign spare_valid_next = (arrive | spare_valid) & !head_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      head_select <= 1'b0;
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      spare_valid <= 1'b0;
       nret_ready <= 1'b0;
     end else begin
+      head_select <= head_select ^ head_turn;
       head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
-      nret_ready <= !(head_valid_next & skid_valid_next);
+      spare_valid <= spare_valid_next;
+      nret_ready <= !(head_valid_next & spare_valid_next);
     end
   end
 
   // Gate the wide registers
-  // The enables leave out the port's valid so that they settle early, and an entry that loads without an
-  // arrival stays invalid. The skid entry is never full while the port is ready, so it loads whenever it is empty.
-  rtu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_open),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
+  // The spare entry loads whenever it is empty, so the enables come from registers alone, and an entry that
+  // loads without an arrival stays unused.
+  for (genvar place = 0; place < 2; place++) begin : gen_entry
+    logic [6:0]   slot_value;
+    logic [567:0] data_value;
 
-  rtu_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (!skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
+    assign entry_load[place] = !spare_valid & (head_select != 1'(place));
 
-  always_ff @(posedge head_clock) begin
-    head_busy <= skid_valid ? skid_busy : arrive_busy;
-    head_row <= skid_valid ? skid_row : arrive_row;
-    head_slot <= skid_valid ? skid_slot : nret_slot;
-    head_data <= skid_valid ? skid_data : nret_data;
-  end
+    rtu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[place]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[place])
+    );
 
-  always_ff @(posedge skid_clock) begin
-    skid_busy <= arrive_busy;
-    skid_row <= arrive_row;
-    skid_slot <= nret_slot;
-    skid_data <= nret_data;
+    always_ff @(posedge entry_clock[place]) begin
+      slot_value <= nret_slot;
+      data_value <= nret_data;
+    end
+
+    assign entry_slot[place] = slot_value;
+    assign entry_data[place] = data_value;
   end
 
   // Check that an arrival always finds room
   always_ff @(posedge clk) begin
     if (!reset)
-      assert (!(arrive && skid_valid))
-      else $error("node input: arrival while the skid entry is held");
+      assert (!(arrive && spare_valid))
+      else $error("node input: arrival while the spare entry is held");
   end
 
 endmodule

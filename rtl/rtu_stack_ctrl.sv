@@ -84,11 +84,16 @@ module rtu_stack_ctrl
   logic [SLOTS-1:0]       overflow;
   logic [SLOTS-1:0][1:0]  leaf_count;
   logic [SLOTS-1:0][18:0] tmax;
+  logic [SLOTS-1:0]       popping;
+  logic [SLOTS-1:0]       filled;
+  logic [SLOTS-1:0][4:0]  top_index;
   logic [SLOTS-1:0][2:0]  state_next;
   logic [SLOTS-1:0][5:0]  pointer_next;
   logic [SLOTS-1:0]       overflow_next;
   logic [SLOTS-1:0][1:0]  leaf_count_next;
   logic [SLOTS-1:0][18:0] tmax_next;
+  logic [SLOTS-1:0]       filled_next;
+  logic [SLOTS-1:0][4:0]  top_next;
 
   // Local distance update
   logic        update_hit;
@@ -114,15 +119,21 @@ module rtu_stack_ctrl
   logic        stack_write;
 
   // Pop engine
+  logic [SLOTS-1:0]       pop_blocked;
   logic [SLOTS-1:0]       pop_request;
-  logic [2*SLOTS-1:0]     pop_doubled;
-  logic [2*SLOTS-1:0]     pop_doubled_first;
+  logic [SLOTS-1:0]       pop_masked;
+  logic [SLOTS-1:0]       masked_before;
+  logic [SLOTS-1:0]       plain_before;
+  logic                   masked_any;
+  logic                   pop_any;
+  logic [SLOTS-1:0]       masked_first;
+  logic [SLOTS-1:0]       plain_first;
   logic [SLOTS-1:0]       pop_grant;
   logic [SLOTS-1:1]       pop_upper;
   logic [SLOTS-1:0]       pop_following;
-  logic [SLOTS-1:0][4:0]  top_index;
-  logic [2:0]             pop_pick;
-  logic [4:0]             pop_top;
+  logic [7:0]             masked_address;
+  logic [7:0]             plain_address;
+  logic [7:0]             pop_address;
   logic                   pop_credit;
   logic                   pop_issue;
   logic                   pop_valid;
@@ -214,34 +225,67 @@ module rtu_stack_ctrl
   assign stack_write = result_valid && (result_kind == RESULT_PUSH || (result_kind == RESULT_VISIT && result_leaf));
 
   // Find popping slots, counting a pop request that arrives now, so its first read starts a cycle earlier
+  // The state, the stack depth and the pops in flight each have a flag of their own, so only the registered result
+  // meets them here.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      pop_request[slot] = (state[slot] == STATE_POPPING || (result_pop && result_slot == 3'(slot))) && pointer[slot] != 6'd0 && !(pop_valid && pop_select[slot]) && !(retire_valid && retire_select[slot]);
-      top_index[slot] = pointer[slot][4:0] - 5'd1;
+      pop_request[slot] = (popping[slot] || (result_pop && result_slot == 3'(slot))) && filled[slot] && !pop_blocked[slot];
     end
   end
 
   // Pick one round-robin
-  assign pop_doubled = {pop_request, pop_request & {pop_upper, 1'b0}};
-  assign pop_doubled_first = pop_doubled & (~pop_doubled + 1'b1);
-  assign pop_grant = pop_doubled_first[2*SLOTS-1:SLOTS] | pop_doubled_first[SLOTS-1:0];
+  assign pop_masked = pop_request & {pop_upper, 1'b0};
 
+  rtu_prefix_scan #(
+    .WIDTH (SLOTS)
+  ) u_masked_scan (
+    .request    (pop_masked),
+    .one_before (masked_before),
+    .two_before (),
+    .one_total  (masked_any),
+    .two_total  ()
+  );
+
+  rtu_prefix_scan #(
+    .WIDTH (SLOTS)
+  ) u_plain_scan (
+    .request    (pop_request),
+    .one_before (plain_before),
+    .two_before (),
+    .one_total  (pop_any),
+    .two_total  ()
+  );
+
+  assign masked_first = pop_masked & ~masked_before;
+  assign plain_first = pop_request & ~plain_before;
+  assign pop_grant = masked_any ? masked_first : plain_first;
+
+  // Form both pop addresses before the choice
+  // The address of each candidate is read from the top index registers, so the masked total picks last.
   always_comb begin
-    pop_pick = 3'd0;
-    pop_top = 5'd0;
+    masked_address = 8'd0;
+    plain_address = 8'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (pop_grant[slot]) begin
-        pop_pick = pop_pick | 3'(slot);
-        pop_top = pop_top | top_index[slot];
-      end
+      masked_address = masked_address | ({3'(slot), top_index[slot]} & {8{masked_first[slot]}});
+      plain_address = plain_address | ({3'(slot), top_index[slot]} & {8{plain_first[slot]}});
     end
   end
 
+  assign pop_address = masked_any ? masked_address : plain_address;
+
   // Issue when the port and a credit are free
   assign pop_credit = leaf_held == 2'd0 || (leaf_held == 2'd1 && !pop_valid);
-  assign pop_issue = !stack_write && pop_credit && |pop_request;
+  assign pop_issue = !stack_write && pop_credit && pop_any;
 
-  assign pop_following = ~(pop_grant | (pop_grant - 1'b1));
+  rtu_prefix_scan #(
+    .WIDTH (SLOTS)
+  ) u_grant_scan (
+    .request    (pop_grant),
+    .one_before (pop_following),
+    .two_before (),
+    .one_total  (),
+    .two_total  ()
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,10 +307,19 @@ module rtu_stack_ctrl
     pop_select <= pop_grant;
   end
 
+  // Mark the slots with a pop in flight, read or retiring
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_blocked <= '0;
+    end else begin
+      pop_blocked <= (pop_grant & {SLOTS{pop_issue}}) | (pop_select & {SLOTS{pop_valid}});
+    end
+  end
+
   // Drive the stack memory, pushes first
   assign ram_write = push_write || leaf_visit;
   assign ram_enable = ram_write || pop_issue;
-  assign ram_address = stack_write ? {result_slot, result_pointer[4:0]} : {pop_pick, pop_top};
+  assign ram_address = stack_write ? {result_slot, result_pointer[4:0]} : pop_address;
   assign ram_write_data = {12'd0, result_leaf, result_distance, result_reference};
 
   // Select the popped slot's t-max copy
@@ -384,7 +437,7 @@ module rtu_stack_ctrl
   // Find slots ready to complete. The pointer falls only when a pop retires, so an empty stack has no pop in flight.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      complete_request[slot] = state[slot] == STATE_POPPING && pointer[slot] == 6'd0 && leaf_count[slot] == 2'd0;
+      complete_request[slot] = popping[slot] && !filled[slot] && leaf_count[slot] == 2'd0;
     end
   end
 
@@ -447,11 +500,15 @@ module rtu_stack_ctrl
       overflow_next[slot] = overflow[slot];
       leaf_count_next[slot] = leaf_count[slot];
       tmax_next[slot] = tmax[slot];
+      filled_next[slot] = filled[slot];
+      top_next[slot] = top_index[slot];
 
       // Apply the tile result
       if (result_slot == 3'(slot)) begin
         if (push_write || leaf_visit) begin
           pointer_next[slot] = pointer[slot] + 6'd1;
+          filled_next[slot] = 1'b1;
+          top_next[slot] = pointer[slot][4:0];
         end
         if (push_drop) begin
           overflow_next[slot] = 1'b1;
@@ -470,6 +527,8 @@ module rtu_stack_ctrl
       // Retire a pop
       if (retire_valid && retire_commit && retire_select[slot]) begin
         pointer_next[slot] = pointer[slot] - 6'd1;
+        filled_next[slot] = top_index[slot] != 5'd0;
+        top_next[slot] = top_index[slot] - 5'd1;
       end
       if (retire_valid && retire_fetch && retire_select[slot]) begin
         state_next[slot] = STATE_FETCHING;
@@ -505,6 +564,8 @@ module rtu_stack_ctrl
         overflow_next[slot] = 1'b0;
         leaf_count_next[slot] = 2'd0;
         tmax_next[slot] = init_tmax;
+        filled_next[slot] = 1'b0;
+        top_next[slot] = 5'd31;
       end
     end
   end
@@ -520,6 +581,22 @@ module rtu_stack_ctrl
       pointer <= pointer_next;
       overflow <= overflow_next;
       leaf_count <= leaf_count_next;
+    end
+  end
+
+  // Keep copies of the state and depth for the pop engine
+  // The top index is the pointer less one, so an empty stack holds 31.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      popping <= '0;
+      filled <= '0;
+      top_index <= '1;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        popping[slot] <= state_next[slot] == STATE_POPPING;
+      end
+      filled <= filled_next;
+      top_index <= top_next;
     end
   end
 

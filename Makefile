@@ -120,6 +120,20 @@ endef
 $(eval $(call equiv_rule,tile))
 $(eval $(call equiv_rule,top))
 
+# Equivalence of each level's final netlist with the RTL
+# The stitched chains drive scan_out, which the RTL ties low, so those ports leave both sides of the proof.
+define equiv_final_rule
+.PHONY: equiv-final-$(1)
+equiv-final-$(1): $(BUILD)/$(DESIGN_$(1))/finish.odb
+	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$(BUILD)/$(DESIGN_$(1))/finish.v EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages \
+	    EQUIV_DIR=$(BUILD)/equiv/$(DESIGN_$(1)).final EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
+	    EQUIV_LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" EQUIV_CLOCKS="$$(CLOCKS_$(1))" \
+	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
+endef
+
+$(eval $(call equiv_final_rule,tile))
+$(eval $(call equiv_final_rule,top))
+
 CLOCKS_tile := clk
 CLOCKS_top := clk ring_clk
 

@@ -291,7 +291,9 @@ CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     synth-top netlist-top:synth-top equiv-top:synth-top \
     top-floorplan:tile-finish $(call chain,top) \
     signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
-    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-route
+    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-route \
+    equiv-final-tile:tile-finish equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
+    flat-timing-ss:top-finish flat-timing-ff:top-finish $(NETLIST_SIMS:%=%:top-finish)
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

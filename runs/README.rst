@@ -79,3 +79,21 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 
      - 
+   * - :doc:`06_tile_signoff`
+     - ``rtu_tile``
+     - whole sign-off
+     - +30.2
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 7,030
+   * - :doc:`07_top_grid_halo_and_rtl` (run 08)
+     - ``rtu``
+     - finish
+     - -47.5
+     - -17,124
+     - -14.1 (SS)
+     - 0
+     - 0
+     - 20,516

@@ -10,8 +10,12 @@ placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 
 The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/scan_stitch.def`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size from this repository, the tile is
-routed, and the benches pass. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). Both levels go to a routed
+database and GDS with `make`, and the top misses setup and hold after routing. The open items are listed in
+`signoff/pending` and below.
+
+**RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
+test, recorded in `runs/`.
 
 ## Targets and results
 
@@ -21,8 +25,8 @@ extraction; no whole sign-off run has been made yet.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +26.7 ps routed; top -25.6 ps placed, -71.9 ps routed (28 endpoints) | runs 02, 04 |
-| Hold | >= 0 at SS and FF | tile +19.1 / +4.6 ps; top +18.6 / 0.0 ps routed | runs 02, 04 |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top -47.5 ps routed, TNS -17,124 ps | runs 06, 07 |
+| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top -14.1 ps SS, -2.4 ps FF routed | runs 06, 07 |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
@@ -31,8 +35,8 @@ extraction; no whole sign-off run has been made yet.
 | Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make top-floorplan` report |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
 | Flop skew, top and tiles | <= 120 ps | not measured on the routed layout; after the tree the top's flops arrive at 630 to 659 ps and the tiles' about 25 ps earlier | run 04 |
-| Static IR drop | 1% tile, 2% top | not run | |
-| Router violations | 0 | tile 0, top 95 | runs 02, 04 |
+| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top in its whole run | run 06 |
+| Router violations | 0 | tile 0, top 0 | runs 06, 07 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
 | Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench passes | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off mutants |

@@ -30,11 +30,15 @@ extraction; no whole sign-off run has been made yet.
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
-| SLVT share | <= 28% of cells at each level | tile 1.1%, top 0.6% (synthesized netlists) | `make netlist-tile`, `netlist-top` |
-| Tile utilization | 68% routed | 67.4% | run 02 (outline reset from the first routed tile) |
+| SLVT share | <= 28% of cells at each level | tile 5.5%, top 16.0% of logic cells (final netlists) | `make cell-mix`, build of run 08 |
+| Tile utilization | 68% routed | 67.6% | `make routed-check`, build of run 08 |
 | Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make top-floorplan` report |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
-| Flop skew, top and tiles | <= 120 ps | not measured on the routed layout; after the tree the top's flops arrive at 630 to 659 ps and the tiles' about 25 ps earlier | run 04 |
+| Flop skew, top and tiles | <= 120 ps | 102 ps at SS, 57 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff`, build of run 08 |
+| Flat timing, top with tiles | setup and hold >= 0 | SS setup -37.1 ps, hold -14.1 ps; FF hold -2.4 ps | `make flat-timing-ss`, `flat-timing-ff`, build of run 08 |
+| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top` |
+| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top` |
+| Final netlist equivalence | equal to the RTL | tile and top proved | `make equiv-final-tile`, `equiv-final-top` |
 | Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top in its whole run | run 06 |
 | Router violations | 0 | tile 0, top 0 | runs 06, 07 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |

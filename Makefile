@@ -108,31 +108,22 @@ netlist-top: $(BUILD)/rtu/synth.v
 	$(call netlist_figures,$<,rtu)
 
 # Equivalence of each netlist with the RTL
+# $(1) is the short name, $(2) the target, $(3) the netlist's stage and $(4) the scan outputs to leave out. The
+# final netlist's stitched chains drive scan_out, which the RTL ties low, so those ports leave both sides of its proof.
 define equiv_rule
-.PHONY: equiv-$(1)
-equiv-$(1): $(BUILD)/$(DESIGN_$(1))/synth.v
-	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$$< EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages \
-	    EQUIV_DIR=$(BUILD)/equiv/$(DESIGN_$(1)) EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
+.PHONY: $(2)
+$(2): $(BUILD)/$(DESIGN_$(1))/$(3)
+	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$(BUILD)/$(DESIGN_$(1))/$(basename $(3)).v \
+	    EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages EQUIV_DIR=$(BUILD)/equiv/$(2) \
+	    EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
 	    EQUIV_LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" EQUIV_CLOCKS="$$(CLOCKS_$(1))" \
-	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
+	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_SCAN_OUTPUTS="$(4)" EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
 endef
 
-$(eval $(call equiv_rule,tile))
-$(eval $(call equiv_rule,top))
-
-# Equivalence of each level's final netlist with the RTL
-# The stitched chains drive scan_out, which the RTL ties low, so those ports leave both sides of the proof.
-define equiv_final_rule
-.PHONY: equiv-final-$(1)
-equiv-final-$(1): $(BUILD)/$(DESIGN_$(1))/finish.odb
-	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$(BUILD)/$(DESIGN_$(1))/finish.v EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages \
-	    EQUIV_DIR=$(BUILD)/equiv/$(DESIGN_$(1)).final EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
-	    EQUIV_LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" EQUIV_CLOCKS="$$(CLOCKS_$(1))" \
-	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_SCAN_OUTPUTS=scan_out EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
-endef
-
-$(eval $(call equiv_final_rule,tile))
-$(eval $(call equiv_final_rule,top))
+$(eval $(call equiv_rule,tile,equiv-tile,synth.v,))
+$(eval $(call equiv_rule,top,equiv-top,synth.v,))
+$(eval $(call equiv_rule,tile,equiv-final-tile,finish.odb,scan_out))
+$(eval $(call equiv_rule,top,equiv-final-top,finish.odb,scan_out))
 
 CLOCKS_tile := clk
 CLOCKS_top := clk ring_clk

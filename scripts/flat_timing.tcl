@@ -205,7 +205,7 @@ proc main {} {
   say "read the top's SPEF and the tile's SPEF under [llength $tiles] instances"
 
   # Read the functional constraints
-  # The port budgets count from the mean clock arrival, which the helper measures only once it is told that the
+  # The port budgets count from the mean clock arrival, which the SDC's procedure measures only once it is told that the
   # tree stands. Read flat, the tiles' flops count in that mean as sign-off counts them.
   set ::clock_tree_built 1
   set here [pwd]

@@ -21,7 +21,8 @@ test, recorded in `runs/`.
 
 Figures come from the runs recorded in `runs/` at commit `b80e7ed` and later; a figure marked with a run name was
 read from that run. Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own
-extraction; no whole sign-off run has been made yet.
+extraction unless a row says sign-off. The tile's sign-off figures come from its whole run (run 06); the top's whole
+run has not finished yet, and its failed checks so far stand in `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -55,19 +56,22 @@ Closed:
 - Reference model and generated case sets. RTL of both levels at full size, 12 tiles. The benches pass with the
   fairness assertion on, at 12 tiles and at 14, and catch the drawn mutants at both levels. The surviving mutants
   and why they survive are listed in `tb/README.rst`.
-- The tile goes to GDS with positive setup and hold at SS and FF and no router violation.
-- The top places within the 5% target (-25.6 ps) and routes without overflow.
+- The tile passes its whole sign-off run (run 06).
+- Both levels go to a routed database and GDS with `make`, and the top routes with no router violation (run 07).
+- The final netlists of both levels are proved equal to the RTL, the scan shift simulation passes through every
+  chain and the four-state reset simulation passes at both levels.
+- RTL freeze (commit `4caed5f`).
 
-Open (each is in `signoff/pending` or below):
+Open (each is in `signoff/pending`):
 
-- The routed top misses setup by 72 ps (port paths and the stack-pointer-to-SRAM-address paths) and has 95 router
-  violations at the pin columns of the tiles and SRAMs.
-- No whole sign-off run at either level yet, so DRC, LVS, antennas, IR drop, power, crossings on the final netlist,
-  gate-level simulation and the timing views are unjudged. The project's own scripts for flat timing, skew, scan
-  shift and four-state reset simulation are not written yet.
+- The routed top misses setup by 47.5 ps and hold by 14.1 ps at SS and 2.4 ps at FF, and flat timing across the
+  hierarchy misses as well.
+- The top's whole sign-off run has not finished. Of its checks that ended, gate-level simulation, crossings, slew and
+  IR drop fail.
+- The mutant counts in the table above are from before the last RTL changes. The top's function run after them
+  passes its mutant check with two named survivors, whose counts are not copied here.
 - The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because
   the throughput requirement cannot be met below 11 tiles with this loop (see `runs/01_trial_synthesis.rst`).
-- RTL freeze is not declared.
 
 ## Using the repository
 

@@ -2171,8 +2171,11 @@
   end
 
   // Sequence the run
+  // The design's own assertions stay off until the first reset has acted, since a run from a random start
+  // holds random register values until then.
   initial begin
     int seed;
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = DEFAULT_TEST;
     if (!$value$plusargs("cases=%s", case_root))
@@ -2209,6 +2212,7 @@
     repeat (3) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     wait_cycles(2);
+    $asserton;
     rst_n = 1'b1;
     run_test();
     finish_run();

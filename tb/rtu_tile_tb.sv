@@ -490,7 +490,10 @@ module rtu_tile_tb;
   end
 
   // Sequence the run
+  // The design's own assertions stay off until the first reset has acted, since a run from a random start
+  // holds random register values until then.
   initial begin
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "vectors";
     if (!$value$plusargs("cases=%s", case_root))
@@ -529,6 +532,7 @@ module rtu_tile_tb;
 
     // Reset the tile, briefly in the latency run, where every flop must still start clean
     repeat (test_name == "latency" ? SHORT_RESET : 8) @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     last_progress = cycle;

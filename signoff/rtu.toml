@@ -1,6 +1,9 @@
 # Madiun-RTU top: sign-off configuration
 include = "signoff/rtu.limits.toml"
 design = "designs/rtu.json"
+# The constraint audit walks the paths of each of the 1,911 ports in turn, about 2 hours at this size, where the
+# time-out at a patience of 3 stopped it after one.
+patience = 9
 
 # The layout stage whose DEF is judged; CI sets it to the placed stage.
 [vars]
@@ -59,21 +62,9 @@ reason = "The core reset is synchronous to clk at the pin and timed by its 410 p
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In shift every flop loads its scan input, so the reset reaches no flop through its logic."
-
-[[crossing]]
-scheme = "other"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "The ring reset is synchronous to ring_clk at the pin and timed by its 4 ns budget; it resets the ring flops directly, so that a byte in the first cycle after release is taken."
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["shift"]
-reason = "In shift every flop loads its scan input, so the reset reaches no flop through its logic."
 
 # Ring crossing
 [[crossing]]

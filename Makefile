@@ -10,7 +10,7 @@ include tools/tools.mk
 
 BUILD := build
 DESIGNS ?= designs
-STAGES := floorplan scan_swap pdn place scan_stitch cts route finish
+STAGES := floorplan scan_swap pdn place scan_stitch cts route eco finish
 EARLY_STAGE ?= scan_stitch
 SIGNOFF := signoff
 
@@ -158,7 +158,8 @@ PRIOR_place := pdn
 PRIOR_scan_stitch := place
 PRIOR_cts := scan_stitch
 PRIOR_route := cts
-PRIOR_finish := route
+PRIOR_eco := route
+PRIOR_finish := eco
 start_file = $(if $(PRIOR_$(1)),$(PRIOR_$(1)).odb,synth.v)
 
 $(foreach stage,$(STAGES),\
@@ -204,11 +205,11 @@ floorplan-check-top: $(BUILD)/rtu/$(EARLY_STAGE).def
 
 # Routed layout against the pending list
 .PHONY: route-check-tile route-check-top
-route-check-tile: $(BUILD)/rtu_tile/route.odb
-	python3 scripts/route_check.py rtu_tile $(BUILD)/rtu_tile/reports signoff/pending
+route-check-tile: $(BUILD)/rtu_tile/eco.odb
+	python3 scripts/route_check.py rtu_tile $(BUILD)/rtu_tile/reports eco signoff/pending
 
-route-check-top: $(BUILD)/rtu/route.odb
-	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports signoff/pending
+route-check-top: $(BUILD)/rtu/eco.odb
+	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports eco signoff/pending
 
 # Scan shift and four-state reset simulations of the final netlists
 NETLIST_BUILD ?= $(BUILD)/netlist
@@ -278,11 +279,11 @@ CI_FUNCTION_CHECKS = validate-tile validate-top function-tile function-top bench
 CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     tile-floorplan:synth-tile $(call chain,tile) \
     signoff-early-tile:tile-$(EARLY_STAGE) signoff-placed-tile:tile-$(EARLY_STAGE) \
-    floorplan-check-tile:tile-$(EARLY_STAGE) route-check-tile:tile-route \
+    floorplan-check-tile:tile-$(EARLY_STAGE) route-check-tile:tile-eco \
     synth-top netlist-top:synth-top equiv-top:synth-top \
     top-floorplan:tile-finish $(call chain,top) \
     signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
-    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-route \
+    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-eco \
     equiv-final-tile:tile-finish equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
     $(NETLIST_SIMS:%=%:top-finish)
 

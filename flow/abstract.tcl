@@ -8,7 +8,7 @@ if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set origin $::env(ABSTRACT_SOURCE)
 } else {
   set origin ""
-  foreach candidate {finish route cts scan_stitch place} {
+  foreach candidate {finish eco route cts scan_stitch place} {
     if {[file exists [file join $::build_dir $candidate.odb]]} {
       set origin $candidate
       break
@@ -25,7 +25,7 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
 }
 set settings(libraries,corners) [list $settings(libraries,corner)]
 flow::load $origin
-if {$origin ni {route finish}} {
+if {$origin ni {route eco finish}} {
   flow::note "abstract from the $origin stage: an early view, before the tree and routing"
 }
 
@@ -66,7 +66,7 @@ close $channel
 flow::note "wrote $lef, blocking [join $layers {, }]"
 
 # Write the corner's timing view
-if {$origin eq "finish"} {
+if {$origin in {eco finish}} {
   extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
 } elseif {$origin eq "route"} {
   estimate_parasitics -global_routing

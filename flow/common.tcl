@@ -208,7 +208,7 @@ proc flow::set_layers {} {
 # Load the previous stage
 # Port budgets count from the clock tree's mean arrival once the tree stands.
 proc flow::load {previous} {
-  if {$previous in {cts route finish}} {
+  if {$previous in {cts route eco finish}} {
     set ::clock_tree_built 1
   }
   set db [file join $::build_dir $previous.odb]

@@ -2,7 +2,15 @@
 
 source [file join [file dirname [info script]] common.tcl]
 flow::begin finish
-flow::load route
+flow::load eco
+
+# Time on extracted wires
+# The port budgets are read again against the extracted tree, as sign-off chooses their reference register.
+set rules [file join [flow::platform_dir] rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $rules
+flow::read_constraints
+set_propagated_clock [all_clocks]
+flow::report_timing finish
 
 # Fill the rows
 set fillers {}
@@ -14,16 +22,13 @@ foreach vt $settings(libraries,threshold_voltages) {
 filler_placement $fillers
 check_placement -verbose
 
-# Write the layout and netlist before extraction
+# Write the layout, netlist and parasitics
 flow::save 1
 write_verilog [file join $::build_dir finish.v]
 write_verilog -include_pwr_gnd [file join $::build_dir finish_power.v]
-
-# Time on extracted wires
-extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $rules
 write_spef [file join $::build_dir finish.spef]
 flow::report_utilization [file join $::reports_dir finish_utilization.rpt]
-flow::report_timing finish
 
 # Write a block's views, one session a corner
 # A session with several corners loaded gives the fast view the slow corner's outputs.

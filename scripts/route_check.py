@@ -24,12 +24,12 @@ def listed(keys, design, check):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: route_check.py DESIGN REPORTS_DIR PENDING")
-    design, reports, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
+    if len(sys.argv) != 5:
+        fail("usage: route_check.py DESIGN REPORTS_DIR STAGE PENDING")
+    design, reports, stage, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3], sys.argv[4]
 
     # Read the router's violations
-    drc_report = reports / "route_drc.rpt"
+    drc_report = reports / f"{stage}_drc.rpt"
     if not drc_report.exists():
         fail(f"{drc_report} is missing")
     drc_text = drc_report.read_text()
@@ -38,7 +38,7 @@ def main():
         fail(f"{drc_report} holds text but no violation line could be read")
 
     # Read the slack after routing
-    summary = reports / "route_summary.rpt"
+    summary = reports / f"{stage}_summary.rpt"
     if not summary.exists():
         fail(f"{summary} is missing")
     figures = {}

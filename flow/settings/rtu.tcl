@@ -101,7 +101,9 @@ set settings(pins,block_scan_edge) bottom
 # Power grid
 # Straps are {layer width spacing pitch offset first net}, connections {layer layer cut pitch}.
 # The M4 straps are thin and lie midway between rails, since a wider strap, or one over a rail,
-# keeps the rails' vias from reaching M5.
+# keeps the rails' vias from reaching M5. The last M7 pair of the regular pitch ends 22 um short of the east
+# edge, where the stack SRAMs stand, and the drop there read 2.46% over M6 alone, so one more pair lies over
+# the SRAM column.
 set settings(pdn,pin_layer) M7
 set settings(pdn,rails) {M1 M2}
 set settings(pdn,rail_width) 0.018
@@ -111,6 +113,7 @@ set settings(pdn,straps) {
   {M5 0.12 0.072 5.4 1.5}
   {M6 0.288 0.096 10.8 4.0}
   {M7 0.544 0.128 21.6 6.0}
+  {M7 0.544 0.128 21.6 366.0 POWER}
 }
 # Vias between M6 and M7 straps need 45 nm between cuts, which the default array misses.
 set settings(pdn,connections) {{M1 M2} {M2 M5} {M4 M5} {M5 M6} {M6 M7 {0.08 0.08}}}
@@ -151,6 +154,15 @@ set settings(route,hold_margin) 5
 set settings(route,routed_repair) 0
 set settings(route,routed_setup_margin) 0
 set settings(route,routed_hold_margin) 3
+
+# Routed ECO
+# Hold buffers on paths that miss setup go where hold keeps this margin in picoseconds without them.
+set settings(eco,hold_margin) 10
+# Faster cells for the hold buffers that stay, fastest first
+set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+# Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin
+set settings(eco,repair_hold_margin) 3
+set settings(eco,delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.

@@ -92,6 +92,15 @@ set settings(route,routed_repair) 1
 set settings(route,routed_setup_margin) 0
 set settings(route,routed_hold_margin) 3
 
+# Routed ECO
+# Hold buffers on paths that miss setup go where hold keeps this margin in picoseconds without them.
+set settings(eco,hold_margin) 10
+# Faster cells for the hold buffers that stay, fastest first
+set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+# Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin
+set settings(eco,repair_hold_margin) 3
+set settings(eco,delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.
 set settings(finish,fillers) {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

@@ -1,0 +1,216 @@
+# Routed timing ECO stage
+
+source [file join [file dirname [info script]] common.tcl]
+flow::begin eco
+flow::load route
+
+# Time the extracted routes
+# The port budgets are read again once the routes are extracted, since their reference register is chosen from
+# the clock tree's latencies, which only now carry the tree's real wires.
+set rules [file join [flow::platform_dir] rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file $rules
+flow::read_constraints
+set_propagated_clock [all_clocks]
+flow::report_timing eco_start
+
+# List the hold buffers on paths that miss setup, with their largest delay there
+# Hold repair before routing judged port paths against a reference register chosen without wires, and many of
+# its buffers now hold tens of picoseconds more than hold needs while the same paths miss setup at the slow corner.
+namespace eval eco {}
+proc eco::failing_hold_buffers {} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    set previous ""
+    set previous_arrival 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set name ""
+      if {![catch {get_property $pin instance} instance] && $instance ne ""} {
+        set name [get_full_name $instance]
+      }
+      if {$name ne "" && $name eq $previous && [string match hold* $name]} {
+        set buffer_delay [expr {$arrival - $previous_arrival}]
+        if {![dict exists $found $name] || [dict get $found $name] < $buffer_delay} {
+          dict set found $name $buffer_delay
+        }
+      }
+      set previous $name
+      set previous_arrival $arrival
+    }
+  }
+  return $found
+}
+
+# Collect the signal nets of an instance for rerouting
+proc eco::signal_nets {instance} {
+  set nets {}
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Legalize new or resized cells while every other cell stays where it is
+proc eco::place_among_fixed {instances} {
+  if {[llength $instances] == 0} {
+    return
+  }
+  set fixed {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && $instance ni $instances} {
+      $instance setPlacementStatus LOCKED
+      lappend fixed $instance
+    }
+  }
+  detailed_placement
+  foreach instance $fixed {
+    $instance setPlacementStatus PLACED
+  }
+}
+
+set margin $settings(eco,hold_margin)
+set block [ord::get_db_block]
+set touched {}
+global_route -start_incremental
+
+# Remove the hold buffers that hold allows
+# A buffer goes only if the worst hold slack through it, less its slow-corner setup delay, keeps the margin. That
+# delay is the largest the buffer has at either corner, so hold at both corners keeps at least the margin.
+set candidates [eco::failing_hold_buffers]
+flow::note "[dict size $candidates] hold buffers on paths that miss setup"
+set removed 0
+foreach {name buffer_delay} [lsort -stride 2 -real -index 1 -decreasing $candidates] {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  if {[get_property $output slack_min] - $buffer_delay < $margin} {
+    continue
+  }
+  lappend touched {*}[eco::signal_nets [$block findInst $name]]
+  remove_buffers $name
+  incr removed
+}
+flow::note "removed $removed hold buffers"
+
+# Swap the remaining ones for faster cells where hold allows
+# The faster cells are listed fastest first and only those no wider than the buffer's own are tried, so that the
+# cell keeps its place. A swap that leaves less than the margin of hold slack is taken back.
+set candidates [eco::failing_hold_buffers]
+set swapped 0
+foreach name [dict keys $candidates] {
+  set instance [$block findInst $name]
+  set master [$instance getMaster]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach cell $settings(eco,faster_cells) {
+    if {$cell eq [$master getName]} {
+      break
+    }
+    set faster [[ord::get_db] findMaster $cell]
+    if {$faster eq "NULL" || [$faster getWidth] > [$master getWidth]} {
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    if {[get_property $output slack_min] >= $margin} {
+      lappend touched {*}[eco::signal_nets $instance]
+      incr swapped
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+  }
+}
+flow::note "swapped $swapped hold buffers for faster cells"
+
+# Mend the last hold misses with a delay cell before the endpoint
+# The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss
+# gets one delay cell instead, made slower until it keeps the margin.
+set added {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $settings(eco,repair_hold_margin)] {
+  set endpoint [get_property $path_end endpoint]
+  set cells $settings(eco,delay_cells)
+  set instance [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $endpoint -buffer_name hold_eco]
+  foreach cell [lrange $cells 1 end] {
+    if {[get_property $endpoint slack_min] >= $settings(eco,repair_hold_margin)} {
+      break
+    }
+    replace_cell $instance [lindex [get_lib_cells */$cell] 0]
+  }
+  flow::note [format "hold at %s: %.1f ps with %s" [get_full_name $endpoint] [get_property $endpoint slack_min] \
+                [get_property [get_property $instance liberty_cell] name]]
+  set odb_instance [$block findInst [get_full_name $instance]]
+  lappend added $odb_instance
+  lappend touched {*}[eco::signal_nets $odb_instance]
+}
+eco::place_among_fixed $added
+
+# Repair the last slew misses
+# The resizer's design repair on these routes read over a thousand misses from its own estimates and added 8,000
+# buffers, so the driver of each net that the extracted routes show over the limit is sized up instead, a step
+# at a time.
+set resized {}
+foreach round {1 2 3} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set instance [get_property $driver instance]
+      if {![[[$block findInst [get_full_name $instance]] getMaster] isBlock]} {
+        dict set drivers [get_full_name $instance] 1
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach name [dict keys $drivers] {
+    set cell [get_property [get_cells $name] liberty_cell]
+    set area [get_property $cell area]
+    set library [get_name [get_property $cell library]]
+    set best ""
+    foreach candidate [get_lib_cells $library/*] {
+      set candidate_area [get_property $candidate area]
+      if {$candidate_area > $area && [sta::equiv_cells $cell $candidate]
+          && ($best eq "" || $candidate_area < [get_property $best area])} {
+        set best $candidate
+      }
+    }
+    if {$best ne ""} {
+      flow::note "slew: $name from [get_name $cell] to [get_name $best]"
+      replace_cell [get_cells $name] $best
+      lappend resized [$block findInst $name]
+    }
+  }
+}
+foreach instance [lsort -unique $resized] {
+  lappend touched {*}[eco::signal_nets $instance]
+}
+eco::place_among_fixed [lsort -unique $resized]
+
+# Route the nets that changed
+set touched [lsort -unique $touched]
+flow::note "rerouting [llength $touched] nets"
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $touched] > 0} {
+  detailed_route -output_drc [file join $::reports_dir eco_drc.rpt] -verbose 1
+  check_placement -verbose
+  extract_parasitics -for_timing -ext_model_file $rules
+} else {
+  file copy -force [file join $::reports_dir route_drc.rpt] [file join $::reports_dir eco_drc.rpt]
+}
+flow::report_timing eco
+flow::report_utilization [file join $::reports_dir eco_utilization.rpt]
+
+flow::save 1

@@ -677,10 +677,16 @@ foreach chain $chains {
       set previous $class
     }
     set previous_kind $kind
+    set feeding $net
     set net [[$inst findITerm $output] getNet]
   }
   set last [lindex $elements end]
-  if {[list $net 0] ni [upstream [[$block findBTerm [dict get $chain scan_out]] getNet]]} {
+
+  # Timing repair may also split the net ahead of the end buffer, so that scan_out hangs on a buffer of its own
+  # and the end buffer serves logic; the chain then reaches scan_out from the net that feeds the end buffer.
+  set reached [upstream [[$block findBTerm [dict get $chain scan_out]] getNet]]
+  if {[list $net 0] ni $reached
+      && !([dict get $last kind] eq "buffer" && [list $feeding 0] in $reached)} {
     lappend faults "chain $index does not reach [dict get $chain scan_out]"
   }
   set wanted [expr {$count % 2 ? "inverter" : "buffer"}]

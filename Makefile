@@ -31,7 +31,7 @@ TILE_VIEWS := $(TILE_LEF) $(TILE_LIBS)
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
     $(DESIGNS)/$(1).json $(2) 2>/dev/null)
 
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(shell find flow -type f 2>/dev/null | sort))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) %.rst,$(shell find flow -type f 2>/dev/null | sort))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # Content stamps

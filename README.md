@@ -6,9 +6,10 @@ directed-rounding 1-8-10 arithmetic, keeps per-ray stacks in SRAM, and streams l
 unit. It is hardened on ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) in two levels: a tile `rtu_tile`,
 placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 
-![Placed top: west strip, 3 x 4 tiles, SRAM columns in the east strip](doc/images/rtu_placed.png)
+![Routed top: west strip, 3 x 4 tiles, SRAM column in the east strip](doc/images/rtu_routed.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/scan_stitch.def`.
+The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/finish.def` of run 09;
+`doc/images/rtu_tile_routed.png` shows the routed tile (`PICTURE_WIDTH=400`).
 
 **Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). Both levels go to a routed
 database and GDS with `make`, and the top misses setup and hold after routing. The open items are listed in

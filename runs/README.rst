@@ -97,3 +97,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 20,516
+   * - :doc:`08_top_routed_eco` (run 09)
+     - ``rtu``
+     - finish, after the routed ECO
+     - +0.4
+     - 0
+     - +5.2 (SS)
+     - 0
+     - 0
+     - 19,656

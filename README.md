@@ -11,38 +11,38 @@ placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/finish.def` of run 09;
 `doc/images/rtu_tile_routed.png` shows the routed tile (`PICTURE_WIDTH=400`).
 
-**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS). Both levels go to a routed
-database and GDS with `make`, and the top misses setup and hold after routing. The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, on the build of run 09). The top
+meets setup and hold after the routed ECO (run 09), and its second whole sign-off run on that build is recorded
+in `runs/excerpts/`. The open items are listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
 test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` at commit `b80e7ed` and later; a figure marked with a run name was
-read from that run. Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own
-extraction unless a row says sign-off. The tile's sign-off figures come from its whole run (run 06); the top's whole
-run has not finished yet, and its failed checks so far stand in `signoff/pending`.
+Figures come from the runs recorded in `runs/`; a figure marked with a run names the run or build that made it.
+Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own extraction unless a
+row says sign-off. Run 09 is the build of commit `f6ba12c` and later, which differ from it in checks and documents
+only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top -47.5 ps routed, TNS -17,124 ps | runs 06, 07 |
-| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top -14.1 ps SS, -2.4 ps FF routed | runs 06, 07 |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top +0.4 ps routed, TNS 0 | tile run 09 sign-off, top run 09 |
+| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top +5.2 ps SS, +6.1 ps FF routed | tile run 09 sign-off, top run 09 |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
-| SLVT share | <= 28% of cells at each level | tile 5.5%, top 16.0% of logic cells (final netlists) | `make cell-mix`, build of run 08 |
-| Tile utilization | 68% routed | 67.6% | `make routed-check`, build of run 08 |
+| SLVT share | <= 28% of cells at each level | tile 5.53%, top 15.88% of logic cells (final netlists) | `make cell-mix`, build of run 09 |
+| Tile utilization | 68% routed | 67.6% | `make routed-check`, build of run 09 |
 | Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make top-floorplan` report |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
-| Flop skew, top and tiles | <= 120 ps | 102 ps at SS, 57 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff`, build of run 08 |
-| Flat timing, top with tiles | setup and hold >= 0 | SS setup -37.1 ps, hold -14.1 ps; FF hold -2.4 ps | `make flat-timing-ss`, `flat-timing-ff`, build of run 08 |
-| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top` |
-| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top` |
-| Final netlist equivalence | equal to the RTL | tile and top proved | `make equiv-final-tile`, `equiv-final-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top in its whole run | run 06 |
-| Router violations | 0 | tile 0, top 0 | runs 06, 07 |
+| Flop skew, top and tiles | <= 120 ps | 71.3 ps at SS, 57.5 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff`, build of run 09 |
+| Flat timing, top with tiles | setup and hold >= 0 | SS setup +0.77 ps, hold -6.86 ps at 3 port ends; FF setup +205.9 ps, hold +6.15 ps | `make flat-timing-ss`, `flat-timing-ff`, build of run 09 |
+| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top`, build of run 09 |
+| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, build of run 09 |
+| Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, build of run 09 |
+| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top 1.14% VDD, 1.21% VSS (sign-off ir) | tile run 06; top whole run on run 09 |
+| Router violations | 0 | tile 0, top 0 (after the ECO's own routing too) | run 09 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
 | Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench passes | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off mutants |
@@ -57,20 +57,24 @@ Closed:
 - Reference model and generated case sets. RTL of both levels at full size, 12 tiles. The benches pass with the
   fairness assertion on, at 12 tiles and at 14, and catch the drawn mutants at both levels. The surviving mutants
   and why they survive are listed in `tb/README.rst`.
-- The tile passes its whole sign-off run (run 06).
-- Both levels go to a routed database and GDS with `make`, and the top routes with no router violation (run 07).
+- The tile passes its whole sign-off run (runs 06 and 09).
+- Both levels go to a routed database and GDS with `make`, with no router violation (runs 07 and 09).
+- The routed top meets setup (+0.4 ps) and hold (+5.2 ps SS, +6.1 ps FF) after the routed ECO stage, and in its
+  sign-off run on that build slack, slew, gate-level simulation, crossings and IR drop (1.14% VDD) pass (run 09).
 - The final netlists of both levels are proved equal to the RTL, the scan shift simulation passes through every
-  chain and the four-state reset simulation passes at both levels.
+  chain and the four-state reset simulation passes at both levels, all on the build of run 09.
 - RTL freeze (commit `4caed5f`).
 
-Open (each is in `signoff/pending`):
+Open:
 
-- The routed top misses setup by 47.5 ps and hold by 14.1 ps at SS and 2.4 ps at FF, and flat timing across the
-  hierarchy misses as well.
-- The top's whole sign-off run has not finished. Of its checks that ended, gate-level simulation, crossings, slew and
-  IR drop fail.
-- The mutant counts in the table above are from before the last RTL changes. The top's function run after them
-  passes its mutant check with two named survivors, whose counts are not copied here.
+- Flat timing across the hierarchy misses hold at SS by 6.86 ps at three port ends (`signoff/pending`). It times
+  the ports against its own reference register, the flop nearest the mean arrival of top and tile flops together,
+  where each level's sign-off takes its own level's flops.
+- The constraint audit of the top's sign-off (sdc, exceptions, clocks, constrained) walks every port's paths and
+  needs about two hours; the first whole run stopped it at the one-hour time-out, and the configuration now gives it
+  three.
+- Two top mutants survive (listed with reasons in `tb/README.rst`); the run that would catch the first, a `STATUS`
+  read between reset and the first configuration write, is not written yet.
 - The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because
   the throughput requirement cannot be met below 11 tiles with this loop (see `runs/01_trial_synthesis.rst`).
 
@@ -82,10 +86,10 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 28 minutes from a clean clone on 15 cores, 36 checks): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, the layout flow of both levels and the early sign-off on the placed layouts |
+| `make ci` | the test command (26 minutes from a clean clone with an empty HOME on 15 cores, 46 checks, at commit `65fb144` while a sign-off run shared the machine): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, scan shift and four-state reset |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
-| `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, finish), restarting from the stage before |
+| `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
 | `make signoff` | both levels to GDS and a whole sign-off run of each (outside CI) |
 | `python3 -m model.generate` | writes the case sets in `tests/cases` again |
 

@@ -73,8 +73,8 @@ Open:
 - The constraint audit of the top's sign-off (sdc, exceptions, clocks, constrained) walks every port's paths and
   needs about two hours; the first whole run stopped it at the one-hour time-out, and the configuration now gives it
   three.
-- Two top mutants survive (listed with reasons in `tb/README.rst`); the run that would catch the first, a `STATUS`
-  read between reset and the first configuration write, is not written yet.
+- Two top mutants survive within the limits (listed with reasons in `tb/README.rst`); no run that catches them is
+  written yet.
 - The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because
   the throughput requirement cannot be met below 11 tiles with this loop (see `runs/01_trial_synthesis.rst`).
 

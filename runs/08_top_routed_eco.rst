@@ -60,6 +60,32 @@ The first whole sign-off run of the top read 2.46% static drop on VDD (17.2 mV) 
 x = 366 um. The regular M7 pitch of 21.6 um put its last VDD strap at x = 353.1 um on a 375.8 um die, so those
 SRAMs were fed over M6 alone. One more M7 pair at offset 366 um lies over the SRAM column now.
 
+A sign-off run on the build of run 09 that started before the tile's own run had ended read 1.14% on VDD, with
+the tiles at their Liberty power. The whole run after the tile's run counts each tile with its 11.71 mW and reads
+2.36% on VDD and 2.37% on VSS, 16.6 mV at tiles 5 and 7 (rows 1 and 3), against 3.7 mV at tiles 2, 6 and 10 of
+row 2. This miss is open. Two trial builds, made outside the repository at 4 threads and judged by
+``signoff run --only ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid change
+     - IR drop VDD / VSS
+     - setup after ``finish`` (ps)
+   * - none (run 09, 8 threads)
+     - 2.36% / 2.37%
+     - +0.4
+   * - M7 pitch 10.8 um instead of 21.6 um
+     - 1.97% / 1.98%
+     - -45.2
+   * - M6 pitch 5.4 um instead of 10.8 um
+     - not read at hand-over
+     - -103.2
+
+A denser M7 grid passes by 0.03 points only, and both trials lost setup, which the ECO was not tuned for at 4
+threads. The spread between the rows points at where each tile's current enters the top's grid, which has not been
+read.
+
 Result
 ------
 

@@ -41,7 +41,7 @@ only.
 | Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top`, build of run 09 |
 | Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, build of run 09 |
 | Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, build of run 09 |
-| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top 1.14% VDD, 1.21% VSS (sign-off ir) | tile run 06; top whole run on run 09 |
+| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top 2.36% VDD, 2.37% VSS with each tile's 11.71 mW (sign-off ir, missed) | tile run 06; top whole run on run 09 |
 | Router violations | 0 | tile 0, top 0 (after the ECO's own routing too) | run 09 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
 | Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench passes | sign-off coverage |
@@ -60,13 +60,17 @@ Closed:
 - The tile passes its whole sign-off run (runs 06 and 09).
 - Both levels go to a routed database and GDS with `make`, with no router violation (runs 07 and 09).
 - The routed top meets setup (+0.4 ps) and hold (+5.2 ps SS, +6.1 ps FF) after the routed ECO stage, and in its
-  sign-off run on that build slack, slew, gate-level simulation, crossings and IR drop (1.14% VDD) pass (run 09).
+  sign-off run on that build slack, slew, gate-level simulation and crossings pass (run 09).
 - The final netlists of both levels are proved equal to the RTL, the scan shift simulation passes through every
   chain and the four-state reset simulation passes at both levels, all on the build of run 09.
 - RTL freeze (commit `4caed5f`).
 
 Open:
 
+- The top's static IR drop is 2.36% on VDD and 2.37% on VSS against its 2% share, once each tile counts with the
+  11.71 mW of its own sign-off run (`signoff/pending`, run 09). The worst points are the tiles of rows 1 and 3;
+  an M7 pitch of 10.8 um in place of 21.6 um read 1.97% in a trial build, which is too close to the limit to keep
+  without a better grid over the tiles.
 - Flat timing across the hierarchy misses hold at SS by 6.86 ps at three port ends (`signoff/pending`). It times
   the ports against its own reference register, the flop nearest the mean arrival of top and tile flops together,
   where each level's sign-off takes its own level's flops.

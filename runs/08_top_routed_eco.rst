@@ -79,12 +79,13 @@ row 2. This miss is open. Two trial builds, made outside the repository at 4 thr
      - 1.97% / 1.98%
      - -45.2
    * - M6 pitch 5.4 um instead of 10.8 um
-     - not read at hand-over
+     - 1.44% / 1.45%
      - -103.2
 
-A denser M7 grid passes by 0.03 points only, and both trials lost setup, which the ECO was not tuned for at 4
-threads. The spread between the rows points at where each tile's current enters the top's grid, which has not been
-read.
+A denser M7 grid passes by 0.03 points only. Denser M6 straps, which cross the tiles' M5 supply pins, cut the drop
+by a third, so the current's way from M6 into the tiles sets most of it. Both trials lost setup, the M6 one by
+100 ps, since the top crosses the tiles on M6 and M7 alone. M6 straps added over the tiles only, in the tiles'
+macro grid, are the next trial.
 
 Result
 ------

@@ -69,8 +69,8 @@ Open:
 
 - The top's static IR drop is 2.36% on VDD and 2.37% on VSS against its 2% share, once each tile counts with the
   11.71 mW of its own sign-off run (`signoff/pending`, run 09). The worst points are the tiles of rows 1 and 3;
-  an M7 pitch of 10.8 um in place of 21.6 um read 1.97% in a trial build, which is too close to the limit to keep
-  without a better grid over the tiles.
+  in trial builds, M6 straps at half the pitch read 1.44% but cost 100 ps of setup, and M7 straps at half the
+  pitch read 1.97% (`runs/08_top_routed_eco.rst`).
 - Flat timing across the hierarchy misses hold at SS by 6.86 ps at three port ends (`signoff/pending`). It times
   the ports against its own reference register, the flop nearest the mean arrival of top and tile flops together,
   where each level's sign-off takes its own level's flops.

@@ -118,6 +118,12 @@ Result
      - 0
      - 19,656
 
+The top's whole sign-off run on this build (``runs/excerpts/rtu_whole_2.txt``, 105 minutes) passes 27 checks,
+with setup +2.5 ps and hold +4.6 ps, and fails two: static IR drop (below) and clock slew at TT, 68.9 ps against
+60 ps at 16 of 21,116 clock pins, all control flops of tile 7 in the east strip. The clock slew miss has not been
+read further. The constraint audit, which had stopped at the one-hour time-out in the first whole run with 827 of
+1,911 ports done, ends in this run at a patience of 9.
+
 Own scripts on run 09: flat timing passes setup at SS (+0.77 ps) and everything at FF (hold +6.15 ps), and misses
 hold at SS by 6.86 ps at 3 port ends (flat timing's own port reference). Flop skew 71.3 ps SS and 57.5 ps FF, SLVT
 share 15.88% at the top, final netlists equal to the RTL at both levels, 57 of 57 top chains and 4 of 4 tile chains

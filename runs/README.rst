@@ -106,3 +106,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 19,656
+   * - :doc:`08_top_routed_eco` (run 09, whole sign-off)
+     - ``rtu``
+     - whole sign-off: 27 pass, ir and clocks fail
+     - +2.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 19,656

@@ -12,8 +12,9 @@ The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from 
 `doc/images/rtu_tile_routed.png` shows the routed tile (`PICTURE_WIDTH=400`).
 
 **Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, on the build of run 09). The top
-meets setup and hold after the routed ECO (run 09), and its second whole sign-off run on that build is recorded
-in `runs/excerpts/`. The open items are listed in `signoff/pending` and below.
+meets setup and hold after the routed ECO (run 09), and its whole sign-off run on that build passes 27 checks and
+fails two, static IR drop and clock slew at TT (`runs/excerpts/rtu_whole_2.txt`). The open items are listed in
+`signoff/pending` and below.
 
 **RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
 test, recorded in `runs/`.
@@ -27,8 +28,8 @@ only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top +0.4 ps routed, TNS 0 | tile run 09 sign-off, top run 09 |
-| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top +5.2 ps SS, +6.1 ps FF routed | tile run 09 sign-off, top run 09 |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top +2.5 ps (sign-off), +0.4 ps routed, TNS 0 | whole sign-off runs on the build of run 09 |
+| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top +4.6 ps (sign-off), +5.2 ps SS and +6.1 ps FF routed | whole sign-off runs on the build of run 09 |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
@@ -59,8 +60,9 @@ Closed:
   and why they survive are listed in `tb/README.rst`.
 - The tile passes its whole sign-off run (runs 06 and 09).
 - Both levels go to a routed database and GDS with `make`, with no router violation (runs 07 and 09).
-- The routed top meets setup (+0.4 ps) and hold (+5.2 ps SS, +6.1 ps FF) after the routed ECO stage, and in its
-  sign-off run on that build slack, slew, gate-level simulation and crossings pass (run 09).
+- The routed top meets setup and hold after the routed ECO stage, +2.5 ps and +4.6 ps in sign-off, and its whole
+  sign-off run on that build passes slack, slew, gate-level simulation, crossings, the constraint audit, DRC, LVS
+  and levels (run 09).
 - The final netlists of both levels are proved equal to the RTL, the scan shift simulation passes through every
   chain and the four-state reset simulation passes at both levels, all on the build of run 09.
 - RTL freeze (commit `4caed5f`).
@@ -74,9 +76,10 @@ Open:
 - Flat timing across the hierarchy misses hold at SS by 6.86 ps at three port ends (`signoff/pending`). It times
   the ports against its own reference register, the flop nearest the mean arrival of top and tile flops together,
   where each level's sign-off takes its own level's flops.
-- The constraint audit of the top's sign-off (sdc, exceptions, clocks, constrained) walks every port's paths and
-  needs about two hours; the first whole run stopped it at the one-hour time-out, and the configuration now gives it
-  three.
+- Clock slew at TT reaches 68.9 ps against 60 ps at 16 of the top's 21,116 clock pins, the control flops of tile 7
+  in the east strip (`signoff/pending`). The clock tree stage has not been changed for it yet.
+- The top's whole sign-off run takes 105 minutes, most of it the constraint audit, which walks each of the 1,911
+  ports' paths; the configuration gives it a patience of 9.
 - Two top mutants survive within the limits (listed with reasons in `tb/README.rst`); no run that catches them is
   written yet.
 - The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because

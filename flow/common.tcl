@@ -205,6 +205,15 @@ proc flow::set_layers {} {
   }
 }
 
+# Time the extracted routes
+# The port budgets are read again on the extracted wires, since their reference register is chosen from the
+# clock tree's latencies, which only then carry the tree's real wires, as sign-off chooses it.
+proc flow::time_extracted {} {
+  extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
+  flow::read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Load the previous stage
 # Port budgets count from the clock tree's mean arrival once the tree stands.
 proc flow::load {previous} {

@@ -5,12 +5,7 @@ flow::begin eco
 flow::load route
 
 # Time the extracted routes
-# The port budgets are read again once the routes are extracted, since their reference register is chosen from
-# the clock tree's latencies, which only now carry the tree's real wires.
-set rules [file join [flow::platform_dir] rcx_patterns.rules]
-extract_parasitics -for_timing -ext_model_file $rules
-flow::read_constraints
-set_propagated_clock [all_clocks]
+flow::time_extracted
 flow::report_timing eco_start
 
 # List the hold buffers on paths that miss setup, with their largest delay there
@@ -206,7 +201,7 @@ global_route -end_incremental
 if {[llength $touched] > 0} {
   detailed_route -output_drc [file join $::reports_dir eco_drc.rpt] -verbose 1
   check_placement -verbose
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
 } else {
   file copy -force [file join $::reports_dir route_drc.rpt] [file join $::reports_dir eco_drc.rpt]
 }

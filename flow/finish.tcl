@@ -4,12 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 flow::begin finish
 flow::load eco
 
-# Time on extracted wires
-# The port budgets are read again against the extracted tree, as sign-off chooses their reference register.
-set rules [file join [flow::platform_dir] rcx_patterns.rules]
-extract_parasitics -for_timing -ext_model_file $rules
-flow::read_constraints
-set_propagated_clock [all_clocks]
+# Time the extracted routes
+flow::time_extracted
 flow::report_timing finish
 
 # Fill the rows
@@ -26,7 +22,7 @@ check_placement -verbose
 flow::save 1
 write_verilog [file join $::build_dir finish.v]
 write_verilog -include_pwr_gnd [file join $::build_dir finish_power.v]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
 write_spef [file join $::build_dir finish.spef]
 flow::report_utilization [file join $::reports_dir finish_utilization.rpt]
 

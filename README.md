@@ -23,8 +23,9 @@ test, recorded in `runs/`.
 
 Figures come from the runs recorded in `runs/`; a figure marked with a run names the run or build that made it.
 Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own extraction unless a
-row says sign-off. Run 09 is the build of commit `f6ba12c` and later, which differ from it in checks and documents
-only.
+row says sign-off. Run 09 is the build of commit `f6ba12c`. Later commits change checks and documents, and commit
+`785f3e5` moves lines the eco and finish stages shared into one procedure, after which a rebuild gave the same DEF,
+netlists, SPEF and timing reports.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -42,11 +43,12 @@ only.
 | Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top`, build of run 09 |
 | Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, build of run 09 |
 | Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, build of run 09 |
-| Static IR drop | 1% tile, 2% top | tile 0.19% (sign-off); top 2.36% VDD, 2.37% VSS with each tile's 11.71 mW (sign-off ir, missed) | tile run 06; top whole run on run 09 |
+| Static IR drop | 1% tile, 2% top | tile 0.20% VDD, 0.22% VSS; top 2.36% VDD, 2.37% VSS with each tile's 11.71 mW (missed) | whole sign-off runs on the build of run 09 |
+| Clock slew | <= 60 ps at TT | tile passes; top 68.9 ps at 16 of 21,116 clock pins (missed) | whole sign-off runs on the build of run 09 |
 | Router violations | 0 | tile 0, top 0 (after the ECO's own routing too) | run 09 |
-| Cells | about 318,000 for the engine | tile 35,439 (x 12), top 74,073 of its own, about 500,000 in all | run 01 |
-| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench passes | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | sign-off mutants |
+| Cells | about 318,000 for the engine | tile 35,439 (x 12), top 75,026 of its own, about 500,000 in all | synthesized cells in the whole sign-off runs on the build of run 09 |
+| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench 100% lines, 98.6% branches | whole sign-off runs on the build of run 09 |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | whole sign-off runs on the build of run 09 |
 | Equivalence | synthesized netlist equal to the RTL | proved at both levels | `make equiv-tile`, `equiv-top` |
 
 ## What is closed and what is open

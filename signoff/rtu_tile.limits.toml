@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_tile_latency_max"
 max = 15
+
+# Outline at RTL freeze: the routed tile at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11000

@@ -236,6 +236,13 @@ routed-check: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
 	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 
+# Floorplan picture of the routed top for the README
+FLOORPLAN_PICTURE := doc/images/rtu_floorplan.png
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/rtu/finish.def $(TILE_LEF)
+	python3 scripts/floorplan_picture.py --def $(BUILD)/rtu/finish.def --lef $(TILE_LEF) --lef $(SRAM_LEF) \
+	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(FLOORPLAN_PICTURE)
+
 # Configuration, lock, design and bench
 .PHONY: validate-tile validate-top function-tile function-top
 validate-tile:

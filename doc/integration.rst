@@ -1,89 +1,407 @@
 Integration notes
 =================
 
-You place ``rtu`` as one hard block in the streaming multiprocessor. It holds its twelve tiles and twelve stack
-SRAMs, so you need only the block's own views. This page lists what the block expects from its surroundings. The
-ports and their behaviour are in :doc:`interface`.
+You place ``rtu`` as one hard block in the streaming multiprocessor. It holds its twelve tiles and twelve stack SRAMs,
+so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
+you plan with. The ports, records and ring registers are specified in :doc:`interface`.
+
+Every figure names the run that made it. Run 09 is the build of commit ``f6ba12c``, whose layout the whole sign-off
+runs judged (the record "Routed ECO at the top" in ``runs/``). "Top sign-off" is the top's whole sign-off run on that
+build (``runs/excerpts/rtu_whole_2.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole.txt``).
+Outline, pins and scan chains were read from ``build/rtu/finish.def`` and ``build/rtu/scan_chains.json`` of run 09,
+the DEF that the top sign-off judged.
 
 Views
 -----
 
-``make`` writes the hand-off views of both levels under ``build/``. The block's views are the ones you integrate.
-The tile's views are used only inside the block.
+``make views`` writes the hand-off views of each level into ``build/views/LEVEL/``. Integrate the ones of ``rtu``.
+The tile's views are used only inside the block, and its layout is already merged into the block's GDS.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
 
-   * - view
-     - block
-     - tile
-   * - layout
-     - ``build/rtu/finish.gds``
-     - ``build/rtu_tile/finish.gds``
-   * - abstract
-     - ``build/rtu/rtu.lef``
-     - ``build/rtu_tile/rtu_tile.lef``
-   * - timing, one file a corner
-     - ``build/rtu/rtu_{ss,tt,ff}.lib``
-     - ``build/rtu_tile/rtu_tile_{ss,tt,ff}.lib``
-   * - netlist
-     - ``build/rtu/finish.v``
-     - ``build/rtu_tile/finish.v``
-   * - parasitics
-     - ``build/rtu/finish.spef``
-     - ``build/rtu_tile/finish.spef``
-   * - constraints
-     - ``constraints/rtu_func.sdc``, ``constraints/rtu_shift.sdc``
-     - ``constraints/rtu_tile_func.sdc``, ``constraints/rtu_tile_shift.sdc``
+   * - file
+     - content
+   * - ``rtu.gds``
+     - layout, with the twelve tiles merged in. The kit ships the ``fakeram_256x64`` SRAMs without a layout, so
+       their cells are empty. Put your SRAM layout in them.
+   * - ``rtu.lef``
+     - abstract: outline, pins, supply pins on M7, and obstructions on M1 to M7 over the whole outline
+   * - ``rtu.v``
+     - final netlist, with the scan chains stitched and the tiles as instances of ``rtu_tile``
+   * - ``rtu_ss.spef``, ``rtu_tt.spef``, ``rtu_ff.spef``
+     - parasitics of the routed top, one file a corner. The kit has one set of RC rules, so the three hold the same
+       values.
+   * - ``rtu_ss.lib``, ``rtu_tt.lib``, ``rtu_ff.lib``
+     - timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``rtu_func.sdc``, ``rtu_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``rtu_scan.json``
+     - scan chains in shift order, each flop with its polarity
 
-The SRAMs have a typical-only timing view, so every figure that depends on them is an estimate. Each timing view was
-written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses.
+Each timing view is written in a session that loads only its own corner, because with several corners loaded the
+fast view takes the slow clock-to-output and hides hold misses. No driving cell is set on the clock ports while the
+views are written, so your own clock driver is counted once. For a gate-level simulation or flat timing of the block
+you also need the tile's netlist and SPEF from ``build/views/rtu_tile/``.
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.1 GHz and ``ring_clk`` at up to 100 MHz, from unrelated sources if you like. The core's status
-crossing waits 64 ``clk`` cycles after a core reset, which covers three ``ring_clk`` cycles of up to 19 ns. Keep
-``ring_clk`` faster than that. Drive ``rst_n`` and ``ring_rst_n`` from flops of their own clock. Drive ``rst_n`` low
-for at least two ``clk`` cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
 
-After power-up, release both resets, then program the engine over the ring in this order:
+   * - clock
+     - period
+     - insertion delay, pin to mean flop (SS / TT / FF)
+     - domain
+   * - ``clk``
+     - 909 ps functional, 10 ns in scan shift
+     - 578.5 / 425.1 / 336.1 ps
+     - tiles, west and east strips, core side of the ring crossing
+   * - ``ring_clk``
+     - 10 to 19 ns, asynchronous to ``clk``
+     - 120.3 / 85.2 / 65.5 ps
+     - configuration ring in the north strip
 
-1. Read ``STATUS`` until it reads 3 (configuration valid, halted).
-2. Write ``ROOT``.
-3. Write ``CONTROL`` with ``run`` set.
+Insertion delays are from the top sign-off. The timing assumes 27 ps of setup and 8 ps of hold uncertainty on both
+clocks. The port budgets count from the block's mean flop arrival, not from the ``clk`` pin, so drive the block's
+clock pins earlier than your own flops' clock by the insertion delay, which the Liberty carries as the clock tree
+path. Flop skew across the top and the tiles is 71.3 ps at SS and 57.5 ps at FF (``make flat-timing-ss``,
+``flat-timing-ff``, run 09).
 
-Repeat the same steps after every core reset, and only once the node cache and the intersection unit hold no work
-from before it. After a ring reset alone, write ``ROOT`` and then ``CONTROL`` again.
+``ring_clk`` must not be slower than 19 ns. After a core reset the core holds its first status word for 64 ``clk``
+cycles, which covers three ``ring_clk`` cycles of up to 19 ns, the time in which the ring can still take a request
+that the reset dropped.
 
-Ring
-----
+Drive ``rst_n`` and ``ring_rst_n`` from flops of their own clock, since each is synchronous at its pin. Hold ``rst_n``
+low for at least two ``clk`` cycles. Hold ``scan_en`` low in functional mode.
 
-Chain the engines' ``ring_out`` to the next engine's ``ring_in``. A frame reaches engine ``n`` of the chain with hop
-count ``n``. Send each frame's six bytes with at most six idle cycles between them, and leave at least eight idle
-cycles between frames if you want frames to resynchronize after a ring reset of one engine.
+Programming the ring
+--------------------
+
+Chain the engines' ``ring_out`` and ``ring_out_valid`` to the next engine's ``ring_in`` and ``ring_in_valid``. A
+frame is six bytes: the hop count, the command (bit 7 set for a write, bits 6:0 the register index) and four data
+bytes, least significant first. Send hop count ``n`` to reach engine ``n`` of the chain. A read comes back in the data
+bytes at the end of the chain. Leave at most six idle ``ring_clk`` cycles between the bytes of a frame and at least
+eight between frames, so that every engine finds the next frame again after a ring reset.
+
+Bring the engine up with both clocks running:
+
+1. Assert ``rst_n`` and ``ring_rst_n``, then release them.
+2. Read ``STATUS`` (index 3) until it reads 3, that is, configuration valid and halted.
+3. Write ``ROOT`` (index 1) with the byte address of the root node.
+4. Write ``CONTROL`` (index 2) with ``run`` (bit 0) set. The halt ends and ``ray_ready`` can rise.
+
+Write ``ROOT`` before ``CONTROL``, because each write carries the whole register set to the core. A ``run`` written
+before ``STATUS`` reads 3 is lost, because the ring clears ``run`` when it answers the core's refresh. ``STATUS`` lags
+the core by a few ``ring_clk`` cycles.
+
+After a core reset alone, the engine has dropped its rays and stays halted. Wait until the node cache and the
+intersection unit hold no work from before the reset, since slot tags are reused, then repeat steps 2 to 4. After a
+ring reset alone, traffic goes on with the core's old configuration, but the ring registers are back at their reset
+values, so write ``ROOT`` and then ``CONTROL`` again before any other write. Intake stops between the two writes,
+because the first carries ``run`` cleared.
 
 Scan
 ----
 
-The block has ``4 * 12 + 9 = 57`` chains. Chains 0 to 47 are the tiles' (tile ``t`` has chains ``4t`` to ``4t + 3``),
-chains 48 to 55 hold the top's ``clk`` flops and chain 56 its ``ring_clk`` flops. The layout flow writes the chain order
-to ``build/rtu/scan_chains.json`` and ``build/rtu_tile/scan_chains.json``. Chains were stitched by location, so their
-lengths differ a little. The ASAP7 scan flop has only an inverted output, so bits can invert along a chain. The file lists
-each chain's flops in shift order and marks the inverted ones. Shift at 100 MHz with ``scan_en`` high. ``scan_en`` also holds the clock gates open.
+The block has 57 chains (``4 * 12 + 9``), all on the south edge. Shift them at 100 MHz with ``scan_en`` high, which
+also holds the clock gates open. Lengths are from ``scan_chains.json`` of both levels, run 09.
 
-Floorplan and pins
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 20 18
 
-The block is a rectangle whose west and east edges are 1.6 times its north and south edges. Inputs of the ray,
-distance and node interfaces, ``clk`` and ``rst_n`` are on the west edge. Leaf and completion outputs are on the east
-edge. Ring pins are on the north edge and scan pins on the south edge. The block routes up to M7 and has its supply
-pins on M7. Route over the block on M8 and above only.
+   * - ports
+     - chains
+     - clock
+     - flops a chain
+     - pins, x (um)
+   * - ``4t`` to ``4t + 3``
+     - chains 0 to 3 of tile ``t`` (t = 0 to 11)
+     - ``clk``
+     - 2,664, 2,664, 2,663, 2,663
+     - below the tile's column
+   * - 48 to 51
+     - top, west side
+     - ``clk``
+     - 2,690, 2,202, 2,202, 2,690
+     - 1.9 to 41.3
+   * - 52 to 55
+     - top, east side and core control
+     - ``clk``
+     - 2,533, 2,533, 3,021, 3,021
+     - 315.7 to 320.0
+   * - 56
+     - ring
+     - ``ring_clk``
+     - 224
+     - 165.4 to 173.4
+
+The block has 148,964 scan flops (21,116 in the top and 10,654 in each tile), and a full load takes 3,021 shift
+cycles. No chain has a lock-up latch.
+
+The kit's scan flop has only an inverted output, and each flop feeds the next from it, so polarity alternates along a
+chain. Counting positions from 0 at ``scan_in``, a flop at an even position stores the bit you shifted in and a flop
+at an odd position stores its inverse. A chain of odd length ends on an inverter, so every chain passes its input to
+its output unchanged after as many cycles as it has flops. ``rtu_scan.json`` lists every chain's flops in shift order
+and marks their polarity.
 
 Power
 -----
 
-The block's grid has M1 and M2 rails, M4 and M5 straps inside the tiles, and M6 and M7 straps at the top. The static
-IR-drop budget inside the block is 3% of the supply, split as 1% in the tiles and 2% at the top. Feed the M7 supply pins
-from your grid along their whole length. Each SRAM counts 2 mW.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains. The supply pins are vertical M7 straps
+0.544 um wide that run the whole height of the core (y 1.07 to 601.57 um), 18 for ``VDD`` and 19 for ``VSS``. At the
+regular pitch of 21.6 um they run from x = 7.08 um (``VSS``) and 7.75 um (``VDD``) to 352.68 and 353.35 um. One more
+pair lies over the SRAM column at x = 367.08 um (``VDD``) and 367.75 um (``VSS``), and ``VSS`` has a last strap at
+x = 374.28 um. Feed every strap from your grid on M8 along its length.
+
+Power was measured once, at TT, on the top bench's workload run (``test=workload``, functional mode) with the final
+netlist and its parasitics, by the power check of the top sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - figure
+     - value
+     - corner
+     - source
+   * - block power
+     - 256.9 mW
+     - TT
+     - top sign-off, power check
+   * - supply current
+     - 367 mA
+     - TT
+     - the power above at 0.70 V
+   * - the top's own cells
+     - 55.2 mW
+     - TT
+     - top sign-off, ``power/instances.tsv``
+   * - 12 stack SRAMs
+     - 61.2 mW (estimate)
+     - TT
+     - top sign-off: 37.2 mW from the SRAMs' typical view, plus the 2 mW each that the configuration adds
+   * - 12 tiles
+     - 140.5 mW (11.71 mW each)
+     - TT
+     - tile sign-off, on the tile bench's own vectors, not on the top's workload
+   * - power and current at SS and FF
+     - not measured
+     - 
+     - 
+   * - peak current, dynamic drop
+     - not measured
+     - 
+     - 
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The static IR-drop limit of the block is 3% of the supply on each rail, shared as 1% inside the tile and 2% at the
+top, because the drops of the two levels add. Both analyses take ideal supplies at their own level's pins (M5 for the
+tile, M7 for the block), at TT (0.70 V) with the power above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - tile (tile sign-off)
+     - 1%
+     - 0.20% (1.39 mV)
+     - 0.22% (1.52 mV)
+   * - top (top sign-off)
+     - 2%
+     - 2.36% (16.6 mV at tile 5), missed
+     - 2.37% (16.6 mV at tile 7), missed
+   * - block, sum of both
+     - 3%
+     - 2.56%
+     - 2.59%
+
+The sum adds the worst point of each level, so it bounds the block from above. The drop of your grid up to the M7
+pins comes on top of the block's. Plan your grid for whatever your chip allows at the cells less the block's full
+3% (21 mV at 0.70 V), not less the 2.59% measured, because the top's share is still open and its fix will move it.
+
+Placement
+---------
+
+.. image:: images/rtu_floorplan.png
+   :width: 480
+   :alt: Floorplan of the routed top with its strips, tiles, channels and SRAMs
+
+The outline is 375.84 x 602.64 um (226,496 um2), with the west and east edges 1.603 times the others, and the
+origin at the south-west corner. Inside are the twelve tiles (80.352 x 136.08 um each) in three columns and four rows,
+with channels of 8.2 um between columns and 8.6 um between rows, and the twelve SRAMs (16.72 x 42 um) in two columns
+in the east strip. The picture is drawn from the DEF of run 09 by ``make floorplan-picture``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - pins
+     - edge
+     - layer
+     - along the edge (um from the south-west corner)
+   * - ``nret0_*``, ``nreq0_*``
+     - west
+     - M4
+     - 189.5 to 241.0
+   * - ``ray_*``
+     - west
+     - M6
+     - 248.5 to 267.0
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - 298.7
+   * - ``dist_*``
+     - west
+     - M6
+     - 351.4 to 354.0
+   * - ``nreq1_*``, ``nret1_*``
+     - west
+     - M4
+     - 361.6 to 413.1
+   * - ``leaf0_*``, ``leaf1_*``, ``done_*``
+     - east
+     - M6
+     - 249.2 to 263.8
+   * - ``ring_*``
+     - north
+     - M5
+     - 74.2 to 75.1
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5, M7
+     - 1.9 to 320.0, see Scan
+   * - ``scan_en``
+     - south
+     - M7
+     - 188.2
+   * - ``VDD``, ``VSS``
+     - 
+     - M7
+     - straps over the whole core, see Power
+
+Signals are routed on M2 to M5 inside the tiles and on M2 to M7 at the top, and the supply grid uses M1, M2 and M4
+to M7. The abstract blocks M1 to M7 over the whole outline. You may route over the block on M8 and M9 only, which it
+leaves free (wire length 0 on both in the top sign-off).
+
+Timing
+------
+
+The budgets below are the external delays of the block's constraints. Each counts from the block's mean flop arrival
+of the port's clock, with 0 as the minimum (hold) delay. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see
+10 fF. In functional mode the block keeps the rest of the period, less the 27 ps setup uncertainty and a 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - ports
+     - clock
+     - ``func`` (``clk`` 909 ps, ``ring_clk`` 10 ns)
+     - ``shift`` (both clocks 10 ns)
+   * - ``ray_*``, ``dist_*``, ``rst_n``
+     - ``clk``
+     - 410 ps
+     - 4 ns
+   * - ``nreq0_*``, ``nreq1_*``, ``nret0_*``, ``nret1_*``
+     - ``clk``
+     - 455 ps
+     - 4 ns
+   * - ``leaf0_*``, ``leaf1_*``, ``done_*``
+     - ``clk``
+     - 365 ps
+     - 4 ns
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in`` and ``scan_out`` 0 to 55
+     - ``clk``
+     - 91 ps (idle)
+     - 4 ns
+   * - ``scan_in[56]``, ``scan_out[56]``
+     - ``ring_clk``
+     - 4 ns (idle)
+     - 4 ns
+   * - ``scan_en``
+     - 
+     - held at 0
+     - held at 1
+
+Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 909 ps, with hold not timed, because
+they pass two-flop synchronizers.
+
+The Liberty views hold, for every input, setup and hold against its clock, and for every output the clock-to-output
+delay. They also hold each clock's insertion delay (clock tree path), minimum pulse width and minimum period, and the
+pin capacitances. They have no path from an input to an output, because every port is registered. They leave out
+power, path exceptions given with ``-through`` or ``-to`` (so they can be slightly tighter than the block), and the
+shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - source
+   * - setup slack, ``func``
+     - SS +2.5 ps, TT +137.5 ps, FF +199.5 ps
+     - top sign-off
+   * - hold slack, ``func``
+     - SS +5.9 ps, TT +13.2 ps, FF +4.6 ps
+     - top sign-off
+   * - setup slack, ``shift``
+     - SS +437.3 ps
+     - top sign-off
+   * - port register skew from the mean, ``clk``
+     - 24.1 ps at SS (limit 45.5 ps)
+     - top sign-off
+   * - tile setup and hold
+     - +30.2 ps at SS, +6.3 ps at FF
+     - tile sign-off
+   * - flat timing, top with tiles
+     - SS setup +0.77 ps, hold -6.86 ps; FF setup +205.9 ps, hold +6.15 ps
+     - ``make flat-timing-ss``, ``flat-timing-ff``, run 09
+
+The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
+through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
+not pass through an SRAM.
+
+Open items
+----------
+
+These items from ``signoff/pending`` are open on run 09 and affect you.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12 18
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - static IR drop, top
+     - 2.36% on ``VDD``, 2.37% on ``VSS`` (16.6 mV at tiles 5 and 7)
+     - 2%
+     - top sign-off
+   * - clock slew at TT
+     - 68.9 ps at 16 of 21,116 clock pins (control flops of tile 7 in the east strip), both modes
+     - 60 ps
+     - top sign-off
+   * - flat hold at SS
+     - -6.86 ps at 3 port ends (TNS -10.18 ps), against flat timing's own port reference
+     - 0
+     - ``make flat-timing-ss``
+
+Power and current at SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on
+the SRAMs' typical view is an estimate.

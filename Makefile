@@ -31,7 +31,9 @@ TILE_VIEWS := $(TILE_LEF) $(TILE_LIBS)
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
     $(DESIGNS)/$(1).json $(2) 2>/dev/null)
 
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) %.rst,$(shell find flow -type f 2>/dev/null | sort))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/abstract.tcl %.rst,$(shell find flow -type f 2>/dev/null | sort))
+# The finish stage also writes the block views
+STAGE_INPUTS_finish := flow/abstract.tcl
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # Content stamps
@@ -44,7 +46,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth-tile synth-top tile top bench unit signoff ci help
+.PHONY: all synth-tile synth-top tile top bench unit views view-check signoff ci help
 all: top
 
 help:
@@ -52,7 +54,9 @@ help:
 	@echo "make tile-STAGE, top-STAGE            a layout stage: $(STAGES)"
 	@echo "make bench, unit                       simulation benches and unit checks"
 	@echo "make signoff-early-tile, -top          constraints and taps on the placed layout"
-	@echo "make signoff                           whole sign-off of both levels"
+	@echo "make views                             hand-off views of both levels in build/views"
+	@echo "make view-check                        the views against the routed layouts"
+	@echo "make signoff                           sign-off of record: build, sign off and own checks"
 	@echo "make ci                                all that CI runs"
 
 # Synthesis
@@ -134,7 +138,7 @@ CLOCKS_top := clk ring_clk
 # is built against the tile's timing view.
 define stage_rules
 $(BUILD)/$(2)/$(3).sha256: $$(EXTRA_INPUTS_$(1)) $(4) FORCE
-	$$(call stamp,$(4) flow/$(3).tcl $$(FLOW_SHARED) $$(CONSTRAINTS) tools/tools.mk $$(EXTRA_INPUTS_$(1)),$$(THREADS))
+	$$(call stamp,$(4) flow/$(3).tcl $$(STAGE_INPUTS_$(3)) $$(FLOW_SHARED) $$(CONSTRAINTS) tools/tools.mk $$(EXTRA_INPUTS_$(1)),$$(THREADS))
 
 $(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/$(3).sha256
 	@test -f flow/$(3).tcl || { echo "flow/$(3).tcl is missing"; exit 1; }
@@ -259,10 +263,115 @@ function-tile:
 function-top:
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/rtu.function
 
+# Hand-off views
+# Each level's views come from its final routed database: the stream, netlists and parasitics of the finish stage,
+# an abstract and a timing view for each corner, each corner in a session of its own, the constraints of each mode
+# and the scan chains. $(1) is the short name, $(2) the design and $(3) what views.py needs besides. The tile's
+# abstract and timing views must be those that the top was built with.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/abstract.tcl flow/common.tcl scripts/views.tcl scripts/views.py
+
+define view_rules
+$(VIEWS)/$(2)/MANIFEST: $(BUILD)/$(2)/finish.odb $(BUILD)/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl
+	@rm -rf $(VIEWS)/$(2)
+	@mkdir -p $(VIEWS)/$(2)/logs
+	$(foreach corner,$(VIEW_CORNERS),@echo "$(2): abstract and timing view at $(corner)"
+	@DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=constraints/$(2)_flow.sdc \
+	    ABSTRACT_SOURCE=finish ABSTRACT_CORNER=$(corner) ABSTRACT_DIR=$(VIEWS)/$(2) \
+	    $$(PNR) -log $(VIEWS)/$(2)/logs/abstract_$(corner).log flow/abstract.tcl > /dev/null \
+	    || { tail -n 20 $(VIEWS)/$(2)/logs/abstract_$(corner).log; exit 1; }
+	)
+	$(foreach mode,$(VIEW_MODES),@echo "$(2): $(mode) constraints"
+	@DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) OUT=$(VIEWS)/$(2)/$(2)_$(mode).sdc \
+	    $$(PNR) -log $(VIEWS)/$(2)/logs/constraints_$(mode).log scripts/views.tcl > /dev/null \
+	    || { tail -n 20 $(VIEWS)/$(2)/logs/constraints_$(mode).log; exit 1; }
+	)
+	python3 scripts/views.py --design $(2) --build $(BUILD)/$(2) --out $(VIEWS)/$(2) \
+	    --rules $$(PLATFORM_DIR)/rcx_patterns.rules $(3)
+
+.PHONY: views-$(1)
+views-$(1): $(VIEWS)/$(2)/MANIFEST
+endef
+
+$(eval $(call view_rules,tile,rtu_tile,--read-by-parent $(BUILD)/rtu_tile))
+$(eval $(call view_rules,top,rtu,--block rtu_tile=$(BUILD)/rtu_tile --empty fakeram_256x64))
+
+views: views-tile views-top
+
+# View check
+# Each level's timing views against its routed netlist and parasitics at the same corner, and its abstract
+# against its DEF.
+VIEW_CHECK := $(BUILD)/view_check
+
+view-check: $(VIEWS)/rtu_tile/MANIFEST $(VIEWS)/rtu/MANIFEST $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
+	@rm -rf $(VIEW_CHECK)
+	@mkdir -p $(VIEW_CHECK)
+	@status=0; \
+	for design in rtu_tile rtu; do \
+	    for corner in $(VIEW_CORNERS); do \
+	        echo "view_check: timing $$design at $$corner on the routed netlist"; \
+	        DESIGN=$$design BUILD_DIR=$(BUILD)/$$design PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	            OUT=$(VIEW_CHECK)/$${design}_$$corner.tsv $(PNR) -log $(VIEW_CHECK)/$${design}_$$corner.log \
+	            scripts/view_check.tcl > /dev/null || { tail -n 10 $(VIEW_CHECK)/$${design}_$$corner.log; status=1; }; \
+	    done; \
+	    python3 scripts/view_check.py --design $$design --views $(VIEWS)/$$design --timing $(VIEW_CHECK) \
+	        --def $(BUILD)/$$design/finish.def | tee $(VIEW_CHECK)/$$design.rpt || status=1; \
+	done; \
+	exit $$status
+
 # Whole sign-off
-signoff: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu_tile/finish.gds $(BUILD)/rtu/finish.def $(BUILD)/rtu/finish.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml
-	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml
+# The sign-off of record. Both levels are built to GDS, the sign-off command runs whole on each (the tile first,
+# since the top's levels check reads the tile's run), and then the own checks. Each part runs even if another has
+# failed, unless it needs a build that failed; the target fails if any part fails, and a level passes only on
+# SIGNOFF PASS. SIGNOFF_ARGS goes to both runs of the command (SIGNOFF_ARGS=--release).
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+OWN_CHECKS := flat-timing-ss:build-top flat-timing-ff:build-top cell-mix:build-top routed-check:build-top \
+    scan-shift-tile:build-tile scan-shift-top:build-top reset-known-tile:build-tile reset-known-top:build-top \
+    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failures=""; \
+	part() { \
+	    name=$$1; need=$$2; shift 2; log=$(SIGNOFF_LOGS)/$$name.log; \
+	    if [ -n "$$need" ] && [[ " $$failures " == *" $$need "* ]]; then \
+	        echo "part $$name: failed, not run because $$need failed"; failures="$$failures $$name"; return 0; \
+	    fi; \
+	    echo "part $$name: running"; start=$$SECONDS; \
+	    if "$$@" > $$log 2>&1; then \
+	        echo "part $$name: passed in $$((SECONDS - start)) s"; \
+	    else \
+	        echo "part $$name: failed in $$((SECONDS - start)) s, last lines of $$log:"; \
+	        tail -n 15 $$log | sed 's/^/    /'; failures="$$failures $$name"; \
+	    fi; \
+	}; \
+	sign_off() { \
+	    $(SIGNOFF) run -j $(THREADS) signoff/$$1.toml --out $(BUILD)/signoff/$$1 $(SIGNOFF_ARGS) \
+	        && [[ "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$1.log)" == "SIGNOFF PASS"* ]]; \
+	}; \
+	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def; \
+	part build-top build-tile $(MAKE) --no-print-directory $(BUILD)/rtu/finish.def; \
+	part signoff-rtu_tile build-tile sign_off rtu_tile; \
+	part signoff-rtu build-top sign_off rtu; \
+	passed=0; failed=0; missed=""; \
+	for entry in $(OWN_CHECKS); do \
+	    check=$${entry%%:*}; \
+	    part $$check $${entry#*:} $(MAKE) --no-print-directory $$check; \
+	    if [[ " $$failures " == *" $$check "* ]]; then failed=$$((failed + 1)); missed="$$missed, $$check"; \
+	    else passed=$$((passed + 1)); fi; \
+	done; \
+	{ \
+	    for design in rtu_tile rtu; do \
+	        verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$design.log 2>/dev/null); \
+	        echo "$$design: $${verdict:-no verdict}"; \
+	    done; \
+	    [[ " $$failures " == *" build-"* ]] && echo "builds failed:$$(echo $$failures | tr ' ' '\n' | grep '^build-' | tr '\n' ' ')"; \
+	    echo "own checks: $$passed passed, $$failed failed$${missed:+: $${missed#, }}"; \
+	} | tee $(SIGNOFF_LOGS)/summary.txt; \
+	[ -z "$$failures" ]
 
 # Benches and unit checks
 UNIT_CHECKS := $(patsubst tests/unit/%/run.sh,unit-%,$(wildcard tests/unit/*/run.sh))

@@ -393,6 +393,10 @@ proc main {} {
     }
     report_checks -path_delay $side -through $outputs -group_path_count 2 -endpoint_path_count 1 -sort_by_slack -digits 1
     report_checks -path_delay $side -through $inputs -group_path_count 2 -endpoint_path_count 1 -sort_by_slack -digits 1
+    if {$side eq "max"} {
+      report_checks -path_delay min -path_group clk -group_path_count 3 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+    }
   }
   set channel [open $file a]
   puts $channel "\nWorst paths\n$paths"

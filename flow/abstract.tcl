@@ -19,12 +19,38 @@ if {[info exists ::env(ABSTRACT_SOURCE)]} {
   }
 }
 
+# Write into ABSTRACT_DIR if it is set, else beside the layout
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set views_dir [file normalize $::env(ABSTRACT_DIR)]
+} else {
+  set views_dir $::build_dir
+}
+file mkdir $views_dir
+
 # Read the libraries of one corner, since a session with several gives the fast view slow outputs
 if {[info exists ::env(ABSTRACT_CORNER)]} {
   set settings(libraries,corner) [string toupper $::env(ABSTRACT_CORNER)]
 }
 set settings(libraries,corners) [list $settings(libraries,corner)]
+
+# Leave the clock ports undriven
+# The top's constraints give every input a driving cell, clocks included, and the timing view would count that
+# cell's delay into each of its arcs. While the constraints are read, set_driving_cell passes clock ports over.
+rename set_driving_cell flow::drive_ports
+proc set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports] > 0} {
+    flow::drive_ports {*}[lrange $args 0 end-1] $ports
+  }
+}
 flow::load $origin
+rename set_driving_cell {}
+rename flow::drive_ports set_driving_cell
 if {$origin ni {route eco finish}} {
   flow::note "abstract from the $origin stage: an early view, before the tree and routing"
 }
@@ -32,7 +58,7 @@ if {$origin ni {route eco finish}} {
 # Write the outline, pins and blockages
 # A layer that the block does not use yet is blocked as well, so that the top keeps off every layer the
 # block routes on.
-set lef [file join $::build_dir $::design.lef]
+set lef [file join $views_dir $::design.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
@@ -73,6 +99,6 @@ if {$origin in {eco finish}} {
 } else {
   estimate_parasitics -placement
 }
-set lib [file join $::build_dir $::design\_[string tolower $settings(libraries,corner)].lib]
+set lib [file join $views_dir $::design\_[string tolower $settings(libraries,corner)].lib]
 write_timing_model -library_name $::design\_[string tolower $settings(libraries,corner)] $lib
 flow::note "wrote $lib"

@@ -1469,44 +1469,74 @@
     check_counters();
   endtask
 
-  // One request port stalled at full load
-  task automatic test_port_stall(input int port, input int length, input bit both);
-    int carried_before [2];
+  // Hold one request port low while the other carries on
+  task automatic stall_one_port(input int port, input int length);
+    int carried_before;
+    int carried;
+    carried_before = stall_requests[1 - port];
+    request_hold_low[port] = 1'b1;
+    note($sformatf("request port %0d held low from cycle %0d for %0d cycles with %0d rays in flight", port, cycle, length, in_flight));
+    wait_cycles(length);
+    request_hold_low[port] = 1'b0;
+    carried = stall_requests[1 - port] - carried_before;
+    note($sformatf("port %0d carried %0d requests during the stall", 1 - port, carried));
+    if (carried < length / 4)
+      fail($sformatf("port %0d carried only %0d requests while port %0d was stalled", 1 - port, carried, port));
+  endtask
+
+  // Note whether the slots of tiles 12 and up were used
+  task automatic note_high_tiles();
+    if (TILES > 12 && high_tile_seen)
+      note("slots of tiles 12 and up were used");
+    else if (TILES > 12)
+      note("slots of tiles 12 and up were not used");
+  endtask
+
+  // Request ports stalled at full load: port 1, then port 0, then both, back to back
+  task automatic test_port_stall();
     load_cases("workload");
     start_engine();
     intake_repeat = 1'b1;
     intake_enable = 1'b1;
     wait_load(FULL_LOAD, 3000);
     wait_cycles(100);
-    carried_before[0] = stall_requests[0];
-    carried_before[1] = stall_requests[1];
-    request_hold_low[port] = 1'b1;
-    if (both)
-      request_hold_low[1 - port] = 1'b1;
-    if (both)
-      note($sformatf("both request ports held low from cycle %0d for %0d cycles with %0d rays in flight", cycle, length, in_flight));
-    else
-      note($sformatf("request port %0d held low from cycle %0d for %0d cycles with %0d rays in flight", port, cycle, length, in_flight));
-    wait_cycles(length);
-    request_hold_low[0] = 1'b0;
-    request_hold_low[1] = 1'b0;
-    if (TILES > 12 && high_tile_seen)
-      note("slots of tiles 12 and up were used");
-    else if (TILES > 12)
-      note("slots of tiles 12 and up were not used");
-    if (!both) begin
-      note($sformatf("port %0d carried %0d requests during the stall", 1 - port, stall_requests[1 - port] - carried_before[1 - port]));
-      if (stall_requests[1 - port] - carried_before[1 - port] < length / 4)
-        fail($sformatf("port %0d carried only %0d requests while port %0d was stalled", 1 - port, stall_requests[1 - port] - carried_before[1 - port], port));
-    end
+    stall_one_port(1, 200);
+    stall_one_port(0, 200);
+    request_hold_low = '{1'b1, 1'b1};
+    note($sformatf("both request ports held low from cycle %0d for 100 cycles with %0d rays in flight", cycle, in_flight));
+    wait_cycles(100);
+    request_hold_low = '{1'b0, 1'b0};
+    note_high_tiles();
     wait_cycles(600);
-    if (!both)
-      row_contention();
+    row_contention();
     intake_enable = 1'b0;
     intake_repeat = 1'b0;
     offer_queue.delete();
     wait_quiet(15000);
     check_counters();
+    report_grant_waits();
+  endtask
+
+  // Both request ports stalled at full load
+  task automatic test_both_ports_stall();
+    load_cases("workload");
+    start_engine();
+    intake_repeat = 1'b1;
+    intake_enable = 1'b1;
+    wait_load(FULL_LOAD, 3000);
+    wait_cycles(100);
+    request_hold_low = '{1'b1, 1'b1};
+    note($sformatf("both request ports held low from cycle %0d for 60 cycles with %0d rays in flight", cycle, in_flight));
+    wait_cycles(60);
+    request_hold_low = '{1'b0, 1'b0};
+    note_high_tiles();
+    wait_cycles(600);
+    intake_enable = 1'b0;
+    intake_repeat = 1'b0;
+    offer_queue.delete();
+    wait_quiet(15000);
+    check_counters();
+    report_grant_waits();
   endtask
 
   // Leaf ports held low while completions flow
@@ -2127,6 +2157,29 @@
       fail("hardly any ray was written into the contended row");
   endtask
 
+  // Probes inside the top, for the benches that tb/run.sh builds
+  // The sign-off bench must not reach inside the design, and the gate netlists lack these signals, so the probes
+  // are compiled only where RTU_BENCH_PROBES is defined.
+`ifdef RTU_BENCH_PROBES
+  `include "rtu_probes.svh"
+
+  function automatic bit probes_built();
+    return 1'b1;
+  endfunction
+`else
+  function automatic bit probes_built();
+    return 1'b0;
+  endfunction
+
+  function automatic int arbiter_pointer();
+    return -1;
+  endfunction
+
+  task automatic report_grant_waits();
+    note("grant waits not counted: the bench was built without its probes");
+  endtask
+`endif
+
   // Pick the run
   task automatic run_test();
     case (test_name)
@@ -2135,13 +2188,13 @@
       "stack_edges": test_stack_edges();
       "axis_parallel": test_axis_parallel();
       "request_stalls": test_request_stalls();
-      "port_stall": test_port_stall(1, 200, 1'b0);
+      "port_stall": test_port_stall();
       "leaf_backpressure": test_leaf_backpressure();
       "distance_updates": test_distance_updates();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_config": test_ring_config();
-      "both_ports_stall": test_port_stall(0, 60, 1'b1);
+      "both_ports_stall": test_both_ports_stall();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

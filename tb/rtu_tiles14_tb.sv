@@ -8,6 +8,9 @@ module rtu_tiles14_tb;
   localparam int TILES = 14;
   localparam string DEFAULT_TEST = "both_ports_stall";
 
+`ifndef RTU_BENCH_PROBES
+  `define RTU_BENCH_PROBES
+`endif
   `include "rtu_bench.svh"
 
   rtu #(.TILES(14)) dut (

@@ -44,6 +44,9 @@ if [ ! -f "$cell_models" ]; then
 fi
 model_files=(tb/models/fakeram_256x64.v "$cell_models")
 
+# Build the top benches with their probes inside the design, which the sign-off bench leaves out
+defines=(+define+RTU_BENCH_PROBES)
+
 # List the runs of each bench
 runs_of() {
   case "$1" in
@@ -70,7 +73,7 @@ for bench in "${benches[@]}"; do
   if [ "$simulator" = verilator ]; then
     echo "building $bench"
     start=$(date +%s)
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -j "$threads" \
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -j "$threads" "${defines[@]}" \
          --top-module "$bench" -Mdir "$build" "${sources[@]}" > "$build/build.log" 2>&1; then
       echo "FAIL $bench build (see $build/build.log)"
       grep -m 10 '%Error' "$build/build.log"
@@ -89,7 +92,7 @@ for bench in "${benches[@]}"; do
     if [ "$simulator" = verilator ]; then
       timeout 600 "$build/V$bench" "$run" "${extra_args[@]}" "+period_ns=$period_ns" > "$log" 2>&1
     else
-      BENCH_TOP=$bench BENCH_BUILD=$build BENCH_THREADS=$threads timeout 600 tools/sim_four_state.sh "${sources[@]}" \
+      BENCH_TOP=$bench BENCH_BUILD=$build BENCH_THREADS=$threads timeout 600 tools/sim_four_state.sh "${defines[@]}" "${sources[@]}" \
         "$run" "${extra_args[@]}" "+period_ns=$period_ns" > "$log" 2>&1
     fi
     status=$?

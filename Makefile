@@ -333,6 +333,7 @@ OWN_CHECKS := flat-timing-ss:build-top flat-timing-ff:build-top cell-mix:build-t
     equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views
 
 signoff:
+	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failures=""; \
 	part() { \
@@ -365,10 +366,15 @@ signoff:
 	done; \
 	{ \
 	    for design in rtu_tile rtu; do \
-	        verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$design.log 2>/dev/null); \
-	        echo "$$design: $${verdict:-no verdict}"; \
+	        if [ -f $(SIGNOFF_LOGS)/signoff-$$design.log ]; then \
+	            tail -n 1 $(SIGNOFF_LOGS)/signoff-$$design.log; \
+	        else \
+	            echo "$$design: not signed off, its build failed"; \
+	        fi; \
 	    done; \
-	    [[ " $$failures " == *" build-"* ]] && echo "builds failed:$$(echo $$failures | tr ' ' '\n' | grep '^build-' | tr '\n' ' ')"; \
+	    for build in build-tile build-top; do \
+	        [[ " $$failures " != *" $$build "* ]] || echo "$$build: failed"; \
+	    done; \
 	    echo "own checks: $$passed passed, $$failed failed$${missed:+: $${missed#, }}"; \
 	} | tee $(SIGNOFF_LOGS)/summary.txt; \
 	[ -z "$$failures" ]

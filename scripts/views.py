@@ -101,20 +101,17 @@ def check_stream(design, stream, blocks, empty_allowed):
 
 
 # Scan chains
-def chain_lines(chain, prefix=""):
-    lines = []
-    flops = 0
+def chain_elements(chain, prefix=""):
+    elements = []
     for element in chain["elements"]:
-        name = prefix + element["instance"]
+        entry = {"instance": prefix + element["instance"], "kind": element["kind"]}
         if element["kind"] == "flop":
-            flops += 1
-            polarity = "inverted" if element["inverted"] else "true"
-            lines.append(f"  {flops:5d}  {polarity:8s}  {name}")
-        else:
-            lines.append(f"         {element['kind']:8s}  {name}")
+            entry["inverted"] = element["inverted"]
+        elements.append(entry)
+    flops = sum(1 for element in elements if element["kind"] == "flop")
     if flops != chain["length"]:
         raise ViewError(f"chain {chain['index']}: {flops} flops listed, length {chain['length']}")
-    return lines
+    return elements
 
 
 def load_chains(path):
@@ -133,11 +130,13 @@ def write_chains(design, record_path, block_records, target):
     for path in block_records:
         block = load_chains(path)
         blocks[block["design"]] = block
-    entries = []
+    chains = []
     for chain in record["chains"]:
-        head = (f"chain {chain['index']}  {chain['scan_in']} to {chain['scan_out']}  clock {chain['clock']}  "
-                f"{chain['length']} flops  {chain['lockups']} lockups")
-        entries.append((chain["index"], [head] + chain_lines(chain)))
+        chains.append({"index": chain["index"], "scan_in": chain["scan_in"], "scan_out": chain["scan_out"],
+                       "clock": chain["clock"], "length": chain["length"], "lockups": chain["lockups"],
+                       "elements": chain_elements(chain)})
+
+    # Chains that run through a block, with the block's own order and polarity
     for entry in record.get("block_chains", []):
         block = blocks.get(entry["block"])
         if block is None:
@@ -146,22 +145,31 @@ def write_chains(design, record_path, block_records, target):
         if len(inner) != 1:
             raise ViewError(f"chain {entry['index']}: {entry['block']} has no chain {entry['block_chain']}")
         chain = inner[0]
-        head = (f"chain {entry['index']}  {entry['scan_in']} to {entry['scan_out']}  clock {chain['clock']}  "
-                f"{chain['length']} flops  {chain['lockups']} lockups  through {entry['instance']}, "
-                f"chain {chain['index']} of {entry['block']}")
-        entries.append((entry["index"], [head] + chain_lines(chain, entry["instance"] + "/")))
-    indices = sorted(index for index, _ in entries)
-    if indices != list(range(len(indices))):
-        raise ViewError(f"{record_path}: chain indices are not 0 to {len(indices) - 1}")
+        chains.append({"index": entry["index"], "scan_in": entry["scan_in"], "scan_out": entry["scan_out"],
+                       "clock": chain["clock"], "length": chain["length"], "lockups": chain["lockups"],
+                       "through": f"{entry['instance']} chain {chain['index']}",
+                       "elements": chain_elements(chain, entry["instance"] + "/")})
+    chains.sort(key=lambda chain: chain["index"])
+    if [chain["index"] for chain in chains] != list(range(len(chains))):
+        raise ViewError(f"{record_path}: chain indices are not 0 to {len(chains) - 1}")
+    view = {"design": design, "scan_enable": record["scan_enable"],
+            "note": "Elements are in shift order from scan_in, with the scan enable high. Each scan flop's only "
+                    "output is QN, the inverse of its scan input, and inverted tells whether a flop's QN shows the "
+                    "inverse of the bit that entered the chain. A chain with an odd number of flops ends on an "
+                    "inverter, so scan_out gives back scan_in unchanged, as many cycles later as the chain has "
+                    "flops. A chain with through runs inside that instance of a block.",
+            "chains": chains}
+
+    # Write one element a line
+    head = json.dumps({key: value for key, value in view.items() if key != "chains"}, indent=1)[:-2]
+    blocks = []
+    for chain in chains:
+        fields = json.dumps({key: value for key, value in chain.items() if key != "elements"})[:-1]
+        elements = ",\n   ".join(json.dumps(element) for element in chain["elements"])
+        blocks.append(f"  {fields}, \"elements\": [\n   {elements}\n  ]}}")
     with open(target, "w") as handle:
-        handle.write(f"# Scan chains of {design}, in shift order from scan_in, with {record['scan_enable']} high\n")
-        handle.write("# Each scan flop's only output is QN, the inverse of its scan input. A flop marked inverted\n"
-                     "# shows on QN the inverse of the bit that entered the chain, one marked true shows that bit.\n"
-                     "# A chain with an odd number of flops ends on an inverter, so scan_out gives back scan_in\n"
-                     "# unchanged, as many cycles later as the chain has flops.\n")
-        for _, lines in sorted(entries):
-            handle.write("\n" + "\n".join(lines) + "\n")
-    note(f"wrote {target}, {len(entries)} chains")
+        handle.write(head + ',\n "chains": [\n' + ",\n".join(blocks) + "\n ]\n}\n")
+    note(f"wrote {target}, {len(chains)} chains")
 
 
 # Extraction corners of the kit's rules
@@ -235,7 +243,7 @@ def main():
         # Scan chains
         write_chains(design, os.path.join(build, "scan_chains.json"),
                      [os.path.join(folder, "scan_chains.json") for _, folder in blocks],
-                     os.path.join(out, f"{design}_scan_chains.txt"))
+                     os.path.join(out, f"{design}_scan.json"))
 
         # Views written by the abstract and constraint sessions
         timing = [f"{design}.lef"] + [f"{design}_{corner}.lib" for corner in CORNERS]

@@ -26,6 +26,8 @@
   localparam int RING_GAP_MAX = 6;
   localparam int STATUS_LAG_READS = 3;
   localparam int HALT_HOLD_CYCLES = 600;
+  localparam int RING_RESET_HOLD = 200;
+  localparam int STATUS_COMMAND_GAP = 3;
   localparam logic [31:0] ID_VALUE = 32'h5254_0001;
   localparam logic [31:0] POSITIVE_INFINITY = 32'h7F80_0000;
 
@@ -214,6 +216,7 @@
 
   // Previous samples
   int reset_run = 0;
+  longint core_release_cycle = 0;
   int reset_run_before = 0;
   int reset_run_older = 0;
   bit previous_reset_high = 1'b0;
@@ -1622,6 +1625,7 @@
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
+    core_release_cycle = cycle;
   endtask
 
   // Check that old returns and an update are taken and dropped right after the reset
@@ -1682,7 +1686,31 @@
     note($sformatf("core still halted at cycle %0d with a ray offered", cycle));
   endtask
 
-  // Core reset in mid-traffic, twice, each against a ring write
+  // Release the ring reset with a read of STATUS whose first byte comes at the first edge after release
+  // Three idle cycles put the command byte, which loads the value, at the fifth edge after release. The status
+  // crossing's four-phase handshake and two-flop synchronizers then let the ring hold only a report requested before
+  // release, and the refresh answer cannot leave the ring before it is out of reset, so that report was made before
+  // the core could capture any configuration.
+  task automatic release_ring_reading_status();
+    logic [7:0] forwarded [6];
+    logic [31:0] status;
+    int frames;
+    @(negedge ring_clk);
+    frames = ring_frames_done;
+    ring_rst_n = 1'b1;
+    ring_queue_frame(8'd0, {1'b0, REGISTER_STATUS}, 32'h0, 0);
+    ring_in = ring_send_byte.pop_front();
+    void'(ring_send_gap.pop_front());
+    ring_gap_left = STATUS_COMMAND_GAP;
+    ring_in_valid = 1'b1;
+    ring_wait_frame(frames, {1'b0, REGISTER_STATUS}, forwarded);
+    status = frame_data(forwarded);
+    note($sformatf("STATUS reads %h as the ring leaves its reset, %0d cycles after the core reset ended", status, cycle - core_release_cycle));
+    if (status[1] !== 1'b0 || status[31:2] !== 30'd0)
+      fail($sformatf("STATUS reads %h before the core can have captured its refresh, expected bit 1 clear", status));
+  endtask
+
+  // Core reset in mid-traffic, three times, the first two against a ring write and the third inside a ring reset
   task automatic test_core_reset();
     int frames;
     logic [7:0] forwarded [6];
@@ -1723,6 +1751,28 @@
     hold_halt();
 
     // Restart with the usual root
+    intake_repeat = 1'b0;
+    while (offer_queue.size() > FULL_LOAD + 32)
+      void'(offer_queue.pop_back());
+    restart_engine(1'b1, ROOT_ADDRESS);
+    run_rays(15000);
+    check_counters();
+
+    // Reset the core inside a ring reset, and read STATUS as the ring leaves it
+    fill_for_reset();
+    @(negedge ring_clk);
+    stop_ready_check();
+    ring_rst_n = 1'b0;
+    note($sformatf("ring reset from ring cycle %0d", ring_cycle));
+    repeat (2) @(negedge ring_clk);
+    reset_core(8);
+    check_reset_drain();
+    while (cycle < core_release_cycle + RING_RESET_HOLD)
+      wait_cycles(1);
+    release_ring_reading_status();
+    hold_halt();
+
+    // Restart with ROOT written again, since the ring reset cleared it
     intake_repeat = 1'b0;
     while (offer_queue.size() > FULL_LOAD + 32)
       void'(offer_queue.pop_back());

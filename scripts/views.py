@@ -213,8 +213,8 @@ def main():
             blocks.append((name, folder))
 
         # Stream
-        doubled = check_stream(design, os.path.join(build, "finish.gds"),
-                               [(name, os.path.join(folder, "finish.gds")) for name, folder in blocks], arguments.empty)
+        block_streams = [(name, os.path.join(folder, "finish.gds")) for name, folder in blocks]
+        doubled = check_stream(design, os.path.join(build, "finish.gds"), block_streams, arguments.empty)
         copy(os.path.join(build, "finish.gds"), os.path.join(out, f"{design}.gds"))
         for name, _ in blocks:
             notes.append(f"{design}.gds holds the layout of {name} as its own stream gives it.")

@@ -4,9 +4,9 @@ Hand-off views and the view check
 ``make views`` writes each level's views into ``build/views/DESIGN/`` from its final routed database, and
 ``make view-check`` holds them against that layout. The tile's views feed the top's build, and the block's views
 are the hand-off. Sign-off times the top through the tile's timing view and never compares a view with its layout,
-so the view check is one of the own checks of ``make signoff``. The figures below come from the routed build that
-``build/`` held at the time, made by the flow of commit ``016ed44`` (the tile again at 8 threads, byte for byte the
-same netlist, parasitics and views).
+so the view check is one of the own checks of ``make signoff``. The figures come from the routed build that
+``build/`` held when this work began, made by the flow of commit ``016ed44``. The tile was built again at 8 threads
+meanwhile and came out with the same netlist, parasitics and views, byte for byte.
 
 Views
 -----
@@ -88,8 +88,8 @@ each of their shapes twice in ``rtu.gds``::
    build/rtu_tile/finish.gds holds it once, first AND2x2_ASAP7_75t_L
 
 The copies are exact, so the layout is unchanged, and sign-off's DRC and LVS passed on the top's stream of run 09,
-which was merged the same way. The views keep the stream as sign-off judges it. Reading each block's stream with the kit's cells skipped would remove
-the copies in the finish stage.
+which was merged the same way. The views keep the stream as sign-off judges it. Reading each block's stream with
+the kit's cells skipped would remove the copies in the finish stage.
 
 View check
 ----------
@@ -117,56 +117,61 @@ differences do not grow with the arc, and 2% of the top's longest arcs (1,180 ps
 would let 20 ps pass. A port, pin or arc in one view and not the other, an unreadable line or a missing file fails
 the check.
 
+The first build is the one named above. The second is a later build of the top, made while this record was written
+by clock tree and ECO stages that were not yet committed, with the same tile.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - corner
      - arcs
-     - worst difference (ps)
-     - at
+     - worst difference, first build (ps)
+     - worst difference, second build (ps)
    * - ``rtu_tile``
      - SS
      - 2,706
-     - +3.83
-     - setup, ``scan_in[0]`` falling
+     - +3.83, setup, ``scan_in[0]`` falling
+     - the same
    * - ``rtu_tile``
      - TT
      - 2,706
-     - +3.63
-     - setup, ``scan_in[0]`` falling
+     - +3.63, setup, ``scan_in[0]`` falling
+     - the same
    * - ``rtu_tile``
      - FF
      - 2,706
-     - +2.14
-     - setup, ``scan_in[0]`` falling
+     - +2.14, setup, ``scan_in[0]`` falling
+     - the same
    * - ``rtu``
      - SS
      - 7,648
-     - +2.86
-     - setup, ``nret0_data[298]`` rising
+     - +2.86, setup, ``nret0_data[298]`` rising
+     - -1.24, early clock to output, ``scan_out[10]`` rising
    * - ``rtu``
      - TT
      - 7,648
-     - +2.53
-     - setup, ``nret0_data[298]`` falling
+     - +2.53, setup, ``nret0_data[298]`` falling
+     - +1.13, late clock to output, ``done_data[8]`` falling
    * - ``rtu``
      - FF
      - 7,648
-     - +2.00
-     - setup, ``nret0_data[298]`` falling
+     - +2.00, setup, ``nret0_data[298]`` falling
+     - +0.88, setup, ``nret1_data[15]`` falling
 
 A positive difference is a view larger than the netlist. The tile's arcs are 1,228 setup, 1,230 hold and 248 clock
-to output, the top's 3,108, 3,112 and 1,428. The largest differences sit on inputs with a long wire inside the
-level: ``scan_in[0]`` loads the tile's pin with 9.9 fF, where the median input has 0.9 fF, and ``scan_en`` with 7.2 fF
-differs by 1.7 ps. The tile's other ports agree within 0.81 ps. Both abstracts match their DEF::
+to output, the top's 3,108, 3,112 and 1,428. On the first build the largest differences sit on inputs with a long
+wire inside the level: ``scan_in[0]`` loads the tile's pin with 9.9 fF, where the median input has 0.9 fF, and
+``scan_en`` with 7.2 fF differs by 1.7 ps. The tile's other ports agree within 0.81 ps. Both abstracts match their
+DEF on both builds::
 
    view_check: rtu_tile LEF: PASS  outline 80.352 x 136.080 um, 680 pins with 708 shapes, blockages over M1, M2,
    M3, M4, M5, 0 differences from build/rtu_tile/finish.def
    view_check: rtu LEF: PASS  outline 375.840 x 602.640 um, 2848 pins with 2883 shapes, blockages over M1, M2, M3,
    M4, M5, M6, M7, 0 differences from build/rtu/finish.def
 
-The check takes about three minutes for both levels, most of it in reading the top's DEF.
+The check takes 48 s for both levels, most of it in reading the top's DEF. On the second build the top's SS view
+from ``make views`` was byte-identical to the one that the finish stage wrote with the changed abstract stage.
 
 Failing on a damaged view
 -------------------------
@@ -188,7 +193,8 @@ and the LEF shape of ``in_data[0]`` moved up by 0.1 um:
    -27.92), 1 over 5 ps, 0 unmatched
    view_check: rtu_tile LEF: FAIL  outline 80.352 x 136.080 um, 680 pins with 708 shapes, blockages over M1, M2,
    M3, M4, M5, 1 differences from build/rtu_tile/finish.def
-       pin in_data[0]: shapes differ, DEF only [('M4', (0, 49488, 84, 49512))], LEF only [('M4', (0, 49588, 84, 49612))]
+       pin in_data[0]: shapes differ, DEF only [('M4', (0, 49488, 84, 49512))], LEF only [('M4', (0, 49588, 84,
+       49612))]
    view_check: rtu_tile: FAIL
 
 It exited 1. A ``timing_type`` line without its colon stopped the TT comparison (``unexpected 'hold_rising' after
@@ -202,7 +208,7 @@ build/signoff/DESIGN``, with ``SIGNOFF_ARGS`` added to both), and then the 12 ow
 needs. It ends with each level's verdict and one line for the own checks, and fails unless both levels give
 SIGNOFF PASS and every own check passes. It was not run here. Its part logic was run once with a stand-in for the
 sign-off command and a missing check (``own checks: 1 passed, 2 failed: no-such-check, view-check``, exit 1). Each
-own check was run once on the present build, with the layout stages held (``make -o``):
+own check was run once on the first build, with the layout stages held (``make -o``):
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +220,8 @@ own check was run once on the present build, with the layout stages held (``make
    * - ``flat-timing-ss``
      - fail, hold -6.86 ps at 3 port ends, the miss that ``signoff/pending`` lists
    * - ``routed-check``
-     - the tile passes; the top failed on its chains, since its ``scan_chains.json`` had been rewritten by a new
-       top build in progress, after its DEF
+     - the tile passed; the top failed on its chains, since the second build had already rewritten its
+       ``scan_chains.json`` but not yet its DEF. On the second build, complete, both passed (35 and 54 items)
    * - ``equiv-final-tile``, ``equiv-final-top``
      - pass, exit 0
    * - ``scan-shift-tile``, ``scan-shift-top``

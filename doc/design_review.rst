@@ -3,7 +3,7 @@ Madiun-RTU design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and the
 plan. Each finding was worked through as a concrete case and the plan was fixed. A second round of cases, read from the
-plan and the requirements, followed (S1 to S4). The plan's changes from S1 to S4 were reviewed again the same way
+plan and the requirements, followed (S1 to S6). The plan's changes from S1 to S4 were reviewed again the same way
 (C1 to C10). The table gives each case, its severity, the fix, and the test or run
 that covers it. Test names are the testbench runs in ``tb/README.rst``.
 
@@ -99,6 +99,24 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
      - medium
      - Eight node-buffer entries, one for each slot, and no credits.
      - ``test=workload`` (``FIGURE visits_per_cycle`` and blocked cycles)
+   * - S5
+     - A child's time range ends past 65535, the largest sample time, for example time base 65280, scale 65535 and
+       time high 255, which ends at 130815. A filter that forms the range's end in 16 bits wraps it and drops the
+       child for a ray at sample time 65535.
+     - high
+     - The time filter compares in exact integer arithmetic, with ``s - tb`` signed in 17 bits, both products in 24
+       bits and the middle term in 25 bits with its sign (:doc:`arithmetic`). The model does the same.
+     - ``test=basic`` (case set ``time_edges``, rays at 65535 and below compared with the model)
+   * - S6
+     - At 13 or 14 tiles the 96 rays may sit in any of 104 or 112 slots. The arbiter's pointer has just passed slot
+       0 when both request ports stall, 16 rays complete and new rays take free slots that the sweep has not reached
+       yet. A slot just behind the pointer then meets up to 111 other positions before its turn, 56 grant cycles
+       against 48.
+     - high
+     - Intake allocates only among the first 96 slots in the arbiter's order, so at any ``TILES`` the busy slots
+       come from a fixed set of 96 and a waiting slot has at most 95 others ahead of it.
+     - ``rtu_tiles14_tb`` ``test=both_ports_stall`` (this case, with every requesting slot and the intake's busy
+       slots checked against the first 96, and ``FIGURE grant_wait_max``)
    * - C1
      - A ring write under way during a core reset completes after release and carries ``run = 1``, so the core would
        leave its halt before the refresh cleared ``run``.

@@ -334,6 +334,77 @@ def case_axis_parallel(folder):
     write_case(folder, "axis_parallel", scene_files(nodes, rays, summary), summary)
 
 
+# Time ranges that end past the 16-bit sample time
+
+TIME_EDGE_SAMPLES = (65535, 65534, 65280, 65279, 32768, 32767, 256, 0)
+
+
+def range_end(node, child):
+    """The exact last sample time of a child's range, which may lie past 65535."""
+    return node.time_base + Fraction((child.time_high + 1) * node.time_scale, 256)
+
+
+def case_time_edges(folder):
+    """Nodes whose child time ranges end past 65535, and rays at the last sample times.
+
+    Every child lies on the path of every ray, so the time filter alone picks the leaves.
+    """
+    nodes = [None]
+    leaf = [0x5000]
+
+    def add(node):
+        nodes.append(node)
+        return NODE_BYTES * (len(nodes) - 1)
+
+    def leaf_specs(ranges):
+        specs = []
+        for index, (time_low, time_high) in enumerate(ranges):
+            leaf[0] += 1
+            extent = box(4.0 + 2.0 * index, 30.0 - index)
+            specs.append((extent[0], extent[1], time_low, time_high, leaf[0], CHILD_LEAF))
+        return specs
+
+    # Halves of the range from 32768, the upper one ending past 65535
+    upper = add(make_node(leaf_specs([(0, 127), (0, 126), (128, 255), (127, 255)]),
+                          time_override=(0x8000, 0xFFFF)))
+
+    # Only sample time 65535, with a time scale of zero
+    last = add(make_node(leaf_specs([(0, 0), (0, 255), (1, 255), (255, 255)]), time_override=(0xFFFF, 0)))
+
+    # A one-step scale from 65535 on, and the same from 65280
+    stepped = add(make_node(leaf_specs([(0, 0), (0, 255), (1, 1), (255, 255)]), time_override=(0xFFFF, 0x100)))
+    base = add(make_node(leaf_specs([(255, 255), (254, 255), (0, 254), (0, 255)]), time_override=(0xFF00, 0x100)))
+
+    # Root from 65280 with the largest scale: whole range, one step above 65535, the first 256th, and one leaf
+    whole = box(2.0, 34.0)
+    root_specs = [(whole[0], whole[1], 0, 255, upper, CHILD_INTERNAL),
+                  (whole[0], whole[1], 1, 255, last, CHILD_INTERNAL),
+                  (whole[0], whole[1], 0, 0, stepped, CHILD_INTERNAL),
+                  (whole[0], whole[1], 0, 255, base, CHILD_INTERNAL)]
+    nodes[0] = make_node(root_specs, time_override=(0xFF00, 0xFFFF))
+    rays = []
+    for time in TIME_EDGE_SAMPLES:
+        for origin_y, direction_y in ((0.25, 0.01), (-1.5, 0.03)):
+            rays.append(make_ray((-5.0, origin_y, -0.5), (1.0, direction_y, -0.005), time, len(rays)))
+    summary = {"nodes": len(nodes), "rays": len(rays)}
+
+    # Check that rays at 65535 take leaves through ranges that end past it, and miss ranges that start past it
+    past_end = 0
+    for ray in rays:
+        if ray.time != 65535:
+            continue
+        trace = trace_ray(ray, nodes)
+        found = {reference for reference, _ in trace.leaves}
+        for node in nodes:
+            for child in node.children:
+                if child.type == CHILD_LEAF and range_end(node, child) > 65535 and child.reference in found:
+                    past_end += 1
+    if past_end == 0:
+        raise AssertionError("no ray at 65535 takes a leaf whose time range ends past 65535")
+    summary["leaves_at_65535_past_the_end"] = past_end
+    write_case(folder, "time_edges", scene_files(nodes, rays, summary), summary)
+
+
 # Tile bench stimulus
 
 def random_ray(rng, tag):
@@ -640,7 +711,7 @@ def case_tile(folder):
 
 
 CASES = {"basic": case_basic, "workload": case_workload, "stack_edges": case_stack_edges,
-         "axis_parallel": case_axis_parallel, "tile": case_tile}
+         "axis_parallel": case_axis_parallel, "time_edges": case_time_edges, "tile": case_tile}
 
 
 def main(argv=None):

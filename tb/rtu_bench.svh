@@ -693,6 +693,10 @@
     end
     if (slot_outstanding[slot])
       fail($sformatf("nreq%0d: slot %0d asks again with a request outstanding", port, slot));
+
+    // Check that the slot is one of the first 96 in the arbiter's order
+    if (int'(slot[6:4]) * TILES + int'(slot[3:0]) >= RAY_LIMIT)
+      fail($sformatf("nreq%0d: slot %0d lies at arbiter position %0d, beyond the first %0d", port, slot, int'(slot[6:4]) * TILES + int'(slot[3:0]), RAY_LIMIT));
     line = -1;
     if (!slot_active[slot]) begin
       if (return_only_row >= 0 && slot % 4 == return_only_row)
@@ -1459,6 +1463,15 @@
     check_counters();
   endtask
 
+  // The basic set, then the time_edges set, whose child time ranges end past 65535
+  task automatic test_basic();
+    test_set("basic", 1);
+    load_cases("time_edges");
+    queue_all_rays();
+    run_rays(15000);
+    check_counters();
+  endtask
+
   // Random request stalls
   task automatic test_request_stalls();
     load_cases("workload");
@@ -1520,8 +1533,12 @@
     report_grant_waits();
   endtask
 
-  // Both request ports stalled at full load
+  // Both request ports stalled at full load, first with the workload, then just after the arbiter's pointer has
+  // passed slot 0 while rays complete and new rays take their slots
   task automatic test_both_ports_stall();
+    int waited;
+    int completed_before;
+    int accepted_before;
     load_cases("workload");
     start_engine();
     intake_repeat = 1'b1;
@@ -1533,6 +1550,46 @@
     wait_cycles(60);
     request_hold_low = '{1'b0, 1'b0};
     note_high_tiles();
+    wait_cycles(600);
+    intake_enable = 1'b0;
+    intake_repeat = 1'b0;
+    offer_queue.delete();
+    wait_quiet(15000);
+    check_counters();
+    if (!probes_built()) begin
+      fail("this run needs the bench probes inside the top");
+      return;
+    end
+
+    // Fill the engine with the short rays of the time_edges set, most of which end with their first node
+    load_cases("time_edges");
+    intake_repeat = 1'b1;
+    intake_enable = 1'b1;
+    wait_load(FULL_LOAD, 3000);
+
+    // Stall both ports in the cycle after the pointer has passed slot 0
+    waited = 0;
+    while (arbiter_pointer() != 1 && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (arbiter_pointer() != 1)
+      fail("the arbiter's pointer never stood just past slot 0");
+    request_hold_low = '{1'b1, 1'b1};
+    completed_before = rays_completed;
+    accepted_before = rays_accepted;
+    note($sformatf("both request ports held low from cycle %0d, pointer at arbiter position %0d, %0d rays in flight", cycle, arbiter_pointer(), in_flight));
+
+    // Keep them low until 16 rays have completed and 16 new ones have been taken
+    waited = 0;
+    while ((rays_completed - completed_before < 16 || rays_accepted - accepted_before < 16) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    note($sformatf("ports released at cycle %0d after %0d cycles: %0d rays completed, %0d taken, pointer at %0d", cycle, waited, rays_completed - completed_before, rays_accepted - accepted_before, arbiter_pointer()));
+    if (rays_completed - completed_before < 16 || rays_accepted - accepted_before < 16)
+      fail("fewer than 16 rays completed and were replaced while both ports were stalled");
+    request_hold_low = '{1'b0, 1'b0};
     wait_cycles(600);
     intake_enable = 1'b0;
     intake_repeat = 1'b0;
@@ -2234,7 +2291,7 @@
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "basic": test_set("basic", 1);
+      "basic": test_basic();
       "stack_edges": test_stack_edges();
       "axis_parallel": test_axis_parallel();
       "request_stalls": test_request_stalls();

@@ -112,6 +112,54 @@ rate but never lets a slot be passed over more than once.
 The engine therefore never holds more than 96 rays, even at 13 or 14 tiles. An assertion in the arbiter checks the
 bound in every simulation.
 
+Size and tile count
+-------------------
+
+The engine is planned at about 500,000 cells at 12 tiles. The figures below are the synthesized cells of the
+sign-off runs on the build of run 09. They replace the first estimate of 24,000 cells a tile, 30,000 for the top and
+318,000 in all, which the eight-entry node buffer (review S4) and a child tester that completes a slab test every
+cycle outgrew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+   * - ``rtu_tile``, each
+     - about 35,400
+   * - ``rtu``, own logic
+     - about 75,000
+   * - engine, 12 tiles and the top
+     - about 500,000
+
+``TILES`` is 12 because it is the smallest count that gives each of the 96 rays that the fairness bound allows a
+slot of its own, and it keeps a margin on the throughput requirement. Each tile adds eight slots, so a 13th or 14th
+tile adds about 35,400 cells and no slot that can hold a ray. Fewer tiles leave part of the 96 rays without a slot
+and lower the rate. The workload run measured these rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TILES``
+     - slots
+     - required visits a cycle
+     - measured visits a cycle
+     - run
+   * - 11
+     - 88
+     - 1.6
+     - 1.634
+     - ``rtu_tiles11_tb``, ``test=workload`` (run 10)
+   * - 12
+     - 96
+     - 1.6
+     - 1.692
+     - ``rtu_tb``, ``test=workload`` (run 10)
+
+At 11 tiles the margin is 2.1% (1.6 to 2.9% over six seeds of the memory's latencies), which a few more cycles in
+the loop would use up. At 12 tiles it is 5.8%. A busy slot visits a node about every 54 cycles at 11 tiles, so 10
+tiles would reach only about 1.48. The 35,400 cells of the twelfth tile therefore buy the margin.
+
 Timing budgets
 --------------
 

@@ -19,13 +19,13 @@ while [ $# -gt 0 ]; do
     --cases) extra_args+=("+cases=$2"); shift ;;
     --rtl) rtl_override=$2; shift ;;
     -h|--help)
-      echo "usage: tb/run.sh [--four-state] [--cases FOLDER] [--rtl FILELIST] [rtu_tb|rtu_tile_tb|rtu_tiles14_tb ...]"
+      echo "usage: tb/run.sh [--four-state] [--cases FOLDER] [--rtl FILELIST] [rtu_tb|rtu_tile_tb|rtu_tiles14_tb|rtu_tiles11_tb ...]"
       exit 0 ;;
     *) benches+=("$1") ;;
   esac
   shift
 done
-[ ${#benches[@]} -eq 0 ] && benches=(rtu_tb rtu_tile_tb rtu_tiles14_tb)
+[ ${#benches[@]} -eq 0 ] && benches=(rtu_tb rtu_tile_tb rtu_tiles14_tb rtu_tiles11_tb)
 
 # List the sources, the package first
 if [ -n "${rtl_override:-}" ]; then
@@ -57,6 +57,8 @@ runs_of() {
       printf '%s\n' +test=vectors +test=buffer_full +test=latency +test=updates ;;
     rtu_tiles14_tb)
       printf '%s\n' +test=both_ports_stall ;;
+    rtu_tiles11_tb)
+      printf '%s\n' +test=workload ;;
   esac
 }
 

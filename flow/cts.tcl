@@ -56,7 +56,8 @@ clock_tree_synthesis -buf_list $settings(cts,buffers) -root_buf $settings(cts,ro
 
 # Hang each memory on the nearest leaf net of the register tree
 # A leaf net drives register clock pins and reaches the memory's own clock port through tree buffers alone, never
-# through a clock gate.
+# through a clock gate. A memory's clock pin loads as much as 20 flops, so each leaf takes one memory at most and
+# its buffer is sized up to the largest of the tree: two memories on one leaf gave 69 ps of slew at TT.
 proc tree::ungated_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -116,15 +117,29 @@ if {[llength $memories] > 0} {
     set best ""
     foreach leaf [dict get $leaves $source] {
       lassign $leaf net leaf_x leaf_y
+      if {[info exists taken([$net getName])]} {
+        continue
+      }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      error "no free leaf net of $source for memory [[$pin getInst] getName]"
+    }
+    set taken([$best getName]) 1
     $pin connect $best
-    flow::note [format "memory %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-                  [expr {double($best_distance) / $units}]]
+
+    # Size up the leaf's buffer
+    set driver [[$best getFirstOutput] getInst]
+    set largest [lindex $settings(cts,buffers) end]
+    if {[[$driver getMaster] getName] ne $largest} {
+      $driver swapMaster [[ord::get_db] findMaster $largest]
+    }
+    flow::note [format "memory %s on %s, %.1f um away, driven by %s" [[$pin getInst] getName] [$best getName] \
+                  [expr {double($best_distance) / $units}] $largest]
   }
 }
 

@@ -68,6 +68,67 @@ proc eco::place_among_fixed {instances} {
   }
 }
 
+# Give each end under the general margin one delay cell
+# It is made slower until it keeps the margin, and never takes the end below the setup guard.
+proc eco::add_delay_cells {names} {
+  global settings
+  set block [ord::get_db_block]
+  set added {}
+  foreach name $names {
+    set endpoint [get_pins $name]
+    set target $settings(eco,repair_hold_margin)
+    if {[get_property $endpoint slack_min] >= $target} {
+      continue
+    }
+    set cells $settings(eco,delay_cells)
+    set before [get_property $endpoint slack_min]
+    set instance [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $endpoint -buffer_name hold_eco]
+    set instance_name [get_full_name $instance]
+    if {[get_property $endpoint slack_max] < $settings(eco,setup_guard)} {
+      remove_buffers $instance_name
+      flow::note [format "hold at %s: %.1f ps left (margin %s), no delay cell fits its setup" $name $before $target]
+      continue
+    }
+    set kept [lindex $cells 0]
+    foreach cell [lrange $cells 1 end] {
+      if {[get_property $endpoint slack_min] >= $target} {
+        break
+      }
+      replace_cell $instance [lindex [get_lib_cells */$cell] 0]
+      if {[get_property $endpoint slack_max] < $settings(eco,setup_guard)} {
+        replace_cell $instance [lindex [get_lib_cells */$kept] 0]
+        break
+      }
+      set kept $cell
+    }
+    flow::note [format "hold at %s: %.1f ps (margin %s), setup %.1f ps, with %s" $name \
+                  [get_property $endpoint slack_min] $target [get_property $endpoint slack_max] $kept]
+    lappend added [$block findInst $instance_name]
+  }
+  return $added
+}
+
+# Route the nets that changed, and extract them
+proc eco::reroute {names} {
+  set block [ord::get_db_block]
+  set names [lsort -unique $names]
+  flow::note "rerouting [llength $names] nets"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $names] > 0} {
+    detailed_route -output_drc [file join $::reports_dir eco_drc.rpt] -verbose 1
+    check_placement -verbose
+    extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
+  } else {
+    file copy -force [file join $::reports_dir route_drc.rpt] [file join $::reports_dir eco_drc.rpt]
+  }
+}
+
 set margin $settings(eco,hold_margin)
 set block [ord::get_db_block]
 set touched {}
@@ -120,24 +181,70 @@ flow::note "swapped $swapped hold buffers for faster cells"
 
 # Mend the last hold misses with a delay cell before the endpoint
 # The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss
-# gets one delay cell instead, made slower until it keeps the margin.
-set added {}
+# gets one delay cell instead, made slower until it keeps the margin. Paths from input ports keep a margin of
+# their own (see the settings), and a delay cell never takes an endpoint below the setup guard.
+set misses [dict create]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $settings(eco,repair_hold_margin)] {
-  set endpoint [get_property $path_end endpoint]
-  set cells $settings(eco,delay_cells)
-  set instance [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $endpoint -buffer_name hold_eco]
-  foreach cell [lrange $cells 1 end] {
-    if {[get_property $endpoint slack_min] >= $settings(eco,repair_hold_margin)} {
+  dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,repair_hold_margin)
+}
+if {[info exists settings(eco,port_hold_margin)]} {
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $settings(eco,port_hold_margin)] {
+    dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,port_hold_margin)
+  }
+}
+flow::note "[dict size $misses] hold endpoints under their margin"
+
+# Slow the path's own buffers first
+# Setup repair left fast-threshold buffers on port paths that have setup to spare. Their standard-threshold twins
+# have the same footprint and pins, so a swap adds delay with no new cell and no new wire. A swap that leaves the
+# buffer's output below the setup guard is taken back.
+set slowed 0
+dict for {name target} $misses {
+  set endpoint [get_pins $name]
+  if {[get_property $endpoint slack_min] >= $target} {
+    continue
+  }
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  set instances {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} instance]} {
+      continue
+    }
+    set instances [linsert $instances 0 $instance]
+  }
+  foreach instance $instances {
+    set cell [get_property $instance liberty_cell]
+    set cell_name [get_name $cell]
+    if {![regexp {^((?:BUF|INV|HB)\w+_ASAP7_75t_)(L|SL)$} $cell_name -> stem vt]} {
+      continue
+    }
+    set twin [lindex [get_lib_cells -quiet */${stem}R] 0]
+    if {$twin eq ""} {
+      continue
+    }
+    set output [get_pins -of_objects $instance -filter "direction == output"]
+    replace_cell $instance $twin
+    if {[get_property $output slack_max] < $settings(eco,setup_guard)} {
+      replace_cell $instance $cell
+      continue
+    }
+    incr slowed
+    if {[get_property $endpoint slack_min] >= $target} {
       break
     }
-    replace_cell $instance [lindex [get_lib_cells */$cell] 0]
   }
-  flow::note [format "hold at %s: %.1f ps with %s" [get_full_name $endpoint] [get_property $endpoint slack_min] \
-                [get_property [get_property $instance liberty_cell] name]]
-  set odb_instance [$block findInst [get_full_name $instance]]
-  lappend added $odb_instance
-  lappend touched {*}[eco::signal_nets $odb_instance]
+}
+flow::note "swapped $slowed fast-threshold buffers for standard ones"
+
+# Give the ends still under the general margin a delay cell
+# Port ends above it keep what the swaps gave them: in trials, delay cells on some 1,100 port ends were placed
+# tens of microns away in the crowded west strip, and their wires cost up to 90 ps of setup.
+set added [eco::add_delay_cells [dict keys $misses]]
+foreach instance $added {
+  lappend touched {*}[eco::signal_nets $instance]
 }
 eco::place_among_fixed $added
 
@@ -177,8 +284,14 @@ foreach round {1 2 3} {
       }
     }
     if {$best ne ""} {
-      flow::note "slew: $name from [get_name $cell] to [get_name $best]"
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
       replace_cell [get_cells $name] $best
+      if {[string match hold* $name] && [get_property $output slack_min] < $settings(eco,repair_hold_margin)} {
+        replace_cell [get_cells $name] $cell
+        flow::note "slew: $name stays [get_name $cell], since [get_name $best] would break hold"
+        continue
+      }
+      flow::note "slew: $name from [get_name $cell] to [get_name $best]"
       lappend resized [$block findInst $name]
     }
   }
@@ -189,21 +302,25 @@ foreach instance [lsort -unique $resized] {
 eco::place_among_fixed [lsort -unique $resized]
 
 # Route the nets that changed
-set touched [lsort -unique $touched]
-flow::note "rerouting [llength $touched] nets"
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+eco::reroute $touched
+
+# Mend what the new wires left under the margin, once more
+# Rerouted nets and resized neighbours moved a few port ends by up to 12 ps of hold in trials.
+set names {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $settings(eco,repair_hold_margin)] {
+  lappend names [get_full_name [get_property $path_end endpoint]]
 }
-global_route -end_incremental
-if {[llength $touched] > 0} {
-  detailed_route -output_drc [file join $::reports_dir eco_drc.rpt] -verbose 1
-  check_placement -verbose
-  extract_parasitics -for_timing -ext_model_file [file join [flow::platform_dir] rcx_patterns.rules]
-} else {
-  file copy -force [file join $::reports_dir route_drc.rpt] [file join $::reports_dir eco_drc.rpt]
+if {[llength $names] > 0} {
+  flow::note "[llength $names] hold ends under the margin after rerouting"
+  global_route -start_incremental
+  set added [eco::add_delay_cells $names]
+  set touched {}
+  foreach instance $added {
+    lappend touched {*}[eco::signal_nets $instance]
+  }
+  eco::place_among_fixed $added
+  eco::reroute $touched
 }
 flow::report_timing eco
 flow::report_utilization [file join $::reports_dir eco_utilization.rpt]

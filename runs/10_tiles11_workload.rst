@@ -61,6 +61,7 @@ on size and tile count).
 Not run
 -------
 
-Only the simulator's workload run was made at 11 tiles. There was no synthesis, layout or timing at this count, no
-run of the other top runs, and no run in the four-state simulator. The margin at 11 tiles is small enough that a
+Only the workload run was made at 11 tiles, in Verilator and again in the four-state simulator
+(``tb/run.sh --four-state``), which gave the same 1.634. There was no synthesis, layout or timing at this count, and
+none of the other top runs. The margin at 11 tiles is small enough that a
 longer loop, for instance from a pipeline stage added in timing closure, would take it below 1.6.

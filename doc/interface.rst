@@ -411,3 +411,40 @@ The tile keeps one node per local slot and tests nodes in arrival order, one chi
 each node, ``k`` hits give ``k - 1`` pushes followed by a visit of the nearest hit, and no hit gives one pop request.
 Each result leaves the east pins at most 15 cycles after its node entered the west pins, when no other node is in the
 tile. A distance update takes effect for nodes whose testing starts after it.
+
+The result fields (``res_kind``, ``res_slot``, ``res_leaf``, ``res_ref`` and ``res_dist``) hold a result only in a
+cycle in which ``res_valid`` is high. While ``res_valid`` is low they are undefined and may change from cycle to cycle,
+so you read them only together with ``res_valid``.
+
+Node buffer
+~~~~~~~~~~~
+
+The tile has one node-buffer entry for each local slot. A node that is on the west pins in cycle ``t`` is written into
+the entry of its slot at the rising edge at the end of cycle ``t + 1``. The entry counts as being read from cycle
+``t + 2`` up to and including the cycle in which the tile reads child 3 of that node, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - testing starts
+     - entry read in cycles
+   * - alone in the tile
+     - cycle ``t + 1``, from the input register
+     - ``t + 2`` to ``t + 4`` (children 1 to 3)
+   * - behind other nodes
+     - cycle ``s``, at least ``t + 2`` and four cycles after the node ahead starts
+     - ``s`` to ``s + 3`` (header and child 0, then children 1 to 3)
+
+You must not send another node for the same slot while its entry is being read. A node that is on the west pins in
+cycle ``u`` changes the entry from cycle ``u + 2`` on, so ``u + 2`` must come after the last cycle in the table. Child 3
+is read before the node's closing result (its visit or pop request) leaves the east pins. It is therefore enough to
+send the next node for a slot no earlier than the cycle after that closing result. A ray write for the slot does not
+touch the node buffer.
+
+The top keeps this rule because a slot has at most one node request outstanding, which works as a credit of one node
+per slot. The stack controller makes the slot's next request only from the closing result, at the earliest two cycles
+after it has left the tile: a visit of an internal node becomes the next fetch, and a pop request starts the pop whose
+internal entry becomes it. The request then passes the fetch arbiter, a request queue, the node memory and the west
+strip before the node reaches the tile's west pins. A return for a free slot, or one that arrives while the core is
+halted after a reset, is discarded in the west strip and never reaches a tile.

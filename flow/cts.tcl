@@ -54,6 +54,30 @@ if {[info exists settings(cts,cluster_size)]} {
 clock_tree_synthesis -buf_list $settings(cts,buffers) -root_buf $settings(cts,root_buffer) \
   -max_skew $settings(cts,max_skew) -distance_between_buffers $settings(cts,buffer_distance) {*}$tree_options
 
+# Clock the tiles a little later
+# The builder balances each tile's clock pin with the insertion delay of its timing view, which ends at the tile's
+# latest flops, so that the tiles' flops, six in seven of the block's, came 12 ps ahead of the top's on average.
+# Flat timing's port reference, the flop nearest the mean of all of them, then sat 12 ps ahead of the top's own,
+# and port paths missed hold flat by up to 11 ps at SS and 9 ps at FF where the top passed. One buffer before
+# each tile's clock pin moves the tiles' flops behind the top's instead, where the port hold ends have room.
+if {[info exists settings(cts,block_clock_delay_cell)]} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [tree::clock_pin $inst]
+    if {$pin eq "" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    insert_buffer -buffer_cell $settings(cts,block_clock_delay_cell) \
+      -load_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]] \
+      -buffer_name clkdelay_$count -net_name clkdelay_net_$count
+    incr count
+  }
+  flow::note "delayed the clock of $count blocks by one $settings(cts,block_clock_delay_cell)"
+}
+
 # Hang each memory on the nearest leaf net of the register tree
 # A leaf net drives register clock pins and reaches the memory's own clock port through tree buffers alone, never
 # through a clock gate. A memory's clock pin loads as much as 20 flops, so each leaf takes one memory at most and

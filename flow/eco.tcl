@@ -179,25 +179,18 @@ foreach name [dict keys $candidates] {
 }
 flow::note "swapped $swapped hold buffers for faster cells"
 
-# Mend the last hold misses with a delay cell before the endpoint
-# The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss
-# gets one delay cell instead, made slower until it keeps the margin. Paths from input ports keep a margin of
-# their own (see the settings), and a delay cell never takes an endpoint below the setup guard.
+# List the last hold misses
+# The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss is
+# mended on its own path below.
 set misses [dict create]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $settings(eco,repair_hold_margin)] {
   dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,repair_hold_margin)
 }
-if {[info exists settings(eco,port_hold_margin)]} {
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max $settings(eco,port_hold_margin)] {
-    dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,port_hold_margin)
-  }
-}
 flow::note "[dict size $misses] hold endpoints under their margin"
 
 # Slow the path's own buffers first
-# Setup repair left fast-threshold buffers on port paths that have setup to spare. Their standard-threshold twins
+# Setup repair left fast-threshold buffers on hold-critical paths that have setup to spare. Their standard-threshold twins
 # have the same footprint and pins, so a swap adds delay with no new cell and no new wire. A swap that leaves the
 # buffer's output below the setup guard is taken back.
 set slowed 0
@@ -239,88 +232,102 @@ dict for {name target} $misses {
 }
 flow::note "swapped $slowed fast-threshold buffers for standard ones"
 
-# Give the ends still under the general margin a delay cell
-# Port ends above it keep what the swaps gave them: in trials, delay cells on some 1,100 port ends were placed
-# tens of microns away in the crowded west strip, and their wires cost up to 90 ps of setup.
+# Give the ends still under the margin a delay cell
 set added [eco::add_delay_cells [dict keys $misses]]
 foreach instance $added {
   lappend touched {*}[eco::signal_nets $instance]
 }
 eco::place_among_fixed $added
 
-# Repair the last slew misses
+# Size up the drivers of nets over the slew limit
 # The resizer's design repair on these routes read over a thousand misses from its own estimates and added 8,000
 # buffers, so the driver of each net that the extracted routes show over the limit is sized up instead, a step
-# at a time.
-set resized {}
-foreach round {1 2 3} {
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set drivers {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set instance [get_property $driver instance]
-      if {![[[$block findInst [get_full_name $instance]] getMaster] isBlock]} {
-        dict set drivers [get_full_name $instance] 1
-      }
-    }
+# at a time. The limit is taken a few picoseconds tighter (eco,slew_margin), since rerouting the changed nets
+# moved slews by up to 5 ps in trials. Delay cells that a larger size would take below the hold margin stay.
+proc eco::repair_slew {} {
+  global settings
+  set block [ord::get_db_block]
+  if {[info exists settings(eco,slew_margin)]} {
+    set_max_transition [expr {$settings(eco,slew_limit) - $settings(eco,slew_margin)}] [current_design]
   }
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  foreach name [dict keys $drivers] {
-    set cell [get_property [get_cells $name] liberty_cell]
-    set area [get_property $cell area]
-    set library [get_name [get_property $cell library]]
-    set best ""
-    foreach candidate [get_lib_cells $library/*] {
-      set candidate_area [get_property $candidate area]
-      if {$candidate_area > $area && [sta::equiv_cells $cell $candidate]
-          && ($best eq "" || $candidate_area < [get_property $best area])} {
-        set best $candidate
-      }
-    }
-    if {$best ne ""} {
-      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-      replace_cell [get_cells $name] $best
-      if {[string match hold* $name] && [get_property $output slack_min] < $settings(eco,repair_hold_margin)} {
-        replace_cell [get_cells $name] $cell
-        flow::note "slew: $name stays [get_name $cell], since [get_name $best] would break hold"
+  set resized {}
+  foreach round {1 2 3} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
       }
-      flow::note "slew: $name from [get_name $cell] to [get_name $best]"
-      lappend resized [$block findInst $name]
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set instance [get_property $driver instance]
+        if {![[[$block findInst [get_full_name $instance]] getMaster] isBlock]} {
+          dict set drivers [get_full_name $instance] 1
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    foreach name [dict keys $drivers] {
+      set cell [get_property [get_cells $name] liberty_cell]
+      set area [get_property $cell area]
+      set library [get_name [get_property $cell library]]
+      set best ""
+      foreach candidate [get_lib_cells $library/*] {
+        set candidate_area [get_property $candidate area]
+        if {$candidate_area > $area && [sta::equiv_cells $cell $candidate]
+            && ($best eq "" || $candidate_area < [get_property $best area])} {
+          set best $candidate
+        }
+      }
+      if {$best ne ""} {
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        replace_cell [get_cells $name] $best
+        if {[string match hold* $name] && [get_property $output slack_min] < $settings(eco,repair_hold_margin)} {
+          replace_cell [get_cells $name] $cell
+          flow::note "slew: $name stays [get_name $cell], since [get_name $best] would break hold"
+          continue
+        }
+        flow::note "slew: $name from [get_name $cell] to [get_name $best]"
+        lappend resized [$block findInst $name]
+      }
     }
   }
+  return [lsort -unique $resized]
 }
-foreach instance [lsort -unique $resized] {
+
+# Repair the last slew misses
+set resized [eco::repair_slew]
+foreach instance $resized {
   lappend touched {*}[eco::signal_nets $instance]
 }
-eco::place_among_fixed [lsort -unique $resized]
+eco::place_among_fixed $resized
 
 # Route the nets that changed
 eco::reroute $touched
 
-# Mend what the new wires left under the margin, once more
-# Rerouted nets and resized neighbours moved a few port ends by up to 12 ps of hold in trials.
+# Mend what the new wires left, once more
+# Rerouted nets and resized neighbours moved a few port ends by up to 12 ps of hold in trials, and some slews
+# over the limit.
 set names {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $settings(eco,repair_hold_margin)] {
   lappend names [get_full_name [get_property $path_end endpoint]]
 }
-if {[llength $names] > 0} {
-  flow::note "[llength $names] hold ends under the margin after rerouting"
-  global_route -start_incremental
-  set added [eco::add_delay_cells $names]
+flow::note "[llength $names] hold ends under the margin after rerouting"
+global_route -start_incremental
+set added [eco::add_delay_cells $names]
+set resized [eco::repair_slew]
+if {[llength $added] + [llength $resized] > 0} {
   set touched {}
-  foreach instance $added {
+  foreach instance [concat $added $resized] {
     lappend touched {*}[eco::signal_nets $instance]
   }
-  eco::place_among_fixed $added
+  eco::place_among_fixed [concat $added $resized]
   eco::reroute $touched
+} else {
+  global_route -end_incremental
 }
 flow::report_timing eco
 flow::report_utilization [file join $::reports_dir eco_utilization.rpt]

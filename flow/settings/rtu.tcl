@@ -145,6 +145,8 @@ set settings(cts,buffer_distance) 150
 set settings(cts,cluster_size) 16
 set settings(cts,setup_margin) 10
 set settings(cts,hold_margin) 3
+# One buffer before each tile's clock pin (see flow/cts.tcl)
+set settings(cts,block_clock_delay_cell) BUFx4_ASAP7_75t_R
 
 # Routing repairs
 # Design rule repair on global routes ran over half an hour at the top without an end, while the tree stage's
@@ -166,14 +168,13 @@ set settings(eco,hold_margin) 10
 set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin
 set settings(eco,repair_hold_margin) 3
-# Flat timing counts the tiles' flops into the mean clock arrival that the port budgets start from, which puts
-# the reference about 12 ps earlier than the top alone sees it (run 09: hold -6.86 ps flat at three nret1_data
-# ends that read +5.2 ps here). Paths from input ports therefore keep 16 ps here.
-set settings(eco,port_hold_margin) 16
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires
 set settings(eco,setup_guard) 5
+# Slew limit of the kit's cells and tile pins in picoseconds, and the margin that the ECO's sizing keeps under it
+set settings(eco,slew_limit) 320
+set settings(eco,slew_margin) 8
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.

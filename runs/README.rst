@@ -115,3 +115,39 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 19,656
+   * - :doc:`10_tiles11_workload`
+     - ``rtu`` at 11 tiles
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`12_views_and_view_check`
+     - both
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`13_top_closure` (run 14)
+     - ``rtu``
+     - finish
+     - +1.1
+     - 0
+     - +3.0 (SS)
+     - 0
+     - 0
+     - 
+   * - :doc:`13_top_closure` (run 18, commit ``54c16d7``)
+     - ``rtu``
+     - finish
+     - -0.2
+     - -0.2
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 

@@ -181,11 +181,12 @@ flow::note "swapped $swapped hold buffers for faster cells"
 
 # List the last hold misses
 # The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss is
-# mended on its own path below.
+# mended on its own path below: by threshold swaps up to eco,swap_hold_margin, and by a delay cell where it is
+# still under eco,repair_hold_margin.
 set misses [dict create]
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $settings(eco,repair_hold_margin)] {
-  dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,repair_hold_margin)
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $settings(eco,swap_hold_margin)] {
+  dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,swap_hold_margin)
 }
 flow::note "[dict size $misses] hold endpoints under their margin"
 

@@ -166,10 +166,12 @@ set settings(route,routed_hold_margin) 3
 set settings(eco,hold_margin) 10
 # Faster cells for the hold buffers that stay, fastest first
 set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-# Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin. Sign-off,
-# one corner a session, read input-port hold 6 ps worse than this stage's two-corner session (run 18: -3.0 ps SS
-# and -0.7 ps FF at nret1_data ends that read +3.1 and +2.9 here), so the margin is 10 ps.
-set settings(eco,repair_hold_margin) 10
+# Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin
+set settings(eco,repair_hold_margin) 3
+# Sign-off, one corner a session, read input-port hold up to 6 ps worse than this stage's two-corner session (run
+# 18: -3.0 ps SS and -0.7 ps FF at nret1_data ends that read +3.1 and +2.9 here). Ends under 10 ps get threshold
+# swaps, which add no cell; delay cells for all of them (margin 10, run 19) cost 35 ps of setup.
+set settings(eco,swap_hold_margin) 10
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires

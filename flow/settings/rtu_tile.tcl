@@ -99,6 +99,8 @@ set settings(eco,hold_margin) 10
 set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Hold misses on the extracted routes get one delay cell each, the first of these that keeps the margin
 set settings(eco,repair_hold_margin) 3
+# Ends under this margin get threshold swaps first
+set settings(eco,swap_hold_margin) 3
 set settings(eco,delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a delay cell must leave, for the rerouted wires
 set settings(eco,setup_guard) 5

@@ -124,6 +124,15 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 
      - 
+   * - :doc:`11_mutant_107_proof`
+     - ``rtu``
+     - proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - :doc:`12_views_and_view_check`
      - both
      - views

@@ -97,6 +97,36 @@ exactly, so this miss stays in ``signoff/pending`` after these three kinds of fi
 tree, both together). Flat timing and the top would agree by construction if flat timing counted the port
 budgets from the top's own reference. That changes the check, and was not done.
 
+Hold at sign-off
+----------------
+
+The top's whole sign-off run on run 18 read hold 3.0 ps under zero at SS at four ``nret1_data`` ends into the
+skid buffer, and 0.7 ps under at FF at seven, where the ECO's session, with both corners loaded, read +3.1 and
++2.9 ps. Sign-off times one corner a session. Two more builds followed, judged by ``signoff run --only slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO change
+     - flow after ``finish`` (setup / hold, ps)
+     - sign-off hold SS / FF (ps)
+   * - 18
+     - delay cells under 3 ps
+     - -0.2 / +2.9
+     - -3.00 (4 ends) / -0.69 (7 ends)
+   * - 19
+     - delay cells under 10 ps (885 cells)
+     - -34.8 / +6.3
+     - not run
+   * - 20
+     - threshold swaps under 10 ps (1,078), delay cells under 3 ps
+     - -0.1 / +2.9
+     - -2.89 (1 end) / -0.65 (5 ends), setup +6.2
+
+Run 20 is the flow of commit ``dcd84a8``. It differs from run 18 in the ECO's swaps alone, and its whole
+sign-off run was not made for lack of time; the hold miss stays in ``signoff/pending``.
+
 Not done
 --------
 

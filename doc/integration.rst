@@ -218,16 +218,16 @@ tile, M7 for the block), at TT (0.70 V) with the power above.
      - 0.22% (1.52 mV)
    * - top (top sign-off)
      - 2%
-     - 2.36% (16.6 mV at tile 5), missed
-     - 2.37% (16.6 mV at tile 7), missed
+     - 1.65% (11.6 mV, channel beside tile 6)
+     - 1.73% (12.1 mV)
    * - block, sum of both
      - 3%
-     - 2.56%
-     - 2.59%
+     - 1.85%
+     - 1.95%
 
 The sum adds the worst point of each level, so it bounds the block from above. The drop of your grid up to the M7
 pins comes on top of the block's. Plan your grid for whatever your chip allows at the cells less the block's full
-3% (21 mV at 0.70 V), not less the 2.59% measured, because the top's share is still open and its fix will move it.
+3% (21 mV at 0.70 V) less the 1.95% measured on ``VSS`` (run 18), which leaves you 1.05% (7.4 mV).
 
 Placement
 ---------
@@ -370,8 +370,8 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - +30.2 ps at SS, +6.3 ps at FF
      - tile sign-off
    * - flat timing, top with tiles
-     - SS setup +0.77 ps, hold -6.86 ps; FF setup +205.9 ps, hold +6.15 ps
-     - ``make flat-timing-ss``, ``flat-timing-ff``, run 09
+     - SS setup -18.02 ps at 14 input ports, hold +18.77 ps; FF setup +191.97 ps, hold +7.22 ps
+     - ``make flat-timing-ss``, ``flat-timing-ff``, run 18
 
 The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
 through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
@@ -380,7 +380,8 @@ not pass through an SRAM.
 Open items
 ----------
 
-These items from ``signoff/pending`` are open on run 09 and affect you.
+These items from ``signoff/pending`` are open and affect you. The IR drop and clock slew misses of run 09 are
+closed (``runs/13_top_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -390,18 +391,18 @@ These items from ``signoff/pending`` are open on run 09 and affect you.
      - figure
      - limit
      - run
-   * - static IR drop, top
-     - 2.36% on ``VDD``, 2.37% on ``VSS`` (16.6 mV at tiles 5 and 7)
-     - 2%
-     - top sign-off
-   * - clock slew at TT
-     - 68.9 ps at 16 of 21,116 clock pins (control flops of tile 7 in the east strip), both modes
-     - 60 ps
-     - top sign-off
-   * - flat hold at SS
-     - -6.86 ps at 3 port ends (TNS -10.18 ps), against flat timing's own port reference
+   * - hold at SS and FF, top
+     - -2.89 ps at one ``nret1_data`` end (SS), -0.65 ps at 5 input-port ends (FF)
      - 0
-     - ``make flat-timing-ss``
+     - top sign-off slack check, run 20
+   * - flat setup at SS
+     - -18.02 ps at 14 input-port ends (TNS -100.36 ps), against flat timing's own port reference
+     - 0
+     - ``make flat-timing-ss``, run 18
+   * - fairness figure in sign-off
+     - sign-off's bench cannot read it; ``tb/run.sh`` prints 46 at 12 and 14 tiles
+     - 48
+     - ``tb/run.sh``
 
 Power and current at SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on
 the SRAMs' typical view is an estimate.

@@ -6,86 +6,96 @@ directed-rounding 1-8-10 arithmetic, keeps per-ray stacks in SRAM, and streams l
 unit. It is hardened on ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) in two levels: a tile `rtu_tile`,
 placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 
-![Routed top: west strip, 3 x 4 tiles, SRAM column in the east strip](doc/images/rtu_routed.png)
+![Floorplan of the routed top: west strip, 3 x 4 tiles with 8 um channels, east strip with two SRAM columns, north strip with the ring](doc/images/rtu_floorplan.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` (`PICTURE_WIDTH=600`) from `build/rtu/finish.def` of run 09;
-`doc/images/rtu_tile_routed.png` shows the routed tile (`PICTURE_WIDTH=400`).
+The floorplan picture is drawn by `make floorplan-picture` (`scripts/floorplan_picture.py`) from
+`build/rtu/finish.def` of run 09; the top's cells are coloured by region, tiles and SRAMs outlined. The floorplan
+did not change after it. `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and
+tile of run 09 (`scripts/layout_picture.tcl`).
 
-**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, on the build of run 09). The top
-meets setup and hold after the routed ECO (run 09), and its whole sign-off run on that build passes 27 checks and
-fails two, static IR drop and clock slew at TT (`runs/excerpts/rtu_whole_2.txt`). The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, run 18, `runs/excerpts/rtu_tile_whole.txt`). The top's whole sign-off run on run 18 passes IR drop (1.65% VDD, 1.73% VSS), DRC, LVS, routing, gate-level simulation, coverage and mutants, and fails hold by 3.0 ps at four input-port ends (`runs/excerpts/rtu_whole_3.txt`). Flat timing misses setup at 14 input ports. The open items are listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
-test, recorded in `runs/`.
+test, recorded in `runs/`. No RTL changed after it.
+
+**Release 1.0** is not made. The clean-clone run of `make signoff` that it needs (about three hours here) was not
+run; the figures below come from builds of commit `54c16d7` (run 18) and `dcd84a8` (run 20) in the build folder,
+and the sign-off runs on them.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`; a figure marked with a run names the run or build that made it.
-Timing is at SS with 5% OCV derates and the specification's uncertainty, on the layout flow's own extraction unless a
-row says sign-off. Run 09 is the build of commit `f6ba12c`. Later commits change checks and documents, and commit
-`785f3e5` moves lines the eco and finish stages shared into one procedure, after which a rebuild gave the same DEF,
-netlists, SPEF and timing reports.
+Timing is at SS with 5% OCV derates and the specification's uncertainty. "Run 18" is the build of commit
+`54c16d7` (`runs/13_top_closure.rst`), and run 20 the build of commit `dcd84a8`, which changes the routed ECO's
+hold repair alone. Later commits change documents and `signoff/pending` only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top +2.5 ps (sign-off), +0.4 ps routed, TNS 0 | whole sign-off runs on the build of run 09 |
-| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top +4.6 ps (sign-off), +5.2 ps SS and +6.1 ps FF routed | whole sign-off runs on the build of run 09 |
-| Sustained workload | >= 1.6 node visits a cycle | 1.692 | sign-off bench, `test=workload` |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top passes in sign-off on run 18, +6.2 ps on run 20 (slack check), -0.2 ps in the flow (run 18) | whole sign-off runs on run 18; `signoff run --only slack` on run 20 (commit `dcd84a8`) |
+| Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top -3.00 ps SS at 4 ends and -0.69 ps FF at 7 (run 18), -2.89 ps SS at 1 end and -0.65 ps FF at 5 (run 20), all input-port ends (missed); the flow reads +3.1 ps SS, +2.9 ps FF | whole sign-off runs on run 18; `signoff run --only slack` on run 20 (commit `dcd84a8`) |
+| Sustained workload | >= 1.6 node visits a cycle | 1.692 at 12 tiles; 1.634 at 11 tiles (target 1.6 there too) | sign-off bench `test=workload`; `runs/10_tiles11_workload.rst` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
-| Fairness | no pending slot waits over 48 grant cycles | assertion never fired in any run; fired on a broken copy | all bench runs |
-| SLVT share | <= 28% of cells at each level | tile 5.53%, top 15.88% of logic cells (final netlists) | `make cell-mix`, build of run 09 |
-| Tile utilization | 68% routed | 67.6% | `make routed-check`, build of run 09 |
-| Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make top-floorplan` report |
+| Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`); the arbiter's assertion holds in every run | `tb/run.sh` (probe build); sign-off cannot read it (`signoff/pending`) |
+| Outline | tile <= 11,000 um2, top <= 231,000 um2 | tile 10,934 um2, top 226,496 um2 | whole sign-off runs, run 18 |
+| SLVT share | <= 28% of cells at each level | tile 5.53%, top 18.93% of logic cells (final netlists) | `make cell-mix`, run 18 |
+| Tile utilization | 68% routed | 67.6% | `make routed-check`, run 18 |
+| Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make routed-check`, run 18 |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
-| Flop skew, top and tiles | <= 120 ps | 71.3 ps at SS, 57.5 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff`, build of run 09 |
-| Flat timing, top with tiles | setup and hold >= 0 | SS setup +0.77 ps, hold -6.86 ps at 3 port ends; FF setup +205.9 ps, hold +6.15 ps | `make flat-timing-ss`, `flat-timing-ff`, build of run 09 |
-| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top`, build of run 09 |
-| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, build of run 09 |
-| Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, build of run 09 |
-| Static IR drop | 1% tile, 2% top | tile 0.20% VDD, 0.22% VSS; top 2.36% VDD, 2.37% VSS with each tile's 11.71 mW (missed) | whole sign-off runs on the build of run 09 |
-| Clock slew | <= 60 ps at TT | tile passes; top 68.9 ps at 16 of 21,116 clock pins (missed) | whole sign-off runs on the build of run 09 |
-| Router violations | 0 | tile 0, top 0 (after the ECO's own routing too) | run 09 |
-| Cells | about 318,000 for the engine | tile 35,439 (x 12), top 75,026 of its own, about 500,000 in all | synthesized cells in the whole sign-off runs on the build of run 09 |
-| Coverage | 90% of lines and branches | top bench 99.6% lines, 97.2% branches; tile bench 100% lines, 98.6% branches | whole sign-off runs on the build of run 09 |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | whole sign-off runs on the build of run 09 |
+| Flop skew, top and tiles | <= 120 ps | 94.5 ps at SS, 59.3 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff`, run 18 |
+| Flat timing, top with tiles | setup and hold >= 0 | SS setup -18.02 ps at 14 input-port ends (missed), hold +18.77 ps; FF setup +191.97 ps, hold +7.22 ps | `make flat-timing-ss`, `flat-timing-ff`, run 18 |
+| View check | each view within 5 ps of its layout | tile within 3.83 ps (SS), top within 2.32 ps (TT) of 2,706 and 7,648 arcs; both LEFs equal to their DEFs | `make view-check`, run 18; `runs/12_views_and_view_check.rst` |
+| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top`, run 18 |
+| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, run 18 |
+| Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, run 18 |
+| Static IR drop | 1% tile, 2% top | tile 0.20% VDD, 0.22% VSS; top 1.65% VDD (11.6 mV), 1.73% VSS, with each tile's 11.71 mW | whole sign-off runs, run 18 |
+| Clock slew | <= 60 ps at TT | tile passes; top 40.4 ps worst (at an SRAM clock pin), none of 21,140 clock pins over 60 ps, by a one-corner TT timing of the routed top (the clocks check of the top's whole run had not ended at hand-in) | run 18 |
+| Router violations | 0 | tile 0, top 0 | run 18 |
+| Cells | about 318,000 for the engine | tile 35,439 (x 12), top 75,026 of its own, about 500,000 in all | synthesized cells, whole sign-off runs |
+| Coverage | 90% of lines and branches | top 99.6% lines, 97.2% branches; tile 100% lines, 98.6% branches | whole sign-off runs, run 18 |
+| Mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | whole sign-off runs, run 18 |
 | Equivalence | synthesized netlist equal to the RTL | proved at both levels | `make equiv-tile`, `equiv-top` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, arithmetic and review table, with the second review round (S1 to S4) and the review of
-  the plan's own changes (C1 to C10).
+- Specification, interface, arithmetic and review table, with the second review round (S1 to S6) and the review of
+  the plan's own changes (C1 to C10). The interface states the tile's rules on node-buffer entries and result
+  fields, and the top bench asserts the first at every tile.
 - Reference model and generated case sets. RTL of both levels at full size, 12 tiles. The benches pass with the
-  fairness assertion on, at 12 tiles and at 14, and catch the drawn mutants at both levels. The surviving mutants
-  and why they survive are listed in `tb/README.rst`.
-- The tile passes its whole sign-off run (runs 06 and 09).
-- Both levels go to a routed database and GDS with `make`, with no router violation (runs 07 and 09).
-- The routed top meets setup and hold after the routed ECO stage, +2.5 ps and +4.6 ps in sign-off, and its whole
-  sign-off run on that build passes slack, slew, gate-level simulation, crossings, the constraint audit, DRC, LVS
-  and levels (run 09).
-- The final netlists of both levels are proved equal to the RTL, the scan shift simulation passes through every
-  chain and the four-state reset simulation passes at both levels, all on the build of run 09.
+  fairness assertion on, at 11, 12 and 14 tiles. The top's mutant 20 is caught by `core_reset`; the survivors and
+  why they survive are listed in `tb/README.rst`, with an equivalence proof for the top's mutant 107 where one
+  was made (`runs/11_mutant_107_proof.rst`).
+- The tile passes its whole sign-off run (SIGNOFF PASS, run 18, `runs/excerpts/rtu_tile_whole.txt`).
+- The top's static IR drop: the tiles' current is fed in along each tile's middle row, and the M6 straps now lie
+  astride it in every row (`runs/13_top_closure.rst`).
+- The top's clock slew at TT: each SRAM hangs on a leaf of its own.
+- Hand-off views of both levels (`make views`) and their check against the layouts (`make view-check`), and
+  `make signoff`, which runs the builds, both whole sign-off runs and the own checks.
 - RTL freeze (commit `4caed5f`).
 
 Open:
 
-- The top's static IR drop is 2.36% on VDD and 2.37% on VSS against its 2% share, once each tile counts with the
-  11.71 mW of its own sign-off run (`signoff/pending`, run 09). The worst points are the tiles of rows 1 and 3;
-  in trial builds, M6 straps at half the pitch read 1.44% but cost 100 ps of setup, and M7 straps at half the
-  pitch read 1.97% (`runs/08_top_routed_eco.rst`).
-- Flat timing across the hierarchy misses hold at SS by 6.86 ps at three port ends (`signoff/pending`). It times
-  the ports against its own reference register, the flop nearest the mean arrival of top and tile flops together,
-  where each level's sign-off takes its own level's flops.
-- Clock slew at TT reaches 68.9 ps against 60 ps at 16 of the top's 21,116 clock pins, the control flops of tile 7
-  in the east strip (`signoff/pending`). The clock tree stage has not been changed for it yet.
-- The top's whole sign-off run takes 105 minutes, most of it the constraint audit, which walks each of the 1,911
-  ports' paths; the configuration gives it a patience of 9.
-- Two top mutants survive within the limits (listed with reasons in `tb/README.rst`); no run that catches them is
-  written yet.
-- The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12, because
-  the throughput requirement cannot be met below 11 tiles with this loop (see `runs/01_trial_synthesis.rst`).
+- The top misses hold in sign-off by 2.89 ps at SS at one `nret1_data` end and by 0.65 ps at FF at five input-port
+  ends (run 20), where the routed ECO, timing both corners in one session, reads +3.1 ps. A delay-cell margin of
+  10 ps cost 35 ps of setup (`runs/13_top_closure.rst`).
+- Flat timing across the hierarchy misses setup at SS by 18.02 ps at 14 input-port ends; its hold passes at SS and
+  FF. It counts the port budgets from the flop nearest the mean of all flops, tiles included, where the top's
+  sign-off takes the top's own flops; the tiles' flops came 12 ps ahead of the top's before one buffer was put
+  before each tile's clock pin, and about 18 ps behind after it. Each of three kinds of fix moved the miss between
+  setup and hold.
+- `FIGURE grant_wait_max` (46 at 12 and 14 tiles, limit 48) comes from the probe build of `tb/run.sh`; sign-off's
+  bench may not reach inside the design, so the locked goal has no figure there (a `tool:` row in
+  `signoff/pending`).
+- Release 1.0 is not made: the clean-clone run of `make signoff` with `--release` was not run, and
+  `runs/signoff.csv` still holds the figures of run 09.
+- The whole sign-off run of the top is on run 18; run 20, the flow of the present commits, differs in the routed
+  ECO's threshold swaps alone and was judged by the slack check only.
+- Two surviving tile mutants rest on interface rules that `doc/interface.rst` states; the top's survivor 107 is
+  proved to change nothing the design reads (`tb/README.rst`).
+- The engine has about 500,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
+  (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
+
+## Using the repository
 
 ## Using the repository
 
@@ -95,11 +105,13 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (26 minutes from a clean clone with an empty HOME on 15 cores, 46 checks, at commit `65fb144` while a sign-off run shared the machine): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, scan shift and four-state reset |
+| `make ci` | the test command (46 checks passed from a clean clone with an empty HOME at commit `78986c1`, in 43 minutes while a sign-off run and an own-check run shared the 15 cores): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, scan shift and four-state reset |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
-| `make signoff` | both levels to GDS and a whole sign-off run of each (outside CI) |
+| `make signoff` | the sign-off of record: both levels to GDS, a whole sign-off run of each, then the own checks, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
+| `make views`, `make view-check` | the hand-off views in `build/views/LEVEL/`, and their check against the layouts |
+| `make flat-timing-ss`, `flat-timing-ff`, `cell-mix`, `routed-check` | own checks of the routed build |
 | `python3 -m model.generate` | writes the case sets in `tests/cases` again |
 
 ## Documents

@@ -22,8 +22,9 @@ The M6 pitch of 10.8 um against the tile row pitch of 144.72 um put the nearest 
 row 2, but 4.4 um (row 1), 2.1 um (row 0) and 5.3 um (row 3) away elsewhere, at about 3.9 ohm per um of M5 pin.
 The via counts per tile were nearly equal (180 to 195 from M5 to M6, 48 to 52 from M6 to M7), so density was not
 the cause. The M6 pitch is now 144.72 / 13 = 11.132 um, with the offset that puts a VSS and VDD pair astride the
-middle of every tile, and the M6 strap count falls by 3%. The whole sign-off run of the final build gives the
-figure (README). A check run on run 10 read 1.32% on VDD and 1.35% on VSS, but with the tiles at 0 W: the top
+middle of every tile, and the M6 strap count falls by 3%. The whole sign-off run of run 18, with each tile at the
+11.71 mW of its own whole run, reads 1.65% on VDD (11.6 mV, at buffers in the channel beside tile 6) and 1.73% on
+VSS, against the top's 2% share. The tiles now read 3.7 to 7.5 mV on VDD and 5.0 to 7.2 mV on VSS in every row. A check run on run 10 read 1.32% on VDD and 1.35% on VSS, but with the tiles at 0 W: the top
 takes a tile's power from the tile's whole run only, and that run was older than the rebuilt tile. That figure
 decides nothing.
 

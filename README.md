@@ -13,7 +13,7 @@ The floorplan picture is drawn by `make floorplan-picture` (`scripts/floorplan_p
 did not change after it. `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and
 tile of run 09 (`scripts/layout_picture.tcl`).
 
-**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, run 18, `runs/excerpts/rtu_tile_whole.txt`). The top's whole sign-off run on run 18 passes IR drop (1.65% VDD, 1.73% VSS), DRC, LVS, routing, gate-level simulation, coverage and mutants, and fails hold by 3.0 ps at four input-port ends (`runs/excerpts/rtu_whole_3.txt`). Flat timing misses setup at 14 input ports. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, run 18, `runs/excerpts/rtu_tile_whole.txt`). The top's whole sign-off run on run 18 ends SIGNOFF FAIL with 28 checks passed, among them IR drop (1.65% VDD, 1.73% VSS), clocks, DRC, LVS, routing, gate-level simulation, crossings, the constraint audit and mutants; slack fails on hold by 3.0 ps at four input-port ends, and the fairness goal is open because sign-off's bench cannot measure it (`runs/excerpts/rtu_whole_3.txt`). Flat timing misses setup at 14 input ports. The open items are listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
 test, recorded in `runs/`. No RTL changed after it.
@@ -30,7 +30,7 @@ hold repair alone. Later commits change documents and `signoff/pending` only.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top passes in sign-off on run 18, +6.2 ps on run 20 (slack check), -0.2 ps in the flow (run 18) | whole sign-off runs on run 18; `signoff run --only slack` on run 20 (commit `dcd84a8`) |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +30.2 ps (sign-off); top +5.6 ps in sign-off on run 18, +6.2 ps on run 20 (slack check), -0.2 ps in the flow (run 18) | whole sign-off runs on run 18; `signoff run --only slack` on run 20 (commit `dcd84a8`) |
 | Hold | >= 0 at SS and FF | tile +6.3 ps at FF (sign-off); top -3.00 ps SS at 4 ends and -0.69 ps FF at 7 (run 18), -2.89 ps SS at 1 end and -0.65 ps FF at 5 (run 20), all input-port ends (missed); the flow reads +3.1 ps SS, +2.9 ps FF | whole sign-off runs on run 18; `signoff run --only slack` on run 20 (commit `dcd84a8`) |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 at 12 tiles; 1.634 at 11 tiles (target 1.6 there too) | sign-off bench `test=workload`; `runs/10_tiles11_workload.rst` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
@@ -47,7 +47,7 @@ hold repair alone. Later commits change documents and `signoff/pending` only.
 | Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top`, run 18 |
 | Final netlist equivalence | equal to the RTL | tile and top proved (42,725 and 93,664 points) | `make equiv-final-tile`, `equiv-final-top`, run 18 |
 | Static IR drop | 1% tile, 2% top | tile 0.20% VDD, 0.22% VSS; top 1.65% VDD (11.6 mV), 1.73% VSS, with each tile's 11.71 mW | whole sign-off runs, run 18 |
-| Clock slew | <= 60 ps at TT | tile passes; top 40.4 ps worst (at an SRAM clock pin), none of 21,140 clock pins over 60 ps, by a one-corner TT timing of the routed top (the clocks check of the top's whole run had not ended at hand-in) | run 18 |
+| Clock slew | <= 60 ps at TT | tile passes; top passes (clocks check, 16 of 16 items); 40.4 ps worst by a one-corner TT timing of the routed top | whole sign-off runs, run 18 |
 | Router violations | 0 | tile 0, top 0 | run 18 |
 | Cells | about 318,000 for the engine | tile 35,439 (x 12), top 75,026 of its own, about 500,000 in all | synthesized cells, whole sign-off runs |
 | Coverage | 90% of lines and branches | top 99.6% lines, 97.2% branches; tile 100% lines, 98.6% branches | whole sign-off runs, run 18 |

@@ -68,6 +68,16 @@ proc eco::place_among_fixed {instances} {
   }
 }
 
+# Name the endpoints whose hold slack is under a margin
+proc eco::hold_ends {margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  return $names
+}
+
 # Give each end under the general margin one delay cell
 # It is made slower until it keeps the margin, and never takes the end below the setup guard.
 proc eco::add_delay_cells {names} {
@@ -183,19 +193,16 @@ flow::note "swapped $swapped hold buffers for faster cells"
 # The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss is
 # mended on its own path below: by threshold swaps up to eco,swap_hold_margin, and by a delay cell where it is
 # still under eco,repair_hold_margin.
-set misses [dict create]
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                    -slack_max $settings(eco,swap_hold_margin)] {
-  dict set misses [get_full_name [get_property $path_end endpoint]] $settings(eco,swap_hold_margin)
-}
-flow::note "[dict size $misses] hold endpoints under their margin"
+set misses [eco::hold_ends $settings(eco,swap_hold_margin)]
+flow::note "[llength $misses] hold endpoints under their margin"
 
 # Slow the path's own buffers first
-# Setup repair left fast-threshold buffers on hold-critical paths that have setup to spare. Their standard-threshold twins
-# have the same footprint and pins, so a swap adds delay with no new cell and no new wire. A swap that leaves the
-# buffer's output below the setup guard is taken back.
+# Setup repair left fast-threshold buffers on hold-critical paths that have setup to spare. Their
+# standard-threshold twins have the same footprint and pins, so a swap adds delay with no new cell and no new
+# wire. A swap that leaves the buffer's output below the setup guard is taken back.
 set slowed 0
-dict for {name target} $misses {
+set target $settings(eco,swap_hold_margin)
+foreach name $misses {
   set endpoint [get_pins $name]
   if {[get_property $endpoint slack_min] >= $target} {
     continue
@@ -234,7 +241,7 @@ dict for {name target} $misses {
 flow::note "swapped $slowed fast-threshold buffers for standard ones"
 
 # Give the ends still under the margin a delay cell
-set added [eco::add_delay_cells [dict keys $misses]]
+set added [eco::add_delay_cells $misses]
 foreach instance $added {
   lappend touched {*}[eco::signal_nets $instance]
 }
@@ -311,11 +318,7 @@ eco::reroute $touched
 # Mend what the new wires left, once more
 # Rerouted nets and resized neighbours moved a few port ends by up to 12 ps of hold in trials, and some slews
 # over the limit.
-set names {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $settings(eco,repair_hold_margin)] {
-  lappend names [get_full_name [get_property $path_end endpoint]]
-}
+set names [eco::hold_ends $settings(eco,repair_hold_margin)]
 flow::note "[llength $names] hold ends under the margin after rerouting"
 global_route -start_incremental
 set added [eco::add_delay_cells $names]

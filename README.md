@@ -26,7 +26,7 @@ and the sign-off runs on them.
 
 Timing is at SS with 5% OCV derates and the specification's uncertainty. "Run 18" is the build of commit
 `54c16d7` (`runs/13_top_closure.rst`), and run 20 the build of commit `dcd84a8`, which changes the routed ECO's
-hold repair alone. Later commits change documents and `signoff/pending` only.
+hold repair alone. Later commits change documents and `signoff/pending`, and restructure the ECO script (commit `aed185c`, which rebuilt both levels' ECO databases byte-identical).
 
 | target | limit | measured | from |
 |---|---|---|---|

@@ -59,7 +59,9 @@ clock_tree_synthesis -buf_list $settings(cts,buffers) -root_buf $settings(cts,ro
 # latest flops, so that the tiles' flops, six in seven of the block's, came 12 ps ahead of the top's on average.
 # Flat timing's port reference, the flop nearest the mean of all of them, then sat 12 ps ahead of the top's own,
 # and port paths missed hold flat by up to 11 ps at SS and 9 ps at FF where the top passed. One buffer before
-# each tile's clock pin moves the tiles' flops behind the top's instead, where the port hold ends have room.
+# each tile's clock pin brings the tiles' flops level with the top's. A standard-threshold BUFx4 added 32 ps at SS
+# and put them 21 ps behind, so that flat timing missed setup at input ports instead (run 18); a fast-threshold
+# BUFx8 adds about 10 ps at SS and 8 at FF (the cells swapped in on run 20's routed top).
 if {[info exists settings(cts,block_clock_delay_cell)]} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -240,6 +240,75 @@ foreach name $misses {
 }
 flow::note "swapped $slowed fast-threshold buffers for standard ones"
 
+# Slow the end's own buffers in place
+# A threshold swap can't slow a buffer whose output also feeds a path with little setup to spare, and most port
+# ends lack only a few picoseconds. A buffer that drives the end alone is swapped for a slower cell of its own
+# width or less (eco,slower_cells, least delay first), which keeps its place and needs only its two nets rerouted.
+# Sign-off read input-port hold up to 6 ps worse than this session does (runs 18 and 20), so port ends are slowed up
+# to eco,port_hold_margin.
+proc eco::is_port_end {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  return [expr {[llength [get_ports -quiet [string map {[ \\[ ] \\]} $start]]] == 1}]
+}
+set slower 0
+foreach name [eco::hold_ends $settings(eco,port_hold_margin)] {
+  set endpoint [get_pins $name]
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  set target [expr {[eco::is_port_end $path_end] ? $settings(eco,port_hold_margin) : $settings(eco,swap_hold_margin)}]
+  if {[get_property $endpoint slack_min] >= $target} {
+    continue
+  }
+  set instances {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} instance]} {
+      continue
+    }
+    set instances [linsert $instances 0 $instance]
+  }
+  foreach instance $instances {
+    set output [get_pins -of_objects $instance -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_property $instance liberty_cell]
+    set cell_name [get_name $cell]
+    set position [lsearch -exact $settings(eco,slower_cells) $cell_name]
+    if {$position < 0 && ![regexp {^(BUF|HB)\w+_ASAP7_75t_R$} $cell_name]} {
+      continue
+    }
+    set db_instance [$block findInst [get_full_name $instance]]
+    set width [[$db_instance getMaster] getWidth]
+    set kept $cell
+    foreach candidate [lrange $settings(eco,slower_cells) [expr {$position + 1}] end] {
+      set master [[ord::get_db] findMaster $candidate]
+      if {$master eq "NULL" || [$master getWidth] > $width} {
+        continue
+      }
+      replace_cell $instance [lindex [get_lib_cells */$candidate] 0]
+      if {[get_property $output slack_max] < $settings(eco,setup_guard)} {
+        replace_cell $instance $kept
+        break
+      }
+      set kept [lindex [get_lib_cells */$candidate] 0]
+      if {[get_property $endpoint slack_min] >= $target} {
+        break
+      }
+    }
+    if {$kept ne $cell} {
+      incr slower
+      lappend touched {*}[eco::signal_nets $db_instance]
+      flow::note [format "hold at %s: %s to %s, %.1f ps (target %s), setup %.1f ps" $name [get_full_name $instance] \
+                    [get_name $kept] [get_property $endpoint slack_min] $target [get_property $endpoint slack_max]]
+    }
+    if {[get_property $endpoint slack_min] >= $target} {
+      break
+    }
+  }
+}
+flow::note "swapped $slower buffers that drive a hold end alone for slower cells"
+
 # Give the ends still under the margin a delay cell
 set added [eco::add_delay_cells $misses]
 foreach instance $added {

@@ -146,7 +146,7 @@ set settings(cts,cluster_size) 16
 set settings(cts,setup_margin) 10
 set settings(cts,hold_margin) 3
 # One buffer before each tile's clock pin (see flow/cts.tcl)
-set settings(cts,block_clock_delay_cell) BUFx4_ASAP7_75t_R
+set settings(cts,block_clock_delay_cell) BUFx8_ASAP7_75t_SL
 
 # Routing repairs
 # Design rule repair on global routes ran over half an hour at the top without an end, while the tree stage's
@@ -172,6 +172,10 @@ set settings(eco,repair_hold_margin) 3
 # 18: -3.0 ps SS and -0.7 ps FF at nret1_data ends that read +3.1 and +2.9 here). Ends under 10 ps get threshold
 # swaps, which add no cell; delay cells for all of them (margin 10, run 19) cost 35 ps of setup.
 set settings(eco,swap_hold_margin) 10
+# Input-port ends are slowed up to this margin by swapping the buffer that drives the end alone for a slower cell
+set settings(eco,port_hold_margin) 10
+# Slower cells for those swaps, least delay first; each swap takes a cell no wider than the buffer's own
+set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires

@@ -101,6 +101,9 @@ set settings(eco,faster_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_AS
 set settings(eco,repair_hold_margin) 3
 # Ends under this margin get threshold swaps first
 set settings(eco,swap_hold_margin) 3
+# Input-port ends are slowed to the same margin as the rest, by swapping the buffer that drives an end alone
+set settings(eco,port_hold_margin) 3
+set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set settings(eco,delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a delay cell must leave, for the rerouted wires
 set settings(eco,setup_guard) 5

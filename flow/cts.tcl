@@ -60,8 +60,9 @@ clock_tree_synthesis -buf_list $settings(cts,buffers) -root_buf $settings(cts,ro
 # Flat timing's port reference, the flop nearest the mean of all of them, then sat 12 ps ahead of the top's own,
 # and port paths missed hold flat by up to 11 ps at SS and 9 ps at FF where the top passed. One buffer before
 # each tile's clock pin brings the tiles' flops level with the top's. A standard-threshold BUFx4 added 32 ps at SS
-# and put them 21 ps behind, so that flat timing missed setup at input ports instead (run 18); a fast-threshold
-# BUFx8 adds about 10 ps at SS and 8 at FF (the cells swapped in on run 20's routed top).
+# and put them 21 ps behind, so that flat timing missed setup at input ports instead (run 18). A fast-threshold
+# BUFx8 puts them 9 ps ahead (run 21). A fast-threshold BUFx4 gave a tree whose routed repair took 760 um2 more
+# and missed setup by 32 ps at the ECO's start (run 22), where the BUFx8's missed by 18.
 if {[info exists settings(cts,block_clock_delay_cell)]} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

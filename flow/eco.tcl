@@ -189,6 +189,28 @@ foreach name [dict keys $candidates] {
 }
 flow::note "swapped $swapped hold buffers for faster cells"
 
+# Size the cells of the paths under a setup margin
+# Sign-off read the longest top-to-tile path 7 ps worse than this session (run 21: -9.0 ps against -2.0), on a
+# chain of sixteen buffers. Setup is repaired here to eco,setup_repair_margin by sizing and threshold swaps alone,
+# before hold is mended; only the cells that changed are legalized, and their nets rerouted.
+if {[info exists settings(eco,setup_repair_margin)]} {
+  set masters {}
+  foreach instance [$block getInsts] {
+    dict set masters [$instance getName] [[$instance getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $settings(eco,setup_repair_margin) -sequence size,vt_swap -skip_cell_moves
+  set sized {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]} {
+      lappend sized $instance
+      lappend touched {*}[eco::signal_nets $instance]
+    }
+  }
+  eco::place_among_fixed $sized
+  flow::note "sized [llength $sized] cells for setup"
+}
+
 # List the last hold misses
 # The resizer's hold repair on these extracted routes added over 2,000 buffers for three misses, so each miss is
 # mended on its own path below: by threshold swaps up to eco,swap_hold_margin, and by a delay cell where it is

@@ -178,6 +178,8 @@ set settings(eco,port_hold_margin) 10
 set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+# Setup slack in picoseconds that sizing aims for on the extracted routes, before hold is mended
+set settings(eco,setup_repair_margin) 10
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires
 set settings(eco,setup_guard) 5
 # Slew limit of the kit's cells and tile pins in picoseconds, and the margin that the ECO's sizing keeps under it

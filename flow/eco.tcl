@@ -144,6 +144,27 @@ set block [ord::get_db_block]
 set touched {}
 global_route -start_incremental
 
+# Trim the tiles' clock arrival
+# The tree is built and repaired with the tile clock cell of cts,block_clock_delay_cell, which put the tiles'
+# flops 9 ps ahead of the top's at SS (run 23), and flat timing's port reference, the flop nearest the mean of
+# all of them, 9 ps ahead of the top's own: three port ends missed hold flat by up to 1.8 ps where the top passed.
+# A smaller cell of the same kind, in the same place, delays the tiles by about 8 ps at SS and 3 ps at FF (the
+# cells swapped in on run 20's routed top). Only its two clock nets are rerouted, and the tree stays as it is.
+if {[info exists settings(eco,block_clock_cell)]} {
+  set trimmed 0
+  foreach instance [get_cells -quiet clkdelay_*] {
+    replace_cell $instance [lindex [get_lib_cells */$settings(eco,block_clock_cell)] 0]
+    foreach iterm [[$block findInst [get_full_name $instance]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched [$net getName]
+      }
+    }
+    incr trimmed
+  }
+  flow::note "swapped $trimmed tile clock cells for $settings(eco,block_clock_cell)"
+}
+
 # Remove the hold buffers that hold allows
 # A buffer goes only if the worst hold slack through it, less its slow-corner setup delay, keeps the margin. That
 # delay is the largest the buffer has at either corner, so hold at both corners keeps at least the margin.

@@ -179,7 +179,7 @@ set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_AS
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 # The tile clock cell on the routed tree, smaller than the tree stage's, to put the tiles' flops level with the top's
-set settings(eco,block_clock_cell) BUFx2_ASAP7_75t_SL
+set settings(eco,block_clock_cell) BUFx4_ASAP7_75t_SL
 # Setup slack in picoseconds that sizing aims for on the extracted routes, before hold is mended
 set settings(eco,setup_repair_margin) 10
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires

@@ -407,6 +407,7 @@ CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
     floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-eco \
     equiv-final-tile:tile-finish equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
+    flat-timing-ss:top-finish flat-timing-ff:top-finish \
     $(NETLIST_SIMS:%=%:top-finish)
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))

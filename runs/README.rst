@@ -160,3 +160,39 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 
+   * - :doc:`14_port_hold_and_tile_clock` (run 21, commit ``76e6b78``, sign-off slack check)
+     - ``rtu``
+     - finish, after the routed ECO
+     - -9.03
+     - 
+     - +0.83 (FF)
+     - 0
+     - 0
+     - 
+   * - :doc:`14_port_hold_and_tile_clock` (run 25, commit ``ec62e88``, sign-off slack check)
+     - ``rtu``
+     - finish, after the routed ECO
+     - +7.77
+     - 0
+     - +0.87 (FF)
+     - 0
+     - 0
+     - 
+   * - :doc:`15_release_1_0` (commit ``97f5795``, whole sign-off)
+     - ``rtu_tile``
+     - whole sign-off: SIGNOFF PASS
+     - +30.18
+     - 0
+     - +6.30 (FF)
+     - 0
+     - 0
+     - 7,030
+   * - :doc:`15_release_1_0` (commit ``97f5795``, whole sign-off)
+     - ``rtu``
+     - whole sign-off: SIGNOFF OPEN on the goal that sign-off cannot measure
+     - +7.77
+     - 0
+     - +0.87 (FF)
+     - 0
+     - 0
+     - 19,660

@@ -3,19 +3,19 @@ rtu,bench_cycles,6002
 rtu,bench_visits_per_cycle,1.692
 rtu,bench_window_end_ns,3833.3
 rtu,bench_window_start_ns,1106.3
-rtu,cell_area_um2,19655.7
+rtu,cell_area_um2,19660.4
 rtu,core_area_um2,224387
 rtu,die_area_um2,226496
 rtu,excepted_endpoints,556
 rtu,exceptions,6
-rtu,hold_slack_ns,0.004583
+rtu,hold_slack_ns,0.000871
 rtu,max_delays_ns,0.909
 rtu,period_ns,0.909
-rtu,power_mw,256.893
-rtu,setup_slack_ns,0.002488
+rtu,power_mw,257.094
+rtu,setup_slack_ns,0.007773
 rtu,synth_cells,75026
 rtu,timed_endpoints,101794
-rtu,wire_length_um,2.68165e+06
+rtu,wire_length_um,2.68352e+06
 rtu_tile,bench_cycles,10088
 rtu_tile,bench_tile_latency_max,14
 rtu_tile,cell_area_um2,7029.56

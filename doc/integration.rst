@@ -5,11 +5,11 @@ You place ``rtu`` as one hard block in the streaming multiprocessor. It holds it
 so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
 you plan with. The ports, records and ring registers are specified in :doc:`interface`.
 
-Every figure names the run that made it. Run 09 is the build of commit ``f6ba12c``, whose layout the whole sign-off
-runs judged (the record "Routed ECO at the top" in ``runs/``). "Top sign-off" is the top's whole sign-off run on that
-build (``runs/excerpts/rtu_whole_2.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole.txt``).
-Outline, pins and scan chains were read from ``build/rtu/finish.def`` and ``build/rtu/scan_chains.json`` of run 09,
-the DEF that the top sign-off judged.
+Every figure names the run that made it. The release run is ``make signoff`` on commit ``97f5795`` from a clean
+clone (the record "Release run of commit 97f5795" in ``runs/``). "Top sign-off" is the top's whole sign-off run in it
+(``runs/excerpts/rtu_whole_4.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole.txt``).
+Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the
+DEF that the top sign-off judged.
 
 Views
 -----
@@ -58,18 +58,18 @@ Clocks and resets
      - domain
    * - ``clk``
      - 909 ps functional, 10 ns in scan shift
-     - 578.5 / 425.1 / 336.1 ps
+     - 672.7 / 486.3 / 379.4 ps
      - tiles, west and east strips, core side of the ring crossing
    * - ``ring_clk``
      - 10 to 19 ns, asynchronous to ``clk``
-     - 120.3 / 85.2 / 65.5 ps
+     - 119.9 / 84.9 / 65.2 ps
      - configuration ring in the north strip
 
 Insertion delays are from the top sign-off. The timing assumes 27 ps of setup and 8 ps of hold uncertainty on both
 clocks. The port budgets count from the block's mean flop arrival, not from the ``clk`` pin, so drive the block's
 clock pins earlier than your own flops' clock by the insertion delay, which the Liberty carries as the clock tree
-path. Flop skew across the top and the tiles is 71.3 ps at SS and 57.5 ps at FF (``make flat-timing-ss``,
-``flat-timing-ff``, run 09).
+path. Flop skew across the top and the tiles, the spread of late flop arrivals, is 72.5 ps at SS and 50.2 ps at FF
+(``make flat-timing-ss``, ``flat-timing-ff``, release run).
 
 ``ring_clk`` must not be slower than 19 ns. After a core reset the core holds its first status word for 64 ``clk``
 cycles, which covers three ``ring_clk`` cycles of up to 19 ns, the time in which the ring can still take a request
@@ -108,7 +108,7 @@ Scan
 ----
 
 The block has 57 chains (``4 * 12 + 9``), all on the south edge. Shift them at 100 MHz with ``scan_en`` high, which
-also holds the clock gates open. Lengths are from ``scan_chains.json`` of both levels, run 09.
+also holds the clock gates open. Lengths are from the views' scan files of both levels, release run.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ netlist and its parasitics, by the power check of the top sign-off.
      - corner
      - source
    * - block power
-     - 256.9 mW
+     - 257.1 mW
      - TT
      - top sign-off, power check
    * - supply current
@@ -178,9 +178,9 @@ netlist and its parasitics, by the power check of the top sign-off.
      - TT
      - the power above at 0.70 V
    * - the top's own cells
-     - 55.2 mW
+     - 55.4 mW
      - TT
-     - top sign-off, ``power/instances.tsv``
+     - top sign-off: the block power less the tiles and SRAMs
    * - 12 stack SRAMs
      - 61.2 mW (estimate)
      - TT
@@ -218,16 +218,16 @@ tile, M7 for the block), at TT (0.70 V) with the power above.
      - 0.22% (1.52 mV)
    * - top (top sign-off)
      - 2%
-     - 1.65% (11.6 mV, channel beside tile 6)
-     - 1.73% (12.1 mV)
+     - 1.56% (10.9 mV, in the channel between tiles 2 and 6)
+     - 1.71% (12.0 mV, same place)
    * - block, sum of both
      - 3%
-     - 1.85%
-     - 1.95%
+     - 1.76%
+     - 1.93%
 
 The sum adds the worst point of each level, so it bounds the block from above. The drop of your grid up to the M7
 pins comes on top of the block's. Plan your grid for whatever your chip allows at the cells less the block's full
-3% (21 mV at 0.70 V) less the 1.95% measured on ``VSS`` (run 18), which leaves you 1.05% (7.4 mV).
+3% (21 mV at 0.70 V) less the 1.93% measured on ``VSS`` (release run), which leaves you 1.07% (7.5 mV).
 
 Placement
 ---------
@@ -239,7 +239,7 @@ Placement
 The outline is 375.84 x 602.64 um (226,496 um2), with the west and east edges 1.603 times the others, and the
 origin at the south-west corner. Inside are the twelve tiles (80.352 x 136.08 um each) in three columns and four rows,
 with channels of 8.2 um between columns and 8.6 um between rows, and the twelve SRAMs (16.72 x 42 um) in two columns
-in the east strip. The picture is drawn from the DEF of run 09 by ``make floorplan-picture``.
+in the east strip. The picture is drawn from the DEF of the release run by ``make floorplan-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -355,23 +355,23 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - value
      - source
    * - setup slack, ``func``
-     - SS +2.5 ps, TT +137.5 ps, FF +199.5 ps
+     - SS +7.77 ps, TT +118.08 ps, FF +173.17 ps
      - top sign-off
    * - hold slack, ``func``
-     - SS +5.9 ps, TT +13.2 ps, FF +4.6 ps
+     - SS +9.44 ps, TT +5.17 ps, FF +0.87 ps
      - top sign-off
    * - setup slack, ``shift``
-     - SS +437.3 ps
+     - SS +458.4 ps
      - top sign-off
    * - port register skew from the mean, ``clk``
-     - 24.1 ps at SS (limit 45.5 ps)
+     - 28.8 ps at SS (limit 45.5 ps)
      - top sign-off
    * - tile setup and hold
      - +30.2 ps at SS, +6.3 ps at FF
      - tile sign-off
    * - flat timing, top with tiles
-     - SS setup -18.02 ps at 14 input ports, hold +18.77 ps; FF setup +191.97 ps, hold +7.22 ps
-     - ``make flat-timing-ss``, ``flat-timing-ff``, run 18
+     - SS setup +4.86 ps, hold +3.07 ps; FF setup +174.09 ps, hold +4.15 ps
+     - ``make flat-timing-ss``, ``flat-timing-ff``, release run
 
 The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
 through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
@@ -380,8 +380,9 @@ not pass through an SRAM.
 Open items
 ----------
 
-These items from ``signoff/pending`` are open and affect you. The IR drop and clock slew misses of run 09 are
-closed (``runs/13_top_closure.rst``).
+The item of ``signoff/pending`` that is open, and a figure that leaves little margin. The IR drop and clock slew
+misses of run 09 and the hold and flat-timing misses of runs 18 and 20 are closed (``runs/13_top_closure.rst``,
+``runs/14_port_hold_and_tile_clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -391,18 +392,15 @@ closed (``runs/13_top_closure.rst``).
      - figure
      - limit
      - run
-   * - hold at SS and FF, top
-     - -2.89 ps at one ``nret1_data`` end (SS), -0.65 ps at 5 input-port ends (FF)
-     - 0
-     - top sign-off slack check, run 20
-   * - flat setup at SS
-     - -18.02 ps at 14 input-port ends (TNS -100.36 ps), against flat timing's own port reference
-     - 0
-     - ``make flat-timing-ss``, run 18
    * - fairness figure in sign-off
      - sign-off's bench cannot read it; ``tb/run.sh`` prints 46 at 12 and 14 tiles
      - 48
      - ``tb/run.sh``
+   * - hold at FF, top (passes)
+     - +0.87 ps at ``nret1_data`` ends into the second skid buffer
+     - 0
+     - top sign-off, release run
 
-Power and current at SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on
-the SRAMs' typical view is an estimate.
+The top's verdict is SIGNOFF OPEN on the fairness item alone, so release 1.0 is not signed off. Power and current at
+SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on the SRAMs' typical
+view is an estimate.

@@ -239,7 +239,8 @@ Placement
 The outline is 375.84 x 602.64 um (226,496 um2), with the west and east edges 1.603 times the others, and the
 origin at the south-west corner. Inside are the twelve tiles (80.352 x 136.08 um each) in three columns and four rows,
 with channels of 8.2 um between columns and 8.6 um between rows, and the twelve SRAMs (16.72 x 42 um) in two columns
-in the east strip. The picture is drawn from the DEF of the release run by ``make floorplan-picture``.
+in the east strip. The picture is drawn from the DEF of the release run by ``scripts/floorplan_picture.py``, as
+``make floorplan-picture`` runs it.
 
 .. list-table::
    :header-rows: 1

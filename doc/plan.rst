@@ -116,9 +116,9 @@ Size and tile count
 -------------------
 
 The engine is planned at about 500,000 cells at 12 tiles. The figures below are the synthesized cells of the
-sign-off runs on the build of run 09, which the release run repeats (``runs/15_release_1_0.rst``). They replace the first estimate of 24,000 cells a tile, 30,000 for the top and
-318,000 in all, which the eight-entry node buffer (review S4) and a child tester that completes a slab test every
-cycle outgrew.
+sign-off runs on the build of run 09, which the release run repeats (``runs/15_release_1_0.rst``). They replace the
+first estimate of 24,000 cells a tile, 30,000 for the top and 318,000 in all, which the eight-entry node buffer
+(review S4) and a child tester that completes a slab test every cycle outgrew.
 
 .. list-table::
    :header-rows: 1

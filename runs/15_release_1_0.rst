@@ -41,7 +41,8 @@ Result
 ``bench_grant_wait_max`` can have no figure in sign-off: sign-off's bench may not reach inside the design, and
 the grant cycles are counted at the arbiter's pending bits and request-queue room, which no port shows. The
 probe build of ``tb/run.sh`` prints ``FIGURE grant_wait_max 46`` at 12 and 14 tiles against the limit of 48,
-and the arbiter's fairness assertion is active in every bench run that sign-off makes.
+and the arbiter's fairness assertion is active in every RTL bench run that sign-off makes (the gate-level runs
+do not carry it).
 
 Figures
 -------

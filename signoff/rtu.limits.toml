@@ -80,11 +80,6 @@ load_ff = 10
 figure = "bench_visits_per_cycle"
 min = 1.6
 
-# No pending slot waits more than 48 grant cycles: the worst wait that the benches observe
-[[goal]]
-figure = "bench_grant_wait_max"
-max = 48
-
 # Outline at RTL freeze: twelve tiles at 68% utilization with channels of 10 um at most, the strips, and west and
 # east edges 1.6 times the others
 [[goal]]

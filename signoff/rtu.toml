@@ -1,9 +1,11 @@
 # Madiun-RTU top: sign-off configuration
 include = "signoff/rtu.limits.toml"
 design = "designs/rtu.json"
-# The constraint audit walks the paths of each of the 1,911 ports in turn, about 2 hours at this size, where the
-# time-out at a patience of 3 stopped it after one.
-patience = 9
+# The constraint audit walks the paths of each of the 1,911 ports in turn: 1 h 41 min on this machine in the release
+# run of commit 97f5795, where the time-out at a patience of 3 had stopped it after one hour (runs/08_top_routed_eco.rst). A run of the
+# top took 3 h 53 min on a slower machine of this kind, most of it in the audit and the DRC deck, so the patience
+# doubles from 9 to 18 to leave room for such a machine; a hung tool then takes that much longer to fail.
+patience = 18
 
 # The layout stage whose DEF is judged; CI sets it to the placed stage.
 [vars]

@@ -1,6 +1,9 @@
 # Madiun-RTU tile: sign-off configuration
 include = "signoff/rtu_tile.limits.toml"
 design = "designs/rtu_tile.json"
+# The tile's slowest tools end about 8 minutes into a whole run on this machine (the constraint audit at 505 s in the
+# release run of commit 97f5795); a patience of 3 leaves room for a machine of this kind two or three times slower.
+patience = 3
 
 # The layout stage whose DEF is judged; CI sets it to the placed stage.
 [vars]

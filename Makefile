@@ -56,6 +56,7 @@ help:
 	@echo "make signoff-early-tile, -top          constraints and taps on the placed layout"
 	@echo "make views                             hand-off views of both levels in build/views"
 	@echo "make view-check                        the views against the routed layouts"
+	@echo "make fairness-check                    the arbiter's worst grant wait in the stress runs (bound 48)"
 	@echo "make signoff                           sign-off of record: build, sign off and own checks"
 	@echo "make ci                                all that CI runs"
 
@@ -240,6 +241,17 @@ routed-check: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
 	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 
+# Fairness of the fetch arbiter
+# The specification bounds a pending slot's wait at 48 grant cycles. The wait is counted inside the arbiter, which
+# no port shows, so the sign-off limits carry no goal on it; this check runs tb/run.sh's probe build of the two
+# benches that hold the stress runs and reads their FIGURE grant_wait_max against the bound. It fails on a failed
+# build or run, a missing figure, a line it cannot read or a time-out (tests/unit/fairness_check).
+FAIRNESS_MAX ?= 48
+.PHONY: fairness-check
+fairness-check:
+	RTU_BENCH_THREADS=$(THREADS) python3 scripts/fairness_check.py --max $(FAIRNESS_MAX) --build $(BUILD)/fairness \
+	    --log $(BUILD)/fairness/run.log
+
 # Floorplan picture of the routed top for the README
 FLOORPLAN_PICTURE := doc/images/rtu_floorplan.png
 .PHONY: floorplan-picture
@@ -330,7 +342,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 OWN_CHECKS := flat-timing-ss:build-top flat-timing-ff:build-top cell-mix:build-top routed-check:build-top \
     scan-shift-tile:build-tile scan-shift-top:build-top reset-known-tile:build-tile reset-known-top:build-top \
-    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views
+    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views fairness-check:
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -396,7 +408,7 @@ unit-%: FORCE
 # Each check is NAME or NAME:NEEDED, where NEEDED is a check that must have passed first; a check whose need
 # failed is counted as failed without running. The function checks and the layout flow run side by side in two
 # lanes, the function lane on four threads and the layout lane on THREADS.
-CI_FUNCTION_CHECKS = validate-tile validate-top function-tile function-top bench $(UNIT_CHECKS)
+CI_FUNCTION_CHECKS = validate-tile validate-top function-tile function-top bench fairness-check $(UNIT_CHECKS)
 
 CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
     tile-floorplan:synth-tile $(call chain,tile) \

@@ -37,12 +37,15 @@ Result
    * - ``make signoff``
      - exits 1, since the top is not SIGNOFF PASS
 
-``--release`` was not given to the top's run, since it fails on any open item and the goal
-``bench_grant_wait_max`` can have no figure in sign-off: sign-off's bench may not reach inside the design, and
-the grant cycles are counted at the arbiter's pending bits and request-queue room, which no port shows. The
-probe build of ``tb/run.sh`` prints ``FIGURE grant_wait_max 46`` at 12 and 14 tiles against the limit of 48,
-and the arbiter's fairness assertion is active in every RTL bench run that sign-off makes (the gate-level runs
-do not carry it).
+``--release`` was not given to the top's run, since it fails on any open item. The limits of this run still
+held the goal ``bench_grant_wait_max``, which no sign-off run can measure, because the grant cycles are counted at
+the arbiter's pending bits inside the design, which no port shows, and sign-off's bench does not reach inside.
+The probe build of ``tb/run.sh`` prints ``FIGURE grant_wait_max 46`` at 12 and 14 tiles against the bound of
+48, and the arbiter's fairness assertion is active in every RTL bench run that sign-off makes (the gate-level
+runs do not carry it).
+
+Later: the locked limits no longer carry that goal, the bound is held by the fairness check among the own
+checks, and the release run of record is :doc:`16_release_1_0_signed_off`.
 
 Figures
 -------
@@ -132,6 +135,6 @@ and failed none in 33 minutes, while another build of the same commit shared the
 Not done
 --------
 
-The top is not SIGNOFF PASS, so release 1.0 is not signed off, and no ``v1.0`` tag is set. The figures above
+The top is not SIGNOFF PASS, so this run did not sign off release 1.0, and no ``v1.0`` tag was set from it. The figures above
 are those of this one run; the drop, power and slack through the SRAMs rest on the SRAMs' typical-only view
 and are estimates, as sign-off notes.

@@ -189,7 +189,7 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 7,030
    * - :doc:`15_release_1_0` (commit ``97f5795``, whole sign-off)
      - ``rtu``
-     - whole sign-off: SIGNOFF OPEN on the goal that sign-off cannot measure
+     - whole sign-off: SIGNOFF OPEN on the goal ``bench_grant_wait_max``, since removed from the limits
      - +7.77
      - 0
      - +0.87 (FF)

@@ -372,7 +372,7 @@ signoff:
 	passed=0; failed=0; missed=""; \
 	for entry in $(OWN_CHECKS); do \
 	    check=$${entry%%:*}; \
-	    part $$check $${entry#*:} $(MAKE) --no-print-directory $$check; \
+	    part $$check "$${entry#*:}" $(MAKE) --no-print-directory $$check; \
 	    if [[ " $$failures " == *" $$check "* ]]; then failed=$$((failed + 1)); missed="$$missed, $$check"; \
 	    else passed=$$((passed + 1)); fi; \
 	done; \

@@ -196,3 +196,21 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 19,660
+   * - :doc:`16_release_1_0_signed_off` (commit ``ba166c6``, whole sign-off under ``--release``)
+     - ``rtu_tile``
+     - whole sign-off: SIGNOFF PASS
+     - +30.18
+     - 0
+     - +6.30 (FF)
+     - 0
+     - 0
+     - 7,030
+   * - :doc:`16_release_1_0_signed_off` (commit ``ba166c6``, whole sign-off under ``--release``)
+     - ``rtu``
+     - whole sign-off: SIGNOFF PASS; release 1.0 signed off
+     - +7.77
+     - 0
+     - +0.87 (FF)
+     - 0
+     - 0
+     - 19,660

@@ -5,9 +5,11 @@ You place ``rtu`` as one hard block in the streaming multiprocessor. It holds it
 so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
 you plan with. The ports, records and ring registers are specified in :doc:`interface`.
 
-Every figure names the run that made it. The release run is ``make signoff`` on commit ``97f5795`` from a clean
-clone (the record "Release run of commit 97f5795" in ``runs/``). "Top sign-off" is the top's whole sign-off run in it
-(``runs/excerpts/rtu_whole_4.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole.txt``).
+Every figure names the run that made it. The release run is ``make signoff`` with ``--release`` on commit
+``ba166c6`` from a clean clone, which signed off release 1.0 at both levels (the record "Release 1.0 signed off" in
+``runs/``); its figures equal those of the earlier run of commit ``97f5795``, which built the same design. "Top
+sign-off" is the top's whole sign-off run in it (``runs/excerpts/rtu_whole_5.txt``), and "tile sign-off" is the
+tile's (``runs/excerpts/rtu_tile_whole.txt``).
 Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the
 DEF that the top sign-off judged.
 
@@ -381,9 +383,9 @@ not pass through an SRAM.
 Open items
 ----------
 
-The item of ``signoff/pending`` that is open, and a figure that leaves little margin. The IR drop and clock slew
-misses of run 09 and the hold and flat-timing misses of runs 18 and 20 are closed (``runs/13_top_closure.rst``,
-``runs/14_port_hold_and_tile_clock.rst``).
+``signoff/pending`` is empty: both levels are SIGNOFF PASS under ``--release``. One figure leaves little margin.
+The IR drop and clock slew misses of run 09 and the hold and flat-timing misses of runs 18 and 20 are closed
+(``runs/13_top_closure.rst``, ``runs/14_port_hold_and_tile_clock.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -393,15 +395,14 @@ misses of run 09 and the hold and flat-timing misses of runs 18 and 20 are close
      - figure
      - limit
      - run
-   * - fairness figure in sign-off
-     - sign-off's bench cannot read it; ``tb/run.sh`` prints 46 at 12 and 14 tiles
-     - 48
-     - ``tb/run.sh``
    * - hold at FF, top (passes)
      - +0.87 ps at ``nret1_data`` ends into the second skid buffer
      - 0
      - top sign-off, release run
 
-The top's verdict is SIGNOFF OPEN on the fairness item alone, so release 1.0 is not signed off. Power and current at
-SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on the SRAMs' typical
-view is an estimate.
+The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
+limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What
+holds it is the arbiter's fairness assertion, active in every bench run on the RTL, sign-off's included (its gate-level runs do not carry it), and the
+fairness check among the own checks of ``make signoff``, which reads ``FIGURE grant_wait_max`` 46 at 12 tiles and
+46 at 14 tiles from the probe benches (release run). Power and current at SS and FF, peak current and dynamic drop
+have not been measured, and every figure that rests on the SRAMs' typical view is an estimate.

@@ -13,30 +13,39 @@ The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floor
 `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and tile of the same build
 (`scripts/layout_picture.tcl`).
 
-**Status: the tile is signed off; the top is not.** The release run (`runs/15_release_1_0.rst`) built commit
-`97f5795` from a clean clone with `make signoff THREADS=8 SIGNOFF_ARGS=--record`. On that one build:
+**Status: release 1.0 is signed off at both levels.** Release 1.0 is commit `ba166c6`, the commit that the
+release run built: `make signoff THREADS=8 SIGNOFF_ARGS=--release` in a new clone of main with an empty build folder,
+beside the locked limits so that the lock was compared, in 2 h 39 min (`runs/16_release_1_0_signed_off.rst`). On that
+one build:
 
-- `rtu_tile`: SIGNOFF PASS, 27 checks passed, and SIGNOFF PASS under `--release` (28 passed)
-  (`runs/excerpts/rtu_tile_whole.txt`).
-- `rtu`: SIGNOFF OPEN, 28 checks passed, among them slack, clocks, IR drop, DRC, LVS, routing, gate-level
-  simulation, crossings, mutants and the constraint audit. The one open item is the goal `bench_grant_wait_max`,
-  which sign-off cannot measure: its bench may not reach inside the design, and the wait is counted at the
-  arbiter's pending bits and request-queue room, which no port shows (a `tool:` row in `signoff/pending`;
-  `runs/excerpts/rtu_whole_4.txt`). The probe build of `tb/run.sh` prints `FIGURE grant_wait_max 46` (limit 48).
-- The own checks: 12 passed, 0 failed (flat timing at SS and FF with flop skew, SLVT share, routed utilization and
-  channels, scan shift of every chain, four-state reset, final-netlist equivalence, views and view check).
+- `rtu_tile`: SIGNOFF PASS under `--release`, 28 checks passed (`runs/excerpts/rtu_tile_whole.txt`).
+- `rtu`: SIGNOFF PASS under `--release`, 30 checks passed, among them slack, clocks, IR drop, DRC, LVS,
+  routing, gate-level simulation, crossings, mutants, the constraint audit and the goals
+  (`runs/excerpts/rtu_whole_5.txt`).
+- Both levels' record checks agree with `runs/signoff.csv`, which is unchanged from the run of commit `97f5795`.
+- The own checks: 13 passed, 0 failed (flat timing at SS and FF with flop skew, SLVT share, routed utilization and
+  channels, scan shift of every chain, four-state reset, final-netlist equivalence, views and view check, and the
+  fairness check).
 
-**Release 1.0** is commit `97f5795`, the commit that the release run built. It is **not signed off**, because the
-top's verdict is SIGNOFF OPEN, not SIGNOFF PASS, for the reason above; for the same reason the top's run was made
-without `--release`, and no `v1.0` tag is set.
+The sign-off limits carry no goal on the fairness figure, because the figure is counted inside the fetch arbiter, at its
+pending bits and grant cycles, which no port shows. The specification's bound (no pending slot waits more than 48 grant
+cycles) is held by the arbiter's fairness assertion, active in every bench run on the RTL, sign-off's included (its
+gate-level runs do not carry it), and by the fairness check of `make signoff` (`make fairness-check`), which reads
+`FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`,
+`both_ports_stall`) from `tb/run.sh`.
+
+The tag `v1.0` is set on commit `ba166c6` in the repository that this submission carries. Whether a tag lands with a
+submission cannot be seen before it lands: if the landed repository has no `v1.0`, commit `ba166c6` alone names
+release 1.0.
 
 **RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
 test, recorded in `runs/`. No RTL changed after it.
 
 ## Targets and results
 
-Every figure comes from the release run (build of commit `97f5795`, `runs/15_release_1_0.rst`) unless the row says
-otherwise. Timing is at SS with 5% OCV derates and the specification's uncertainty.
+Every figure comes from the release run (build of commit `ba166c6`, `runs/16_release_1_0_signed_off.rst`) unless the
+row says otherwise; each equals that of the run of commit `97f5795` (`runs/15_release_1_0.rst`). Timing is at SS
+with 5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -44,7 +53,7 @@ otherwise. Timing is at SS with 5% OCV derates and the specification's uncertain
 | Hold | >= 0 at SS and FF | tile +25.33 ps SS, +6.30 ps FF; top +9.44 ps SS, +0.87 ps FF (an `nret1_data` end), +5.17 ps TT | whole sign-off runs |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 at 12 tiles; 1.634 at 11 tiles (target 1.6 there too) | sign-off bench `test=workload`; `runs/10_tiles11_workload.rst` |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
-| Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`); the arbiter's assertion holds in every run | `tb/run.sh` (probe build); sign-off cannot read it (`signoff/pending`) |
+| Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`, `both_ports_stall`); the arbiter's assertion holds in every RTL run | `make fairness-check` (own check, release run), through `tb/run.sh`'s probe build |
 | Outline | tile <= 11,000 um2, top <= 231,000 um2 | tile 10,934 um2, top 226,496 um2 | whole sign-off runs |
 | SLVT share | <= 28% of cells at each level | tile 5.53% of 42,189, top 19.24% of 130,447 logic cells (final netlists) | `make cell-mix` |
 | Tile utilization | 68% routed | 67.6% | `make routed-check` |
@@ -77,7 +86,11 @@ Closed:
   fairness assertion on, at 11, 12 and 14 tiles. The top's mutant 20 is caught by `core_reset`; the survivors and
   why they survive are listed in `tb/README.rst`, with an equivalence proof for the top's mutant 107
   (`runs/11_mutant_107_proof.rst`).
-- The tile's sign-off: SIGNOFF PASS in the release run, also under `--release`.
+- Sign-off of both levels: SIGNOFF PASS under `--release` at the tile and at the top in the release run, with the
+  13 own checks passing; release 1.0 is commit `ba166c6`.
+- The fairness bound: the sign-off limits carry no goal on it, since it is counted inside the arbiter; the
+  fairness check among the own checks reads 46 against 48 at 12 and 14 tiles, and is seen to fail at a bound of 45
+  (`runs/excerpts/fairness_check_bound45.txt`) and on broken outputs (`tests/unit/fairness_check`).
 - The top's timing: sign-off slack passes at every corner and mode (`runs/14_port_hold_and_tile_clock.rst`), and
   flat timing across both levels passes at SS and FF, where before it missed setup at 14 input ports. The routed
   ECO mends setup ahead of hold, slows the buffer at a hold end where that is enough, and trims the tiles' clock
@@ -92,9 +105,6 @@ Closed:
 
 Open:
 
-- The top's verdict is SIGNOFF OPEN on one item, the goal `bench_grant_wait_max`: sign-off's bench cannot measure
-  it (a `tool:` row in `signoff/pending`). Its figure comes from the probe build of `tb/run.sh`: 46 at 12 and 14
-  tiles against 48. Release 1.0 is therefore not signed off.
 - The top's hold at FF is +0.87 ps, the thinnest figure of the build. The flow's timer and sign-off's differ by a
   few picoseconds from path to path, and the ECO's 10 ps margin at input-port hold ends rests on two paths that were
   compared (`runs/14_port_hold_and_tile_clock.rst`).
@@ -113,13 +123,14 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (48 checks passed from a clean clone with an empty HOME at commit `97f5795`, in 33 minutes while another build of the same commit shared the 15 cores): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, flat timing at SS and FF, scan shift and four-state reset |
+| `make ci` | the test command (48 checks passed from a clean clone with an empty HOME at commit `97f5795`, in 33 minutes while another build of the same commit shared the 15 cores; the fairness check and its unit check were added to it after that run, and it has not been run by hand with them): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, flat timing at SS and FF, scan shift and four-state reset, and the fairness check |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
 | `make signoff` | the sign-off of record: both levels to GDS, a whole sign-off run of each, then the own checks, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
 | `make views`, `make view-check` | the hand-off views in `build/views/LEVEL/`, and their check against the layouts |
 | `make flat-timing-ss`, `flat-timing-ff`, `cell-mix`, `routed-check` | own checks of the routed build |
+| `make fairness-check` | the own check of the fairness bound: `tb/run.sh rtu_tb rtu_tiles14_tb`, every run passing and `grant_wait_max` at most 48 in both stress runs (`FAIRNESS_MAX`) |
 | `python3 -m model.generate` | writes the case sets in `tests/cases` again |
 
 ## Documents

@@ -402,7 +402,8 @@ The IR drop and clock slew misses of run 09 and the hold and flat-timing misses 
 
 The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
 limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What
-holds it is the arbiter's fairness assertion, active in every bench run on the RTL, sign-off's included (its gate-level runs do not carry it), and the
-fairness check among the own checks of ``make signoff``, which reads ``FIGURE grant_wait_max`` 46 at 12 tiles and
-46 at 14 tiles from the probe benches (release run). Power and current at SS and FF, peak current and dynamic drop
-have not been measured, and every figure that rests on the SRAMs' typical view is an estimate.
+holds it is the arbiter's fairness assertion, active in every bench run on the RTL, sign-off's included (its
+gate-level runs do not carry it), and the fairness check among the own checks of ``make signoff``, which reads
+``FIGURE grant_wait_max`` 46 at 12 tiles and 46 at 14 tiles from the probe benches (release run). Power and current
+at SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on the SRAMs'
+typical view is an estimate.

@@ -21,7 +21,6 @@ What changed since the run of commit ``97f5795`` (:doc:`15_release_1_0`):
   is not a count, a bench missing, no file), and each fails.
 * Sign-off's patience is 18 at the top (from 9) and 3 at the tile (from 1). A run of the top took 3 h 53 min on a
   slower machine of this kind, against 1 h 41 min here, and a time-out fails a check.
-
 * ``make signoff`` passes an own check's empty need as an argument of its own (commit ``ba166c6``).
 
 None of these touches the RTL, the constraints or the layout flow, so the build is that of commit ``97f5795``.

@@ -85,3 +85,9 @@ min = 1.6
 [[goal]]
 figure = "die_area_um2"
 max = 231000
+
+# Power recovery for release 1.1: block power at TT on the workload run, tiles and SRAMs included, at most 231 mW,
+# 10% under the 257.1 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 231

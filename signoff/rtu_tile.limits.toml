@@ -33,3 +33,9 @@ max = 15
 [[goal]]
 figure = "die_area_um2"
 max = 11000
+
+# Power recovery for release 1.1: total power at TT on the tile bench's activity at most 10.5 mW, 10% under the
+# 11.71 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 10.5

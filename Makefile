@@ -252,6 +252,19 @@ fairness-check:
 	RTU_BENCH_THREADS=$(THREADS) python3 scripts/fairness_check.py --max $(FAIRNESS_MAX) --build $(BUILD)/fairness \
 	    --log $(BUILD)/fairness/run.log
 
+# Power breakdown
+# A level's power by unit and class from its sign-off folder, with the activity of sign-off's power check, into
+# build/power/LEVEL_CORNER. At TT the total must match sign-off's figure within 0.5%. SIGNOFF_DIR names another
+# sign-off folder; at SS and FF the top needs the tile's figure at that corner in TILE_MW.
+LEVEL ?= tile
+CORNER ?= TT
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --level $(LEVEL) --corner $(CORNER) \
+	    --signoff $(or $(SIGNOFF_DIR),$(BUILD)/signoff/$(DESIGN_$(LEVEL))) --out $(BUILD)/power/$(LEVEL)_$(CORNER) \
+	    --tile-report $(BUILD)/signoff/rtu_tile/report.json --tile-views $(BUILD)/rtu_tile --lib-dir $(LIB_DIR) \
+	    $(if $(TILE_MW),--tile-mw $(TILE_MW))
+
 # Floorplan picture of the routed top for the README
 FLOORPLAN_PICTURE := doc/images/rtu_floorplan.png
 .PHONY: floorplan-picture

@@ -5,6 +5,7 @@ module rtu_child_test
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [2:0]   in_slot,
   input  logic [1:0]   in_child,
@@ -67,19 +68,52 @@ module rtu_child_test
     end
   end
 
-  always_ff @(posedge clk) begin
-    slot_q[0] <= in_slot;
-    child_q[0] <= in_child;
-    reference_q[0] <= in_child_data[95:64];
-    leaf_q[0] <= child_type == CHILD_LEAF;
-    tested_q[0] <= (child_type == CHILD_INTERNAL || child_type == CHILD_LEAF) && time_holds;
-    for (int stage = 1; stage < STAGES - 1; stage++) begin
-      slot_q[stage] <= slot_q[stage-1];
-      child_q[stage] <= child_q[stage-1];
-      reference_q[stage] <= reference_q[stage-1];
-      leaf_q[stage] <= leaf_q[stage-1];
-      tested_q[stage] <= tested_q[stage-1];
+  // Clock each stage only when a child enters it
+  // The data registers hold between children, so the datapath does not move on idle cycles.
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
+
+  assign stage_enable = {valid_q[STAGES-2:0], in_valid};
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage_gate
+    rtu_clock_gate gate (
+      .clk(clk),
+      .enable(stage_enable[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  for (genvar stage = 0; stage < STAGES - 1; stage++) begin : gen_carry
+    logic [2:0]  slot;
+    logic [1:0]  child;
+    logic [31:0] reference;
+    logic        leaf;
+    logic        tested;
+
+    if (stage == 0) begin : gen_first
+      always_ff @(posedge stage_clk[0]) begin
+        slot <= in_slot;
+        child <= in_child;
+        reference <= in_child_data[95:64];
+        leaf <= child_type == CHILD_LEAF;
+        tested <= (child_type == CHILD_INTERNAL || child_type == CHILD_LEAF) && time_holds;
+      end
+    end else begin : gen_next
+      always_ff @(posedge stage_clk[stage]) begin
+        slot <= slot_q[stage-1];
+        child <= child_q[stage-1];
+        reference <= reference_q[stage-1];
+        leaf <= leaf_q[stage-1];
+        tested <= tested_q[stage-1];
+      end
     end
+
+    assign slot_q[stage] = slot;
+    assign child_q[stage] = child;
+    assign reference_q[stage] = reference;
+    assign leaf_q[stage] = leaf;
+    assign tested_q[stage] = tested;
   end
 
   // Convert the ray's distance range one stage later
@@ -88,15 +122,29 @@ module rtu_child_test
   logic [18:0] tmin_q [1:STAGES-2];
   logic [18:0] tmax_q [1:STAGES-2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     tmin_raw_q <= in_ray[223:192];
     tmax_raw_q <= in_ray[255:224];
-    tmin_q[1] <= f32_to_r19_down(tmin_raw_q);
-    tmax_q[1] <= f32_to_r19_up(tmax_raw_q);
-    for (int stage = 2; stage < STAGES - 1; stage++) begin
-      tmin_q[stage] <= tmin_q[stage-1];
-      tmax_q[stage] <= tmax_q[stage-1];
+  end
+
+  for (genvar stage = 1; stage < STAGES - 1; stage++) begin : gen_range
+    logic [18:0] low;
+    logic [18:0] high;
+
+    if (stage == 1) begin : gen_first
+      always_ff @(posedge stage_clk[1]) begin
+        low <= f32_to_r19_down(tmin_raw_q);
+        high <= f32_to_r19_up(tmax_raw_q);
+      end
+    end else begin : gen_next
+      always_ff @(posedge stage_clk[stage]) begin
+        low <= tmin_q[stage-1];
+        high <= tmax_q[stage-1];
+      end
     end
+
+    assign tmin_q[stage] = low;
+    assign tmax_q[stage] = high;
   end
 
   // Form both planes of each axis
@@ -123,7 +171,8 @@ module rtu_child_test
 
     // Set up the grid offset and the step
     rtu_f32_offset offset (
-      .clk              (clk),
+      .first_clk        (stage_clk[0]),
+      .second_clk       (stage_clk[1]),
       .ray_origin       (in_ray[32*axis +: 32]),
       .node_origin      (in_header[32*axis +: 32]),
       .scale            (scale),
@@ -151,14 +200,31 @@ module rtu_child_test
     logic [7:0] far_bound_q [2];
     logic       near_up_q [2];
 
-    always_ff @(posedge clk) begin
-      near_bound_q[0] <= step_negative ? in_child_data[24+16*axis +: 8] : in_child_data[16+16*axis +: 8];
-      far_bound_q[0] <= step_negative ? in_child_data[16+16*axis +: 8] : in_child_data[24+16*axis +: 8];
-      near_up_q[0] <= step_negative;
-      near_bound_q[1] <= near_bound_q[0];
-      far_bound_q[1] <= far_bound_q[0];
-      near_up_q[1] <= near_up_q[0];
+    logic [7:0] near_bound_first;
+    logic [7:0] far_bound_first;
+    logic       near_up_first;
+    logic [7:0] near_bound_second;
+    logic [7:0] far_bound_second;
+    logic       near_up_second;
+
+    always_ff @(posedge stage_clk[0]) begin
+      near_bound_first <= step_negative ? in_child_data[24+16*axis +: 8] : in_child_data[16+16*axis +: 8];
+      far_bound_first <= step_negative ? in_child_data[16+16*axis +: 8] : in_child_data[24+16*axis +: 8];
+      near_up_first <= step_negative;
     end
+
+    always_ff @(posedge stage_clk[1]) begin
+      near_bound_second <= near_bound_first;
+      far_bound_second <= far_bound_first;
+      near_up_second <= near_up_first;
+    end
+
+    assign near_bound_q[0] = near_bound_first;
+    assign far_bound_q[0] = far_bound_first;
+    assign near_up_q[0] = near_up_first;
+    assign near_bound_q[1] = near_bound_second;
+    assign far_bound_q[1] = far_bound_second;
+    assign near_up_q[1] = near_up_second;
 
     // Hold the step until the products
     logic              step_negative_q [4];
@@ -167,19 +233,36 @@ module rtu_child_test
     logic signed [9:0] step_exponent_q [4];
     logic [23:0]       step_significand_q [4];
 
-    always_ff @(posedge clk) begin
-      step_negative_q[0] <= step_negative;
-      step_zero_q[0] <= step_zero;
-      step_infinite_q[0] <= step_infinite;
-      step_exponent_q[0] <= step_exponent;
-      step_significand_q[0] <= step_significand;
-      for (int stage = 1; stage < 4; stage++) begin
-        step_negative_q[stage] <= step_negative_q[stage-1];
-        step_zero_q[stage] <= step_zero_q[stage-1];
-        step_infinite_q[stage] <= step_infinite_q[stage-1];
-        step_exponent_q[stage] <= step_exponent_q[stage-1];
-        step_significand_q[stage] <= step_significand_q[stage-1];
+    for (genvar stage = 0; stage < 4; stage++) begin : gen_step
+      logic              negative;
+      logic              zero;
+      logic              infinite;
+      logic signed [9:0] exponent;
+      logic [23:0]       significand;
+
+      if (stage == 0) begin : gen_first
+        always_ff @(posedge stage_clk[0]) begin
+          negative <= step_negative;
+          zero <= step_zero;
+          infinite <= step_infinite;
+          exponent <= step_exponent;
+          significand <= step_significand;
+        end
+      end else begin : gen_next
+        always_ff @(posedge stage_clk[stage]) begin
+          negative <= step_negative_q[stage-1];
+          zero <= step_zero_q[stage-1];
+          infinite <= step_infinite_q[stage-1];
+          exponent <= step_exponent_q[stage-1];
+          significand <= step_significand_q[stage-1];
+        end
       end
+
+      assign step_negative_q[stage] = negative;
+      assign step_zero_q[stage] = zero;
+      assign step_infinite_q[stage] = infinite;
+      assign step_exponent_q[stage] = exponent;
+      assign step_significand_q[stage] = significand;
     end
 
     // Subtract the offset from both bounds and scale by the step
@@ -192,7 +275,8 @@ module rtu_child_test
       logic       difference_infinite;
 
       rtu_r19_difference difference (
-        .clk                  (clk),
+        .first_clk            (stage_clk[2]),
+        .second_clk           (stage_clk[3]),
         .up                   (side == 0 ? near_up_q[1] : !near_up_q[1]),
         .bound                (side == 0 ? near_bound_q[1] : far_bound_q[1]),
         .offset_sign          (offset_sign),
@@ -211,7 +295,8 @@ module rtu_child_test
       );
 
       rtu_r19_product #(.NEAR(side == 0)) scaled (
-        .clk                  (clk),
+        .first_clk            (stage_clk[4]),
+        .second_clk           (stage_clk[5]),
         .difference_sign      (difference_sign),
         .difference_exponent  (difference_exponent),
         .difference_fraction  (difference_fraction),
@@ -249,7 +334,7 @@ module rtu_child_test
   assign exit_distance = r19_key(exit_pair[0]) <= r19_key(exit_pair[1]) ? exit_pair[0] : exit_pair[1];
 
   // Register the result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STAGES-1]) begin
     out_slot <= slot_q[STAGES-2];
     out_child <= child_q[STAGES-2];
     out_ref <= reference_q[STAGES-2];

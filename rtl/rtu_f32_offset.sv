@@ -3,7 +3,8 @@
 module rtu_f32_offset
   import rtu_pkg::*;
 (
-  input  logic              clk,
+  input  logic              first_clk,
+  input  logic              second_clk,
   input  logic [31:0]       ray_origin,
   input  logic [31:0]       node_origin,
   input  logic [7:0]        scale,
@@ -79,7 +80,7 @@ module rtu_f32_offset
   logic              infinite_q;
   logic              undefined_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     big_significand_q <= a_larger ? a_significand : b_significand;
     aligned_q <= a_larger ? b_aligned : a_aligned;
     subtract_q <= a_sign ^ b_sign;
@@ -102,7 +103,7 @@ module rtu_f32_offset
   assign count = leading_zeros({sum, 4'hF});
   assign normalized = 27'(sum << count);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
     offset_sign <= sign_q;
     offset_exponent <= base_q - $signed({4'd0, count});
     offset_fraction <= normalized[26:17];

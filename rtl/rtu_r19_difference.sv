@@ -3,7 +3,8 @@
 module rtu_r19_difference
   import rtu_pkg::*;
 (
-  input  logic              clk,
+  input  logic              first_clk,
+  input  logic              second_clk,
   input  logic              up,
   input  logic [7:0]        bound,
   input  logic              offset_sign,
@@ -99,7 +100,7 @@ module rtu_r19_difference
   logic        special_zero_q;
   logic [18:0] special_value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     big_significand_q <= bound_larger ? bound_significand : negated_significand;
     aligned_q <= bound_larger ? negated_aligned : bound_aligned;
     subtract_q <= negated_sign;
@@ -131,7 +132,7 @@ module rtu_r19_difference
   assign overflow = exponent > 10'sd254;
 
   // Saturate and leave the rounding increment to the product
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
     if (special_q) begin
       difference_sign <= special_value_q[18] & !special_zero_q;
       difference_exponent <= special_value_q[17:10];

@@ -5,7 +5,8 @@ module rtu_r19_product
 #(
   parameter bit NEAR = 1'b1
 ) (
-  input  logic              clk,
+  input  logic              first_clk,
+  input  logic              second_clk,
   input  logic              difference_sign,
   input  logic [7:0]        difference_exponent,
   input  logic [9:0]        difference_fraction,
@@ -64,7 +65,7 @@ module rtu_r19_product
   logic              special_q;
   logic [18:0]       special_value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     low_product_q <= low_product;
     high_product_q <= high_product;
     increment_row_q <= difference_increment ? step_significand : 24'd0;
@@ -87,7 +88,7 @@ module rtu_r19_product
   assign inexact = product[34] ? product[23:0] != 24'd0 : product[22:0] != 23'd0;
   assign rounded = r19_round(sign_q, exponent, fraction, inexact, !NEAR);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
     plane <= special_q ? special_value_q : rounded;
   end
 

@@ -22,6 +22,8 @@ module rtu_tile (
 );
 
   logic         reset;
+  logic         in_clk;
+  logic         upd_clk;
   logic         in_q_valid;
   logic         in_q_kind;
   logic [2:0]   in_q_slot;
@@ -73,10 +75,29 @@ module rtu_tile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the row bus and update fields only with their valid
+  // The row bus moves for every tile of the row, so an ungated register here follows other tiles' traffic.
+  rtu_clock_gate in_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_q_kind <= in_kind;
     in_q_slot <= in_slot;
     in_q_data <= in_data;
+  end
+
+  rtu_clock_gate upd_gate (
+    .clk(clk),
+    .enable(upd_valid),
+    .test_enable(scan_en),
+    .gated_clk(upd_clk)
+  );
+
+  always_ff @(posedge upd_clk) begin
     upd_q_slot <= upd_slot;
     upd_q_tmax <= upd_tmax;
   end
@@ -142,6 +163,7 @@ module rtu_tile (
   rtu_child_test tester (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .in_valid(test_valid),
     .in_slot(test_slot),
     .in_child(test_child),

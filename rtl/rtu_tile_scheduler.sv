@@ -29,6 +29,7 @@ module rtu_tile_scheduler (
   logic [1:0]   next_child;
   logic [255:0] start_front;
   logic         node_clk;
+  logic         child_clk;
 
   // Start a node when child 3 leaves
   assign can_start = !test_valid || test_child == 2'd3;
@@ -66,7 +67,15 @@ module rtu_tile_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load a child only while a node is under test
+  rtu_clock_gate child_gate (
+    .clk(clk),
+    .enable(start || test_valid),
+    .test_enable(scan_en),
+    .gated_clk(child_clk)
+  );
+
+  always_ff @(posedge child_clk) begin
     if (start) begin
       test_child_data <= start_front[255:152];
     end

@@ -11,18 +11,23 @@ mkdir -p "$build"
 echo "child_test: writing $count vectors"
 python3 "$root/tests/unit/child_test/make_vectors.py" --count "$count" --out "$build/vectors" "$@"
 
-sources=("$root/rtl/rtu_pkg.sv" "$root/rtl/rtu_f32_offset.sv" "$root/rtl/rtu_f32_step.sv"
-  "$root/rtl/rtu_r19_difference.sv" "$root/rtl/rtu_r19_product.sv" "$root/rtl/rtu_child_test.sv")
+cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+[ -f "$cell_models" ] || { echo "child_test: missing kit cell models $cell_models"; exit 1; }
+sources=("$root/rtl/rtu_pkg.sv" "$root/rtl/rtu_clock_gate.sv" "$root/rtl/rtu_f32_offset.sv" "$root/rtl/rtu_f32_step.sv"
+  "$root/rtl/rtu_r19_difference.sv" "$root/rtl/rtu_r19_product.sv" "$root/rtl/rtu_child_test.sv" "$cell_models")
 
+# Lint the project's files alone, since the kit's clock gate model is not written to this standard
 echo "child_test: linting the tester"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module rtu_child_test "${sources[@]}" > "$build/lint.log" 2>&1 || {
+printf '`verilator_config\nlint_off -file "%s"\n' "$cell_models" > "$build/kit_models.vlt"
+verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module rtu_child_test "$build/kit_models.vlt" "${sources[@]}" \
+  > "$build/lint.log" 2>&1 || {
   cat "$build/lint.log"
   echo "child_test: lint failed"
   exit 1
 }
 
 echo "child_test: building with Verilator"
-verilator --binary --timing -j 2 --top-module tb_child_test -Mdir "$build/obj" -o tb_child_test \
+verilator --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN -j 2 --top-module tb_child_test -Mdir "$build/obj" -o tb_child_test \
   "${sources[@]}" "$root/tests/unit/child_test/tb_child_test.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log"
   echo "child_test: build failed"

@@ -7,6 +7,7 @@ module tb_child_test;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
+  logic         scan_en = 1'b0;
   logic         in_valid = 1'b0;
   logic [2:0]   in_slot = '0;
   logic [1:0]   in_child = '0;

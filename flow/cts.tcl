@@ -136,6 +136,20 @@ if {[llength $memories] > 0} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach memory $memories {
     lassign $memory pin root
+
+    # Give a gated memory back to its own gate
+    # The gate's clock pin sits on the register tree like a flop's, so the memory is clocked one gate delay after
+    # its neighbours. The gate alone drives the memory's clock pin, which loads as much as 40 flops, so it is
+    # sized up in place.
+    set gate [$root getFirstOutput]
+    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      $pin connect $root
+      set gate [$gate getInst]
+      $gate swapMaster [[ord::get_db] findMaster $settings(cts,memory_gate)]
+      flow::note "memory [[$pin getInst] getName] on its clock gate [$gate getName], sized to $settings(cts,memory_gate)"
+      continue
+    }
+
     set source [tree::ungated_source $root]
     if {$source eq "" || ![dict exists $leaves $source]} {
       error "no ungated leaf net of $source for memory [[$pin getInst] getName]"

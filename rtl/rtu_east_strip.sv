@@ -153,6 +153,7 @@ module rtu_east_strip #(
 
     rtu_stack_ram memory (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (ram_enable),
       .write     (ram_write),
       .address   (ram_address),

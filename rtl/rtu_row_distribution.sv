@@ -3,6 +3,7 @@
 module rtu_row_distribution (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic [3:0]        ray_rows,
   input  logic [6:0]        ray_slot,
   input  logic [271:0]      ray_data,
@@ -62,25 +63,46 @@ module rtu_row_distribution (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
+  // Load a row only when a transfer goes to it
+  // Each row bus runs past three tiles, so a row register that followed the idle port's data would drive those
+  // wires on every return.
+  for (genvar row = 0; row < 4; row++) begin : gen_row
+    logic         row_clk;
+    logic         kind;
+    logic [1:0]   column;
+    logic [2:0]   slot;
+    logic [567:0] data;
+
+    rtu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ray_here[row] || node_here[row] != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (ray_here[row]) begin
-        row_kind[row] <= 1'b1;
-        row_column[row] <= ray_slot[3:2];
-        row_slot[row] <= ray_slot[6:4];
-        row_data[row] <= {296'd0, ray_data};
+        kind <= 1'b1;
+        column <= ray_slot[3:2];
+        slot <= ray_slot[6:4];
+        data <= {296'd0, ray_data};
       end else if (node_wins[row][1]) begin
-        row_kind[row] <= 1'b0;
-        row_column[row] <= node_slot[1][3:2];
-        row_slot[row] <= node_slot[1][6:4];
-        row_data[row] <= node_data[1];
+        kind <= 1'b0;
+        column <= node_slot[1][3:2];
+        slot <= node_slot[1][6:4];
+        data <= node_data[1];
       end else begin
-        row_kind[row] <= 1'b0;
-        row_column[row] <= node_slot[0][3:2];
-        row_slot[row] <= node_slot[0][6:4];
-        row_data[row] <= node_data[0];
+        kind <= 1'b0;
+        column <= node_slot[0][3:2];
+        slot <= node_slot[0][6:4];
+        data <= node_data[0];
       end
     end
+
+    assign row_kind[row] = kind;
+    assign row_column[row] = column;
+    assign row_slot[row] = slot;
+    assign row_data[row] = data;
   end
 
 endmodule

@@ -270,6 +270,7 @@ module rtu_west_strip #(
   rtu_row_distribution u_row_distribution (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .ray_rows   (ray_write_rows),
     .ray_slot   (ray_write_slot),
     .ray_data   (ray_write_data),

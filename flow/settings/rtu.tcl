@@ -147,6 +147,8 @@ set settings(cts,setup_margin) 10
 set settings(cts,hold_margin) 3
 # One buffer before each tile's clock pin (see flow/cts.tcl)
 set settings(cts,block_clock_delay_cell) BUFx8_ASAP7_75t_SL
+# Clock gate of each stack memory, which drives the memory's clock pin alone
+set settings(cts,memory_gate) ICGx4_ASAP7_75t_R
 
 # Routing repairs
 # Design rule repair on global routes ran over half an hour at the top without an end, while the tree stage's

@@ -32,8 +32,8 @@ design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
     $(DESIGNS)/$(1).json $(2) 2>/dev/null)
 
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/abstract.tcl %.rst,$(shell find flow -type f 2>/dev/null | sort))
-# The finish stage also writes the block views
-STAGE_INPUTS_finish := flow/abstract.tcl
+# The finish stage also writes the block views, and merges the stream with its own script
+STAGE_INPUTS_finish := flow/abstract.tcl scripts/gds_merge.py
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # Content stamps
@@ -241,6 +241,12 @@ routed-check: $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
 	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
 
+# Each kit cell once in each level's stream
+.PHONY: gds-cells
+gds-cells: $(BUILD)/rtu_tile/finish.odb $(BUILD)/rtu/finish.odb
+	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
+	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu/finish.gds
+
 # Fairness of the fetch arbiter
 # The specification bounds a pending slot's wait at 48 grant cycles. The wait is counted inside the arbiter, which
 # no port shows, so the sign-off limits carry no goal on it; this check runs tb/run.sh's probe build of the two
@@ -355,7 +361,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 OWN_CHECKS := flat-timing-ss:build-top flat-timing-ff:build-top cell-mix:build-top routed-check:build-top \
     scan-shift-tile:build-tile scan-shift-top:build-top reset-known-tile:build-tile reset-known-top:build-top \
-    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views fairness-check:
+    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views fairness-check: \
+    gds-cells:build-top
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)

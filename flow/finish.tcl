@@ -39,8 +39,9 @@ foreach corner $settings(finish,view_corners) {
 
 # Merge the cells' layouts into the stream
 # KLayout reads the DEF through a technology file whose LEF paths count from the DEF's folder, then takes each
-# cell's shapes from the kit's and the blocks' GDS. A cell left empty stops the stage, unless it is one of the
-# memories, which the kit ships without a layout.
+# cell's layout from the kit's GDS and then the blocks'. A later stream's copy of a cell already taken is skipped,
+# and must match it. A cell left empty stops the stage, unless it is one of the memories, which the kit ships
+# without a layout.
 set platform [flow::platform_dir]
 set lefs [list [file join $platform lef asap7_tech_1x_201209.lef]]
 set streams {}
@@ -65,13 +66,13 @@ exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
   --lef-files {*}$lefs --reference-dir $::build_dir
 set stream [file join $::build_dir finish.gds]
 file delete -force $stream
-set ::env(GDS_ALLOW_EMPTY) [join [lmap macro $settings(libraries,memories) {string cat $macro}] |]
 flow::note "merging the layout into $stream"
 file mkdir [file join $::build_dir logs]
 set status [catch {
-  exec klayout -zz -rd design_name=$::design -rd in_def=[file join $::build_dir finish.def] \
-    -rd in_files=[join $streams " "] -rd seal_file= -rd out_file=$stream -rd tech_file=$technology \
-    -rd layer_map= -r [file join $::env(FLOW_HOME) util def2stream.py] \
+  exec klayout -zz -rd design=$::design -rd def_file=[file join $::build_dir finish.def] \
+    -rd technology=$technology -rd streams=[join $streams " "] \
+    -rd memories=[join $settings(libraries,memories) " "] -rd out_file=$stream \
+    -r [file join $::flow::root scripts gds_merge.py] \
     > [file join $::build_dir logs gds_merge.log] 2>@1
 } message]
 if {$status || ![file exists $stream]} {

@@ -38,8 +38,10 @@ The tag `v1.0` is set on commit `ba166c6` in the repository that this submission
 submission cannot be seen before it lands: if the landed repository has no `v1.0`, commit `ba166c6` alone names
 release 1.0.
 
-**RTL freeze** is declared at commit `4caed5f`. Later RTL changes need a reason from a report, a review or a failing
-test, recorded in `runs/`. No RTL changed after it.
+**RTL freeze** of release 1.0 was declared at commit `4caed5f`. The RTL freeze of release 1.1 is declared at commit
+`14413b2`, after the clock gating that the power breakdown of release 1.0 gave the reason for
+(`runs/17_power_breakdown_1_0.rst`). Later RTL changes need a reason from a report, a review or a failing test,
+recorded in `runs/`.
 
 ## Targets and results
 

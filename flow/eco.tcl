@@ -382,7 +382,7 @@ proc eco::repair_slew {} {
       foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set instance [get_property $driver instance]
         if {![[[$block findInst [get_full_name $instance]] getMaster] isBlock]} {
-          dict set drivers [get_full_name $instance] 1
+          dict lappend drivers [get_full_name $instance] $pin
         }
       }
     }
@@ -401,6 +401,16 @@ proc eco::repair_slew {} {
           set best $candidate
         }
       }
+
+      # Leave a long net's driver as it is, since its wire sets the slew
+      set net [[[$block findInst $name] getFirstOutput] getNet]
+      set length 0
+      if {[$net getWire] ne "NULL"} {
+        set length [expr {double([[$net getWire] getLength]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      }
+      if {$length > $settings(eco,slew_split_length)} {
+        set best ""
+      }
       if {$best ne ""} {
         set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
         replace_cell [get_cells $name] $best
@@ -411,7 +421,36 @@ proc eco::repair_slew {} {
         }
         flow::note "slew: $name from [get_name $cell] to [get_name $best]"
         lappend resized [$block findInst $name]
+        continue
       }
+
+      # Split a long net, or one whose driver is the largest
+      # A row-bus bit of 351 um read 329 ps at its far end in sign-off behind a BUFx16f, which the estimate here
+      # had put under the limit, since the wire's resistance sets the slew there. A buffer halfway to the
+      # farthest load pin drives that pin instead.
+      lassign [[$block findInst $name] getLocation] driver_x driver_y
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set farthest ""
+      foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$farthest eq "" || $distance > $farthest_distance} {
+          set farthest $pin
+          set farthest_distance $distance
+          set load_x $x
+          set load_y $y
+        }
+      }
+      if {$farthest eq ""} {
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $settings(eco,slew_buffer) -load_pins $farthest -buffer_name slew_eco]
+      set inserted [$block findInst [get_full_name $buffer]]
+      $inserted setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+      $inserted setPlacementStatus PLACED
+      flow::note [format "slew: %s behind %s on %.0f um of wire, now through %s" [get_full_name $farthest] $name \
+                    $length [$inserted getName]]
+      lappend resized $inserted
     }
   }
   return [lsort -unique $resized]

@@ -189,6 +189,10 @@ set settings(eco,setup_guard) 5
 # Slew limit of the kit's cells and tile pins in picoseconds, and the margin that the ECO's sizing keeps under it
 set settings(eco,slew_limit) 320
 set settings(eco,slew_margin) 8
+# Nets over the slew limit are split by a buffer halfway along when their wire is longer than this in um, or when
+# their driver is the largest size, and their drivers are sized up otherwise
+set settings(eco,slew_split_length) 250
+set settings(eco,slew_buffer) BUFx8_ASAP7_75t_R
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.

@@ -107,6 +107,10 @@ set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_AS
 set settings(eco,delay_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Setup slack in picoseconds that a delay cell must leave, for the rerouted wires
 set settings(eco,setup_guard) 5
+# Nets over the slew limit are split by a buffer halfway along when their wire is longer than this in um, or when
+# their driver is the largest size, and their drivers are sized up otherwise
+set settings(eco,slew_split_length) 250
+set settings(eco,slew_buffer) BUFx8_ASAP7_75t_R
 
 # Finishing
 # Fillers are named without their threshold voltage, and each voltage in use gets its own.

@@ -214,3 +214,30 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 19,660
+   * - :doc:`17_power_breakdown_1_0` (release 1.0 rebuilt, sign-off power check and own breakdown)
+     - both
+     - power: tile 11.71 mW, top 257.09 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`18_power_recovery` (first 1.1 build, sign-off slack and power checks)
+     - ``rtu_tile``
+     - power 9.74 mW; slack passes
+     - +25.85
+     - 0
+     - +6.77
+     - 0
+     -
+     -
+   * - :doc:`18_power_recovery` (first 1.1 build, sign-off slack and power checks)
+     - ``rtu``
+     - power 187.8 mW with tiles; slack passes, electrical misses slew at one row-bus bit (329 ps, limit 320)
+     - +0.17
+     - 0
+     - +5.97 (FF)
+     - 0
+     -
+     -

@@ -145,11 +145,11 @@ set touched {}
 global_route -start_incremental
 
 # Trim the tiles' clock arrival
-# The tree is built and repaired with the tile clock cell of cts,block_clock_delay_cell, which put the tiles'
-# flops 9 ps ahead of the top's at SS (run 23), and flat timing's port reference, the flop nearest the mean of
-# all of them, 9 ps ahead of the top's own: three port ends missed hold flat by up to 1.8 ps where the top passed.
-# A smaller cell of the same kind, in the same place, delays the tiles by about 8 ps at SS and 3 ps at FF (the
-# cells swapped in on run 20's routed top). Only its two clock nets are rerouted, and the tree stays as it is.
+# The tree is built and repaired with the tile clock cell of cts,block_clock_delay_cell. Flat timing's port
+# reference, the flop nearest the mean of all flops, sits among the tiles' flops, so where they come earlier or
+# later than the top's own, port ends that pass at the top miss flat (run 23; runs/19_release_1_1.rst). A
+# cell of another size in the same place moves the tiles by a few picoseconds (a BUFx4 about 8 ps later than the
+# BUFx8 at SS, 3 ps at FF). Only its two clock nets are rerouted, and the tree stays as it is.
 if {[info exists settings(eco,block_clock_cell)]} {
   set trimmed 0
   foreach instance [get_cells -quiet clkdelay_*] {

@@ -180,8 +180,10 @@ set settings(eco,port_hold_margin) 10
 set settings(eco,slower_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay cells from the least delay up; the smallest buffer comes first, since most port ends lack only a few ps
 set settings(eco,delay_cells) {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-# The tile clock cell on the routed tree, smaller than the tree stage's, to put the tiles' flops level with the top's
-set settings(eco,block_clock_cell) BUFx4_ASAP7_75t_SL
+# The tile clock cell on the routed tree. Release 1.0 took a BUFx4 to delay the tiles' flops level with the top's.
+# With the tiles' clock gates of release 1.1 their flops come later, and flat timing's port reference, the flop
+# nearest the mean of all of them, with them: a BUFx16f brings them forward (runs/19_release_1_1.rst).
+set settings(eco,block_clock_cell) BUFx16f_ASAP7_75t_SL
 # Setup slack in picoseconds that sizing aims for on the extracted routes, before hold is mended
 set settings(eco,setup_repair_margin) 10
 # Setup slack in picoseconds that a slower buffer or a delay cell must leave, for the rerouted wires

@@ -5,13 +5,12 @@ You place ``rtu`` as one hard block in the streaming multiprocessor. It holds it
 so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
 you plan with. The ports, records and ring registers are specified in :doc:`interface`.
 
-Every figure names the run that made it. The release run is ``make signoff`` with ``--release`` on commit
-``ba166c6`` from a clean clone, which signed off release 1.0 at both levels (the record "Release 1.0 signed off" in
-``runs/``); its figures equal those of the earlier run of commit ``97f5795``, which built the same design. "Top
-sign-off" is the top's whole sign-off run in it (``runs/excerpts/rtu_whole_5.txt``), and "tile sign-off" is the
-tile's (``runs/excerpts/rtu_tile_whole.txt``).
-Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the
-DEF that the top sign-off judged.
+Every figure names the run that made it. The release build is that of commit ``d5744c3``, made by ``make signoff``
+from a clean clone, and release 1.1 is commit ``10760bb``, whose commits after the build only renew the record (the
+record "Release 1.1" in ``runs/``). "Top sign-off" is the top's whole sign-off run under ``--release`` on that build
+(``runs/excerpts/rtu_whole_1_1.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole_1_1.txt``).
+Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the DEF
+that the top sign-off judged.
 
 Views
 -----
@@ -60,18 +59,18 @@ Clocks and resets
      - domain
    * - ``clk``
      - 909 ps functional, 10 ns in scan shift
-     - 672.7 / 486.3 / 379.4 ps
+     - 711.0 / 517.9 / 407.4 ps
      - tiles, west and east strips, core side of the ring crossing
    * - ``ring_clk``
      - 10 to 19 ns, asynchronous to ``clk``
-     - 119.9 / 84.9 / 65.2 ps
+     - 106.6 / 76.5 / 59.7 ps
      - configuration ring in the north strip
 
-Insertion delays are from the top sign-off. The timing assumes 27 ps of setup and 8 ps of hold uncertainty on both
-clocks. The port budgets count from the block's mean flop arrival, not from the ``clk`` pin, so drive the block's
-clock pins earlier than your own flops' clock by the insertion delay, which the Liberty carries as the clock tree
-path. Flop skew across the top and the tiles, the spread of late flop arrivals, is 72.5 ps at SS and 50.2 ps at FF
-(``make flat-timing-ss``, ``flat-timing-ff``, release run).
+Insertion delays are the clock tree paths of the block's Liberty views, at the smallest input slew. The timing assumes
+27 ps of setup and 8 ps of hold uncertainty on both clocks. The port budgets count from the block's mean flop arrival,
+not from the ``clk`` pin, so drive the block's clock pins earlier than your own flops' clock by the insertion delay,
+which the Liberty carries as the clock tree path. Flop skew across the top and the tiles, the spread of late flop
+arrivals, is 83.0 ps at SS and 51.7 ps at FF (``make flat-timing-ss``, ``flat-timing-ff``, release run).
 
 ``ring_clk`` must not be slower than 19 ns. After a core reset the core holds its first status word for 64 ``clk``
 cycles, which covers three ``ring_clk`` cycles of up to 19 ns, the time in which the ring can still take a request
@@ -129,20 +128,20 @@ also holds the clock gates open. Lengths are from the views' scan files of both 
    * - 48 to 51
      - top, west side
      - ``clk``
-     - 2,690, 2,202, 2,202, 2,690
+     - 2,537, 2,354, 2,355, 2,538
      - 1.9 to 41.3
    * - 52 to 55
      - top, east side and core control
      - ``clk``
-     - 2,533, 2,533, 3,021, 3,021
-     - 315.7 to 320.0
+     - 2,686, 2,685, 2,869, 2,868
+     - 315.7 to 315.9
    * - 56
      - ring
      - ``ring_clk``
      - 224
-     - 165.4 to 173.4
+     - 165.4 to 176.6
 
-The block has 148,964 scan flops (21,116 in the top and 10,654 in each tile), and a full load takes 3,021 shift
+The block has 148,964 scan flops (21,116 in the top and 10,654 in each tile), and a full load takes 2,869 shift
 cycles. No chain has a lock-up latch.
 
 The kit's scan flop has only an inverted output, and each flop feeds the next from it, so polarity alternates along a
@@ -160,46 +159,59 @@ regular pitch of 21.6 um they run from x = 7.08 um (``VSS``) and 7.75 um (``VDD`
 pair lies over the SRAM column at x = 367.08 um (``VDD``) and 367.75 um (``VSS``), and ``VSS`` has a last strap at
 x = 374.28 um. Feed every strap from your grid on M8 along its length.
 
-Power was measured once, at TT, on the top bench's workload run (``test=workload``, functional mode) with the final
-netlist and its parasitics, by the power check of the top sign-off.
+Power was measured at TT, on the top bench's workload run (``test=workload``, functional mode) with the final
+netlist and its parasitics, by the power check of the top sign-off; each tile counts with the figure of its own
+sign-off, on the tile bench's first run (``test=vectors``). SS and FF come from ``make power-breakdown`` on the same
+netlists, parasitics and activity, with each corner's Liberty; the SRAMs have a typical view only, so their share
+is the TT figure at every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 14 36
+   :widths: 30 14 14 14 28
 
    * - figure
-     - value
-     - corner
+     - SS
+     - TT
+     - FF
      - source
    * - block power
-     - 257.1 mW
-     - TT
-     - top sign-off, power check
+     - 162.39 mW
+     - 187.80 mW
+     - 233.82 mW
+     - top sign-off; ``make power-breakdown``
    * - supply current
-     - 367 mA
-     - TT
-     - the power above at 0.70 V
+     - 258 mA
+     - 268 mA
+     - 304 mA
+     - the power above at 0.63, 0.70 and 0.77 V
    * - the top's own cells
-     - 55.4 mW
-     - TT
-     - top sign-off: the block power less the tiles and SRAMs
-   * - 12 stack SRAMs
-     - 61.2 mW (estimate)
-     - TT
-     - top sign-off: 37.2 mW from the SRAMs' typical view, plus the 2 mW each that the configuration adds
+     - 37.77 mW
+     - 42.42 mW
+     - 54.24 mW
+     - the block power less the tiles and SRAMs
+   * - 12 stack SRAMs (estimate)
+     - 28.55 mW
+     - 28.55 mW
+     - 28.55 mW
+     - 4.55 mW from the SRAMs' typical view, plus the 2 mW each that the limits add
    * - 12 tiles
-     - 140.5 mW (11.71 mW each)
-     - TT
-     - tile sign-off, on the tile bench's own vectors, not on the top's workload
-   * - power and current at SS and FF
-     - not measured
-     - 
-     - 
+     - 96.06 mW
+     - 116.84 mW
+     - 151.03 mW
+     - 8.01, 9.74 and 12.59 mW each, on the tile bench's own vectors, not on the top's workload
+   * - leakage of the top's own cells and SRAMs
+     - 5.69 mW
+     - 2.17 mW
+     - 1.94 mW
+     - ``make power-breakdown``
    * - peak current, dynamic drop
      - not measured
-     - 
-     - 
+     -
+     -
+     -
 
+Release 1.0 drew 257.1 mW at TT, 140.5 of them in the tiles and 61.2 in the SRAMs; release 1.1 gates the clocks of
+the tiles' input registers and slab tester, the top's row registers and the SRAMs (``runs/18_power_recovery.rst``).
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static IR-drop limit of the block is 3% of the supply on each rail, shared as 1% inside the tile and 2% at the
@@ -216,20 +228,20 @@ tile, M7 for the block), at TT (0.70 V) with the power above.
      - ``VSS``
    * - tile (tile sign-off)
      - 1%
-     - 0.20% (1.39 mV)
-     - 0.22% (1.52 mV)
+     - 0.20% (1.38 mV)
+     - 0.22% (1.56 mV)
    * - top (top sign-off)
      - 2%
-     - 1.56% (10.9 mV, in the channel between tiles 2 and 6)
-     - 1.71% (12.0 mV, same place)
+     - 0.93% (6.5 mV)
+     - 0.99% (6.9 mV)
    * - block, sum of both
      - 3%
-     - 1.76%
-     - 1.93%
+     - 1.13%
+     - 1.21%
 
 The sum adds the worst point of each level, so it bounds the block from above. The drop of your grid up to the M7
 pins comes on top of the block's. Plan your grid for whatever your chip allows at the cells less the block's full
-3% (21 mV at 0.70 V) less the 1.93% measured on ``VSS`` (release run), which leaves you 1.07% (7.5 mV).
+3% (21 mV at 0.70 V) less the 1.21% measured on ``VSS`` (top sign-off), which leaves you 1.79% (12.5 mV).
 
 Placement
 ---------
@@ -358,23 +370,23 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - value
      - source
    * - setup slack, ``func``
-     - SS +7.77 ps, TT +118.08 ps, FF +173.17 ps
+     - SS +0.14 ps, TT +130.5 ps, FF +194.1 ps
      - top sign-off
    * - hold slack, ``func``
-     - SS +9.44 ps, TT +5.17 ps, FF +0.87 ps
+     - SS +14.0 ps, TT +17.7 ps, FF +5.73 ps
      - top sign-off
    * - setup slack, ``shift``
-     - SS +458.4 ps
+     - SS +406.3 ps
      - top sign-off
    * - port register skew from the mean, ``clk``
-     - 28.8 ps at SS (limit 45.5 ps)
+     - not judged: the clocks check had not ended when the run was stopped (release 1.0: 28.8 ps at SS) (limit 45.5 ps)
      - top sign-off
    * - tile setup and hold
-     - +30.2 ps at SS, +6.3 ps at FF
+     - +25.9 ps at SS, +6.8 ps at FF
      - tile sign-off
    * - flat timing, top with tiles
-     - SS setup +4.86 ps, hold +3.07 ps; FF setup +174.09 ps, hold +4.15 ps
-     - ``make flat-timing-ss``, ``flat-timing-ff``, release run
+     - SS setup -9.03 ps at 30 ``nret0_data`` ends (missed), hold +18.97 ps; FF setup +186.47 ps, hold +6.46 ps
+     - ``make flat-timing-ss``, ``flat-timing-ff``, release build
 
 The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
 through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
@@ -383,9 +395,9 @@ not pass through an SRAM.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels are SIGNOFF PASS under ``--release``. One figure leaves little margin.
-The IR drop and clock slew misses of run 09 and the hold and flat-timing misses of runs 18 and 20 are closed
-(``runs/13_top_closure.rst``, ``runs/14_port_hold_and_tile_clock.rst``).
+``signoff/pending`` is empty. The tile is SIGNOFF PASS under ``--release``; the top's run passed every check that
+ended, and its constraint audit and clocks check had not ended when it was stopped. One own check missed on the
+release build, and one figure leaves little margin.
 
 .. list-table::
    :header-rows: 1
@@ -395,15 +407,22 @@ The IR drop and clock slew misses of run 09 and the hold and flat-timing misses 
      - figure
      - limit
      - run
-   * - hold at FF, top (passes)
-     - +0.87 ps at ``nret1_data`` ends into the second skid buffer
+   * - flat timing at SS, top with tiles (missed)
+     - setup -9.03 ps at 30 ``nret0_data`` ends into the first skid buffer, where the top alone passes; +3.56 ps
+       with commit ``d9c9b79``, which is not released
      - 0
-     - top sign-off, release run
+     - ``make flat-timing-ss``, release build
+   * - setup at SS, top (passes)
+     - +0.14 ps at an ``nret0_data`` end into the first skid buffer (+1.23 ps with commit ``d9c9b79``)
+     - 0
+     - top sign-off
+
+Time your paths into the node return ports with the block's Liberty view, which gives the top's own figures: flat
+timing counts port budgets from a tile flop, which the tiles' clock gates put later than the top's own reference.
 
 The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
 limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What
 holds it is the arbiter's fairness assertion, active in every bench run on the RTL, sign-off's included (its
 gate-level runs do not carry it), and the fairness check among the own checks of ``make signoff``, which reads
-``FIGURE grant_wait_max`` 46 at 12 tiles and 46 at 14 tiles from the probe benches (release run). Power and current
-at SS and FF, peak current and dynamic drop have not been measured, and every figure that rests on the SRAMs'
-typical view is an estimate.
+``FIGURE grant_wait_max`` 46 at 12 tiles and 46 at 14 tiles from the probe benches (release build). Peak current
+and dynamic drop have not been measured, and every figure that rests on the SRAMs' typical view is an estimate.

@@ -28,11 +28,11 @@ Clocks, modes and resets
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Every flop is a
 scan flop. The clock gates are the kit's ICG cells behind ``rtu_clock_gate``, with ``scan_en`` on their test enable.
 They gate the storage arrays (ray file, node buffer, slot table, attribute table) one entry per gate. From release 1.1
-they also gate every register whose value matters only with a valid: the tile's row-bus and update input registers
-(by their valid), the tester's current child (while a node is under test), each stage of the slab tester (by the
-valid of the stage before), each top row register (when a transfer goes to its row), and each stack SRAM's clock
-(on an access). A gated register holds its old value on other cycles, which no output shows, because every reader
-qualifies it with the same valid.
+they also gate every register whose value matters only with a valid: the tile's row-bus and update input registers (by
+their valid), the tester's current child (while a node is under test), each stage of the slab tester (by the valid of
+the stage before), each top row register (when a transfer goes to its row), and each stack SRAM's clock (on an
+access). A gated register holds its old value on other cycles, which no output shows, because every reader qualifies
+it with the same valid.
 
 Both resets are synchronous to their own clock. Inside the core, ``rst_n`` is registered once and the registered copy
 resets the control flops. The raw ``rst_n`` also qualifies every port handshake, so that no port accepts a transfer
@@ -241,11 +241,11 @@ Memories
 --------
 
 Each tile's stack SRAM is a ``fakeram_256x64`` behind ``rtu_stack_ram``. Its address is ``{local_slot, entry}``, so
-each slot owns 32 entries of 64 bits. The SRAM has a typical-only timing view, so every figure that depends on it is an
-estimate. Its clock comes through its own clock gate in ``rtu_stack_ram``, enabled by the SRAM's chip enable, because the
-SRAM's view charges its clock energy on every edge whatever the enable. The gate's clock pin hangs on the register
-tree and the gate alone drives the SRAM's clock pin. With the clock stopped the read data holds, and it is read only in
-the cycle after a read.
+each slot owns 32 entries of 64 bits. The SRAM has a typical-only timing view, so every figure that depends on it is
+an estimate. Its clock comes through its own clock gate in ``rtu_stack_ram``, enabled by the SRAM's chip enable,
+because the SRAM's view charges its clock energy on every edge whatever the enable. The gate's clock pin hangs on the
+register tree and the gate alone drives the SRAM's clock pin. With the clock stopped the read data holds, and it is
+read only in the cycle after a read.
 
 Verification
 ------------

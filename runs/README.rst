@@ -241,3 +241,21 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      -
      -
+   * - :doc:`19_release_1_1` (build of commit ``d5744c3``, release 1.1 at ``10760bb``, whole sign-off under ``--release``)
+     - ``rtu_tile``
+     - whole sign-off: SIGNOFF PASS; power 9.74 mW
+     - +25.85
+     - 0
+     - +6.77 (FF)
+     - 0
+     - 0
+     - 7,129
+   * - :doc:`19_release_1_1` (same build, whole sign-off under ``--release``, stopped in the constraint audit)
+     - ``rtu``
+     - 23 checks passed, none failed, audit not ended; power 187.80 mW; flat timing missed at SS (-9.03 ps)
+     - +0.14
+     - 0
+     - +5.73 (FF)
+     - 0
+     - 0
+     - 19,997

@@ -132,19 +132,22 @@ Closed:
 - The power goals of release 1.1: tile 9.74 mW against 10.5, block 187.80 mW against 231, both in the sign-off
   runs of the release, found by an own power breakdown (`make power-breakdown`) and recovered by clock gating
   (`runs/17_power_breakdown_1_0.rst`, `runs/18_power_recovery.rst`). The power at SS and FF is measured.
-- Sign-off of both levels of release 1.1 under `--release`: the tile passes (28 checks); the top passed every check that ended before the landing (above), and its constraint audit, clocks, goals, levels and record checks are still to be seen.
+- Sign-off of the tile of release 1.1 under `--release`: SIGNOFF PASS, 28 checks.
 - The top's hold at FF has room: +5.73 ps against +0.87 ps at release 1.0.
 - The top's stream holds each kit cell once, and the own check `make gds-cells` fails on the 1.0 stream, which held
   220 kit cells' shapes twice.
 - The fairness bound: the sign-off limits carry no goal on it, since it is counted inside the arbiter; the
   fairness check among the own checks reads 46 against 48 at 12 and 14 tiles, and is seen to fail at a bound of 45
   (`runs/excerpts/fairness_check_bound45.txt`) and on broken outputs (`tests/unit/fairness_check`).
-- The top's static IR drop and clock slew, hand-off views of both levels (`make views`) and their check against the
+- The top's static IR drop (0.99% on VSS), hand-off views of both levels (`make views`) and their check against the
   layouts (`make view-check`), the integration notes (`doc/integration.rst`).
 - RTL freeze of release 1.1 (commit `14413b2`).
 
 Open:
 
+- The top's sign-off of release 1.1: every check that ended passed, but the constraint audit and the checks that
+  wait for it (sdc, constrained, exceptions, clocks, goals, levels, record) had not ended when the run was stopped
+  by the landing. A whole top run, best of a build with commit `d9c9b79`, is still needed.
 - Flat timing at SS on the release build: setup -9.03 ps at 30 `nret0_data` ends. The tiles' clock gates moved the
   tiles' flops, and flat timing's port reference with them, later than the top's own flops. Commit `d9c9b79` takes
   a larger tile clock cell in the routed ECO and passes flat timing and the top's sign-off slack on a copy of the

@@ -13,19 +13,15 @@ The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floor
 `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and tile of the same build
 (`scripts/layout_picture.tcl`).
 
-**Status: release 1.1 is built and signed off at the tile; the top's sign-off run was stopped in its constraint
-audit, and one own check missed on the build.** Release 1.1 is commit
+**Status: release 1.1 is signed off at both levels, with one own check missed on its build.** Release 1.1 is commit
 `10760bb`. Its build is that of commit `d5744c3`, made by `make signoff THREADS=8` in a new clone of main with an
 empty build folder beside the locked limits; the commits after it renew the record and change no build input
 (`runs/19_release_1_1.rst` gives every step). On that build:
 
 - `rtu_tile`: SIGNOFF PASS under `--release`, 28 checks passed, power 9.74 mW against the goal of 10.5
   (`runs/excerpts/rtu_tile_whole_1_1.txt`).
-- `rtu`: under `--release`, every check that had ended when this was landed passed (23 of them: among them slack,
-  electrical, power 187.80 mW against the goal of 231, IR drop, routing, DRC and LVS of the new stream, gate-level
-  simulation, equivalence, crossings and mutants). The constraint audit and the checks that wait for it (sdc,
-  constrained, exceptions, clocks, then goals, levels and record) were still running 2 h 7 min into the run, against
-  2 h 4 min at release 1.0, and the landing stopped them, so the top's verdict is not known.
+- `rtu`: SIGNOFF PASS under `--release`, 30 checks passed, power 187.80 mW against the goal of 231, in 2 h 13 min
+  (`runs/excerpts/rtu_whole_1_1.txt`).
 - The own checks: 13 passed and 1 failed. Flat timing at SS misses setup by 9.03 ps at 30 input ends of the first
   node return port, which pass at the top alone (+0.14 ps). Commit `d9c9b79`, after the release, trims the tiles'
   clock with a larger cell in the routed ECO, and on a copy of the release build flat timing then passes at SS
@@ -109,8 +105,8 @@ unless the row says otherwise. Timing is at SS with 5% OCV derates and the speci
 | Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top` |
 | Final netlist equivalence | equal to the RTL | tile and top proved (42,755 and 93,712 points) | `make equiv-final-tile`, `equiv-final-top` |
 | Static IR drop | 1% tile, 2% top | tile 0.22% (1.56 mV); top 0.93% VDD (6.5 mV), 0.99% VSS (6.9 mV), with each tile's 9.74 mW | whole sign-off runs |
-| Clock slew | <= 60 ps at TT | tile 31.6 ps, top not judged: the clocks check had not ended (release 1.0: 38.0 ps) | whole sign-off runs, clocks check |
-| Port register skew | <= 45.5 ps from the mean at SS | tile 12.4 ps, top not judged: the clocks check had not ended (release 1.0: 28.8 ps) | whole sign-off runs, clocks check |
+| Clock slew | <= 60 ps at TT | tile 31.6 ps, top 33.6 ps | whole sign-off runs, clocks check |
+| Port register skew | <= 45.5 ps from the mean at SS | tile 12.4 ps, top 34.3 ps | whole sign-off runs, clocks check |
 | Each kit cell once in the stream | no cell or shape twice | tile 238 cells, top 309 cells | `make gds-cells` |
 | Router and DRC violations | 0 | tile 0 and 0, top 0 and 0 | whole sign-off runs |
 | Cells | about 318,000 for the engine | tile 35,788 (x 12), top 75,216 of its own, 504,672 in all | synthesized cells, whole sign-off runs |
@@ -132,7 +128,7 @@ Closed:
 - The power goals of release 1.1: tile 9.74 mW against 10.5, block 187.80 mW against 231, both in the sign-off
   runs of the release, found by an own power breakdown (`make power-breakdown`) and recovered by clock gating
   (`runs/17_power_breakdown_1_0.rst`, `runs/18_power_recovery.rst`). The power at SS and FF is measured.
-- Sign-off of the tile of release 1.1 under `--release`: SIGNOFF PASS, 28 checks.
+- Sign-off of release 1.1 under `--release`: SIGNOFF PASS at the tile (28 checks) and the top (30 checks).
 - The top's hold at FF has room: +5.73 ps against +0.87 ps at release 1.0.
 - The top's stream holds each kit cell once, and the own check `make gds-cells` fails on the 1.0 stream, which held
   220 kit cells' shapes twice.
@@ -145,9 +141,7 @@ Closed:
 
 Open:
 
-- The top's sign-off of release 1.1: every check that ended passed, but the constraint audit and the checks that
-  wait for it (sdc, constrained, exceptions, clocks, goals, levels, record) had not ended when the run was stopped
-  by the landing. A whole top run, best of a build with commit `d9c9b79`, is still needed.
+- A release with commit `d9c9b79` needs whole sign-off runs of a new build.
 - Flat timing at SS on the release build: setup -9.03 ps at 30 `nret0_data` ends. The tiles' clock gates moved the
   tiles' flops, and flat timing's port reference with them, later than the top's own flops. Commit `d9c9b79` takes
   a larger tile clock cell in the routed ECO and passes flat timing and the top's sign-off slack on a copy of the

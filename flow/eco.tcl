@@ -382,7 +382,7 @@ proc eco::repair_slew {} {
       foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set instance [get_property $driver instance]
         if {![[[$block findInst [get_full_name $instance]] getMaster] isBlock]} {
-          dict lappend drivers [get_full_name $instance] $pin
+          dict set drivers [get_full_name $instance] 1
         }
       }
     }

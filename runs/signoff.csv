@@ -3,7 +3,7 @@ rtu,bench_cycles,6002
 rtu,bench_visits_per_cycle,1.692
 rtu,bench_window_end_ns,3833.3
 rtu,bench_window_start_ns,1106.3
-rtu,cell_area_um2,19997.2
+rtu,cell_area_um2,19999.9
 rtu,core_area_um2,224387
 rtu,die_area_um2,226496
 rtu,excepted_endpoints,556
@@ -11,11 +11,11 @@ rtu,exceptions,6
 rtu,hold_slack_ns,0.000871
 rtu,max_delays_ns,0.909
 rtu,period_ns,0.909
-rtu,power_mw,187.805
+rtu,power_mw,187.91
 rtu,setup_slack_ns,0.007773
 rtu,synth_cells,75216
 rtu,timed_endpoints,101794
-rtu,wire_length_um,2.71141e+06
+rtu,wire_length_um,2.71145e+06
 rtu_tile,bench_cycles,10088
 rtu_tile,bench_tile_latency_max,14
 rtu_tile,cell_area_um2,7128.63

@@ -39,5 +39,11 @@ read_def $def
 puts "layout_picture: drawing $def"
 set supplies [expr {[info exists ::env(PICTURE_SUPPLIES)] && $::env(PICTURE_SUPPLIES)}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+# Fail when the image was not written, since the viewer only warns
+file delete -force $picture
 save_image -width $width -display_option [list Nets/Power $supplies] -display_option [list Nets/Ground $supplies] $picture
+if {![file exists $picture]} {
+  puts "layout_picture: no picture written to $picture"
+  exit 1
+}
 puts "layout_picture: wrote $picture"

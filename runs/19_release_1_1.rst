@@ -1,6 +1,9 @@
 Release 1.1
 ===========
 
+This was the first build of release 1.1. It missed flat timing at SS, and release 1.1 was built again with the fix
+as commit ``9de1eef`` (:doc:`20_release_1_1_all_checks`).
+
 The release build is that of commit ``d5744c3``, made by ``make signoff THREADS=8`` in a new clone of main with
 ``build`` linked to an empty folder under ``/var/cache``, beside the locked limits. The record was then renewed on
 that build in runs of its own, and both levels were then run under ``--release`` on it. Release 1.1 is commit

@@ -241,7 +241,7 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      -
      -
-   * - :doc:`19_release_1_1` (build of commit ``d5744c3``, release 1.1 at ``10760bb``, whole sign-off under ``--release``)
+   * - :doc:`19_release_1_1` (build of commit ``d5744c3``, first release 1.1 at ``10760bb``, whole sign-off under ``--release``)
      - ``rtu_tile``
      - whole sign-off: SIGNOFF PASS; power 9.74 mW
      - +25.85
@@ -259,3 +259,21 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 19,997
+   * - :doc:`20_release_1_1_all_checks` (release 1.1 at ``9de1eef``, build of commit ``8f41634``, ``make signoff`` under ``--release``)
+     - ``rtu_tile``
+     - whole sign-off: SIGNOFF PASS; power 9.74 mW
+     - +25.85
+     - 0
+     - +6.77 (FF)
+     - 0
+     - 0
+     - 7,129
+   * - :doc:`20_release_1_1_all_checks` (same run)
+     - ``rtu``
+     - whole sign-off: SIGNOFF PASS; power 187.91 mW; own checks 14 of 14, flat timing +3.56 ps at SS
+     - +1.23
+     - 0
+     - +6.39 (FF)
+     - 0
+     - 0
+     - 20,000

@@ -5,10 +5,11 @@ You place ``rtu`` as one hard block in the streaming multiprocessor. It holds it
 so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
 you plan with. The ports, records and ring registers are specified in :doc:`interface`.
 
-Every figure names the run that made it. The release build is that of commit ``d5744c3``, made by ``make signoff``
-from a clean clone, and release 1.1 is commit ``10760bb``, whose commits after the build only renew the record (the
-record "Release 1.1" in ``runs/``). "Top sign-off" is the top's whole sign-off run under ``--release`` on that build
-(``runs/excerpts/rtu_whole_1_1.txt``), and "tile sign-off" is the tile's (``runs/excerpts/rtu_tile_whole_1_1.txt``).
+Every figure names the run that made it. Release 1.1 is commit ``9de1eef``, signed off by ``make signoff`` under
+``--release`` from a clean clone (the record "Release 1.1 with every check passing" in ``runs/``). "Top sign-off" is
+the top's whole sign-off run of that release (``runs/excerpts/rtu_whole_run20.txt``), "tile sign-off" is the tile's
+(``runs/excerpts/rtu_tile_whole_run20.txt``), and "release run" is the whole ``make signoff`` run with its own checks
+(``runs/excerpts/make_signoff_run20.txt``).
 Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the DEF
 that the top sign-off judged.
 
@@ -70,7 +71,7 @@ Insertion delays are the clock tree paths of the block's Liberty views, at the s
 27 ps of setup and 8 ps of hold uncertainty on both clocks. The port budgets count from the block's mean flop arrival,
 not from the ``clk`` pin, so drive the block's clock pins earlier than your own flops' clock by the insertion delay,
 which the Liberty carries as the clock tree path. Flop skew across the top and the tiles, the spread of late flop
-arrivals, is 83.0 ps at SS and 51.7 ps at FF (``make flat-timing-ss``, ``flat-timing-ff``, release run).
+arrivals, is 82.6 ps at SS and 49.1 ps at FF (``make flat-timing-ss``, ``flat-timing-ff``, release run).
 
 ``ring_clk`` must not be slower than 19 ns. After a core reset the core holds its first status word for 64 ``clk``
 cycles, which covers three ``ring_clk`` cycles of up to 19 ns, the time in which the ring can still take a request
@@ -175,9 +176,9 @@ is the TT figure at every corner.
      - FF
      - source
    * - block power
-     - 162.39 mW
-     - 187.80 mW
-     - 233.82 mW
+     - 162.49 mW
+     - 187.91 mW
+     - 233.97 mW
      - top sign-off; ``make power-breakdown``
    * - supply current
      - 258 mA
@@ -185,9 +186,9 @@ is the TT figure at every corner.
      - 304 mA
      - the power above at 0.63, 0.70 and 0.77 V
    * - the top's own cells
-     - 37.77 mW
-     - 42.42 mW
-     - 54.24 mW
+     - 37.88 mW
+     - 42.52 mW
+     - 54.39 mW
      - the block power less the tiles and SRAMs
    * - 12 stack SRAMs (estimate)
      - 28.55 mW
@@ -370,10 +371,10 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - value
      - source
    * - setup slack, ``func``
-     - SS +0.14 ps, TT +130.5 ps, FF +194.1 ps
+     - SS +1.23 ps, TT +130.4 ps, FF +195.2 ps
      - top sign-off
    * - hold slack, ``func``
-     - SS +14.0 ps, TT +17.7 ps, FF +5.73 ps
+     - SS +13.9 ps, TT +17.7 ps, FF +6.39 ps
      - top sign-off
    * - setup slack, ``shift``
      - SS +406.3 ps
@@ -385,8 +386,8 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - +25.9 ps at SS, +6.8 ps at FF
      - tile sign-off
    * - flat timing, top with tiles
-     - SS setup -9.03 ps at 30 ``nret0_data`` ends (missed), hold +18.97 ps; FF setup +186.47 ps, hold +6.46 ps
-     - ``make flat-timing-ss``, ``flat-timing-ff``, release build
+     - SS setup +3.56 ps, hold +16.30 ps; FF setup +191.51 ps, hold +6.43 ps
+     - ``make flat-timing-ss``, ``flat-timing-ff``, release run
 
 The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
 through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
@@ -395,29 +396,9 @@ not pass through an SRAM.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels are SIGNOFF PASS under ``--release``. One own check missed on the release
-build, and one figure leaves little margin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 12 18
-
-   * - item
-     - figure
-     - limit
-     - run
-   * - flat timing at SS, top with tiles (missed)
-     - setup -9.03 ps at 30 ``nret0_data`` ends into the first skid buffer, where the top alone passes; +3.56 ps
-       with commit ``d9c9b79``, which is not released
-     - 0
-     - ``make flat-timing-ss``, release build
-   * - setup at SS, top (passes)
-     - +0.14 ps at an ``nret0_data`` end into the first skid buffer (+1.23 ps with commit ``d9c9b79``)
-     - 0
-     - top sign-off
-
-Time your paths into the node return ports with the block's Liberty view, which gives the top's own figures: flat
-timing counts port budgets from a tile flop, which the tiles' clock gates put later than the top's own reference.
+``signoff/pending`` is empty: both levels are SIGNOFF PASS under ``--release`` and every own check passes. The
+top's setup at SS has little margin: +1.23 ps at an ``nret0_data`` input end into the first skid buffer (top
+sign-off), so time your paths into the node return ports with the block's Liberty view.
 
 The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
 limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What

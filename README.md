@@ -13,26 +13,21 @@ The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floor
 `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and tile of the same build
 (`scripts/layout_picture.tcl`).
 
-**Status: release 1.1 is signed off at both levels, with one own check missed on its build.** Release 1.1 is commit
-`10760bb`. Its build is that of commit `d5744c3`, made by `make signoff THREADS=8` in a new clone of main with an
-empty build folder beside the locked limits; the commits after it renew the record and change no build input
-(`runs/19_release_1_1.rst` gives every step). On that build:
+**Status: release 1.1 is signed off at both levels, and every own check passes.** Release 1.1 is commit `9de1eef`.
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` ran at that commit in a new clone of main with an empty build
+folder beside the locked limits, and took 2 h 31 min (`runs/20_release_1_1_all_checks.rst` gives every step):
 
 - `rtu_tile`: SIGNOFF PASS under `--release`, 28 checks passed, power 9.74 mW against the goal of 10.5
-  (`runs/excerpts/rtu_tile_whole_1_1.txt`).
-- `rtu`: SIGNOFF PASS under `--release`, 30 checks passed, power 187.80 mW against the goal of 231, in 2 h 13 min
-  (`runs/excerpts/rtu_whole_1_1.txt`).
-- The own checks: 13 passed and 1 failed. Flat timing at SS misses setup by 9.03 ps at 30 input ends of the first
-  node return port, which pass at the top alone (+0.14 ps). Commit `d9c9b79`, after the release, trims the tiles'
-  clock with a larger cell in the routed ECO, and on a copy of the release build flat timing then passes at SS
-  (+3.56 ps) and FF and the top's sign-off slack passes at +1.23 ps SS and +6.39 ps FF. No whole sign-off run has
-  been made of a build with it, so the release does not carry it.
-- The landed head builds with that fix. CI, run by hand on commit `d9c9b79` from a clean clone, passed 52 of 52
-  checks, flat timing at SS and FF among them.
+  (`runs/excerpts/rtu_tile_whole_run20.txt`).
+- `rtu`: SIGNOFF PASS under `--release`, 30 checks passed, power 187.91 mW against the goal of 231
+  (`runs/excerpts/rtu_whole_run20.txt`).
+- The own checks: 14 passed, 0 failed, flat timing at SS and FF among them (`runs/excerpts/make_signoff_run20.txt`).
 
-The record could not be renewed in the release run itself (`--record` is refused beside `--release`), so it was
-renewed on the same build in runs of their own, and the two sign-off runs under `--release` were then made by hand
-with the command lines of `make signoff`.
+The levels were built at commit `8f41634` in the same clone, and the record was renewed on that build in runs of
+their own (`--record` is refused beside `--release`). Commit `9de1eef` holds the renewed record and changes no build
+input, so `make signoff` found the build up to date. A first build of release 1.1, commit `10760bb`
+(`runs/19_release_1_1.rst`), signed off at both levels but missed flat timing at SS by 9.03 ps; release 1.1 now
+carries the fix, a larger clock cell in front of each tile in the top's routed ECO.
 
 Power at TT, with sign-off's activity (the top's workload run, `test=workload`, and the tile bench's first run,
 `test=vectors`, for the tile). The units are the first level of the hierarchy; cells that synthesis or layout made
@@ -44,10 +39,10 @@ without a hierarchical name count as the level's own.
 | tile: slab tester (`tester`) | 4.10 | 3.20 |
 | tile: input registers, logic and clock tree without a unit | 6.29 | 5.26 |
 | tile: node buffer, scheduler, hit keeper, ray file | 1.32 | 1.28 |
-| `rtu` with tiles and SRAMs | 257.09 | 187.80 |
+| `rtu` with tiles and SRAMs | 257.09 | 187.91 |
 | top: 12 tiles | 140.50 | 116.84 |
 | top: east strip (`u_east_strip`: stack controllers, SRAMs with their 24 mW allowance, queues) | 71.95 | 39.19 |
-| top: repeaters, clock tree and logic without a unit | 35.89 | 25.53 |
+| top: repeaters, clock tree and logic without a unit | 35.89 | 25.64 |
 | top: west strip (`u_west_strip`) | 8.40 | 5.89 |
 | top: core control and ring | 0.36 | 0.36 |
 
@@ -59,7 +54,7 @@ registers, which had followed the first return port's data down their buses on e
 clock, which the SRAM's view charges on every edge whatever its enable. The SRAMs' own power fell from 37.2 to
 4.5 mW, the row buses' repeaters from 18.6 to 11.0 mW, and the tile's flops' clock pins from 4.65 to 3.32 mW.
 Function, latency, throughput and fairness are unchanged. The flow gives each gated SRAM back to its gate after the
-tree, and its routed ECO now splits a long net that sizing cannot bring under the slew limit. The top's stream now
+tree, and its routed ECO now splits a long net that sizing cannot bring under the slew limit and puts a larger clock cell in front of each tile, so that the tiles' gated flops, and flat timing's port reference with them, are not later than the top's own flops. The top's stream now
 holds each kit cell once (`make gds-cells`).
 
 **Release 1.0** is commit `ba166c6`, signed off at both levels (`runs/16_release_1_0_signed_off.rst`). To build it,
@@ -81,15 +76,15 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Every figure comes from the release build of commit `d5744c3` and its sign-off runs (`runs/19_release_1_1.rst`)
-unless the row says otherwise. Timing is at SS with 5% OCV derates and the specification's uncertainty.
+Every figure comes from the release run of commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`) unless the row
+says otherwise. Timing is at SS with 5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Power at TT | tile <= 10.5 mW, block <= 231 mW (goals of release 1.1) | tile 9.74 mW (1.0: 11.71); block 187.80 mW with tiles and SRAMs (1.0: 257.09; SRAMs an estimate) | whole sign-off runs, power check |
-| Power at SS and FF | reported | tile 8.01 and 12.59 mW; block 162.39 and 233.82 mW (estimates) | `make power-breakdown`, same activity |
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +25.85 ps; top +0.14 ps (TT +130.5, FF +194.1) | whole sign-off runs |
-| Hold | >= 0 at SS and FF | tile +25.04 ps SS, +6.77 ps FF; top +14.0 ps SS, +5.73 ps FF (an `nret0_data` end), +17.7 ps TT | whole sign-off runs |
+| Power at TT | tile <= 10.5 mW, block <= 231 mW (goals of release 1.1) | tile 9.74 mW (1.0: 11.71); block 187.91 mW with tiles and SRAMs (1.0: 257.09; SRAMs an estimate) | whole sign-off runs, power check |
+| Power at SS and FF | reported | tile 8.01 and 12.59 mW; block 162.49 and 233.97 mW (estimates) | `make power-breakdown`, same activity |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +25.85 ps; top +1.23 ps (TT +130.4, FF +195.2) | whole sign-off runs |
+| Hold | >= 0 at SS and FF | tile +25.04 ps SS, +6.77 ps FF; top +13.9 ps SS, +6.39 ps FF (an `nret0_data` end), +17.7 ps TT | whole sign-off runs |
 | Sustained workload | >= 1.6 node visits a cycle | 1.692 at 12 tiles; 1.634 at 11 tiles (target 1.6 there too) | sign-off bench `test=workload`; `tb/run.sh rtu_tiles11_tb` (run 18) |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`, `both_ports_stall`); the arbiter's assertion holds in every RTL run | `make fairness-check` |
@@ -98,13 +93,13 @@ unless the row says otherwise. Timing is at SS with 5% OCV derates and the speci
 | Tile utilization | 68% routed | 68.6% | `make routed-check` |
 | Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make routed-check` |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
-| Flop skew, top and tiles | <= 120 ps | 83.0 ps late and 65.6 ps early at SS, 51.7 and 39.4 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff` |
-| Flat timing, top with tiles | setup and hold >= 0 | **missed**: SS setup -9.03 ps at 30 input ends (TNS -118.41 ps), hold +18.97 ps; FF setup +186.47 ps, hold +6.46 ps. With commit `d9c9b79` (not released): SS +3.56 and +16.30 ps, FF hold +6.43 ps | `make flat-timing-ss`, `flat-timing-ff` |
+| Flop skew, top and tiles | <= 120 ps | 82.6 ps late and 63.2 ps early at SS, 49.1 and 39.0 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff` |
+| Flat timing, top with tiles | setup and hold >= 0 | SS setup +3.56 ps, hold +16.30 ps; FF setup +191.51 ps, hold +6.43 ps (first 1.1 build `10760bb`: SS setup -9.03 ps) | `make flat-timing-ss`, `flat-timing-ff` |
 | View check | each view within 5 ps of its layout | tile within 3.05 ps, top within 3.11 ps of 2,706 and 7,648 arcs at each corner; both LEFs equal to their DEFs | `make view-check` |
 | Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top` |
 | Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top` |
 | Final netlist equivalence | equal to the RTL | tile and top proved (42,755 and 93,712 points) | `make equiv-final-tile`, `equiv-final-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.22% (1.56 mV); top 0.93% VDD (6.5 mV), 0.99% VSS (6.9 mV), with each tile's 9.74 mW | whole sign-off runs |
+| Static IR drop | 1% tile, 2% top | tile 0.22% (1.56 mV); top 0.93% VDD (6.49 mV), 0.99% VSS (6.91 mV), with each tile's 9.74 mW | whole sign-off runs |
 | Clock slew | <= 60 ps at TT | tile 31.6 ps, top 33.6 ps | whole sign-off runs, clocks check |
 | Port register skew | <= 45.5 ps from the mean at SS | tile 12.4 ps, top 34.3 ps | whole sign-off runs, clocks check |
 | Each kit cell once in the stream | no cell or shape twice | tile 238 cells, top 309 cells | `make gds-cells` |
@@ -125,11 +120,14 @@ Closed:
   release 1.0 on, pass with the fairness assertion on, at 11, 12 and 14 tiles. The survivors of the mutant runs and
   why they survive are listed in `tb/README.rst`, with an equivalence proof for the top's mutant 107 of release 1.0
   (`runs/11_mutant_107_proof.rst`).
-- The power goals of release 1.1: tile 9.74 mW against 10.5, block 187.80 mW against 231, both in the sign-off
+- The power goals of release 1.1: tile 9.74 mW against 10.5, block 187.91 mW against 231, both in the sign-off
   runs of the release, found by an own power breakdown (`make power-breakdown`) and recovered by clock gating
   (`runs/17_power_breakdown_1_0.rst`, `runs/18_power_recovery.rst`). The power at SS and FF is measured.
-- Sign-off of release 1.1 under `--release`: SIGNOFF PASS at the tile (28 checks) and the top (30 checks).
-- The top's hold at FF has room: +5.73 ps against +0.87 ps at release 1.0.
+- Sign-off of release 1.1 under `--release`: SIGNOFF PASS at the tile (28 checks) and the top (30 checks), and all
+  14 own checks passing, in one run of `make signoff` (`runs/20_release_1_1_all_checks.rst`).
+- Flat timing of the top with its tiles at SS and FF (+3.56 ps setup at SS), which the first 1.1 build missed by
+  9.03 ps.
+- The top's hold at FF has room: +6.39 ps against +0.87 ps at release 1.0.
 - The top's stream holds each kit cell once, and the own check `make gds-cells` fails on the 1.0 stream, which held
   220 kit cells' shapes twice.
 - The fairness bound: the sign-off limits carry no goal on it, since it is counted inside the arbiter; the
@@ -141,13 +139,7 @@ Closed:
 
 Open:
 
-- A release with commit `d9c9b79` needs whole sign-off runs of a new build.
-- Flat timing at SS on the release build: setup -9.03 ps at 30 `nret0_data` ends. The tiles' clock gates moved the
-  tiles' flops, and flat timing's port reference with them, later than the top's own flops. Commit `d9c9b79` takes
-  a larger tile clock cell in the routed ECO and passes flat timing and the top's sign-off slack on a copy of the
-  release build; a release with it needs the whole sign-off runs again.
-- The top's setup margin is thin: +0.14 ps at SS at an input end into the first skid buffer (+1.23 ps with
-  commit `d9c9b79`).
+- The top's setup margin is thin: +1.23 ps at SS at an `nret0_data` input end into the first skid buffer.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
   `tb/README.rst`; the benches cannot get new runs.
 - The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12

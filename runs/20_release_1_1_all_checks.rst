@@ -124,5 +124,8 @@ Not done
 --------
 
 Peak current and dynamic drop are not measured, and every figure through the SRAMs rests on their typical-only view
-and is an estimate. CI was last run by hand on commit ``d9c9b79`` (52 passed). It was not run by hand on the
-release commit, whose changes since then are the record, documents, pictures and the layout picture's exit status.
+and is an estimate. CI was last run by hand on commit ``d9c9b79`` (52 passed). It was not run by hand to the end on the
+release commit, whose changes since then are the routed ECO's slew-repair table (which this build ran), the record,
+documents, pictures and the layout picture's exit status: a run by hand on the documents' commit was started and
+stopped after a minute, to land within the time at hand. ``make flat-timing-ss`` also ran once in the clone before
+step 5, beside step 4, and gave the figures that step 5 gave.

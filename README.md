@@ -54,8 +54,9 @@ registers, which had followed the first return port's data down their buses on e
 clock, which the SRAM's view charges on every edge whatever its enable. The SRAMs' own power fell from 37.2 to
 4.5 mW, the row buses' repeaters from 18.6 to 11.0 mW, and the tile's flops' clock pins from 4.65 to 3.32 mW.
 Function, latency, throughput and fairness are unchanged. The flow gives each gated SRAM back to its gate after the
-tree, and its routed ECO now splits a long net that sizing cannot bring under the slew limit and puts a larger clock cell in front of each tile, so that the tiles' gated flops, and flat timing's port reference with them, are not later than the top's own flops. The top's stream now
-holds each kit cell once (`make gds-cells`).
+tree, and its routed ECO now splits a long net that sizing cannot bring under the slew limit and puts a larger
+clock cell in front of each tile, so that the tiles' gated flops, and flat timing's port reference with them, are not
+later than the top's own flops. The top's stream now holds each kit cell once (`make gds-cells`).
 
 **Release 1.0** is commit `ba166c6`, signed off at both levels (`runs/16_release_1_0_signed_off.rst`). To build it,
 clone this repository, check out `ba166c6`, link `build` to an empty folder and run `make signoff THREADS=8`. Its

@@ -274,6 +274,19 @@ Ordering and conflicts
    * - ring reset against a configuration transfer in flight
      - the ring side drops its request. The core captures only on a rising synchronized request, so it either keeps
        the old shadow or captures the complete new one.
+   * - ``EAST_STALLS`` count against a core reset
+     - the core's count is zero from the second edge of the reset on and counts again from the first stall after
+       release. Until the first status transfer after the reset, which the core starts 64 ``clk`` cycles after
+       release, a read returns a count that the core sampled before the reset: the ring's last copy, or the word of
+       a transfer that was in flight when the reset came, which the ring can still take up to three ``ring_clk``
+       cycles later. A read in the first cycle after the reset ends therefore returns one of those two. Every later
+       transfer carries the new count.
+   * - ``EAST_STALLS`` count against a ring reset
+     - the ring's copy is zero while the ring reset is asserted and after it, and the core's count goes on. The
+       ring takes the core's next status word no earlier than the third ``ring_clk`` edge after release, through
+       its two-flop synchronizer, so a read whose command byte arrives at one of the first two edges after release
+       returns 0.
+       A read a few frames later returns the core's count again, lagging it as any read does.
 
 Resets
 ------
@@ -329,8 +342,8 @@ byte 5. The frame is forwarded whether or not it was for this engine.
    * - 0
      - ``ID``
      - read
-     - ``0x52540001``
-     - engine identifier
+     - ``0x52540002``
+     - engine identifier. The low byte is the functional revision: 1 in releases 1.0 and 1.1, 2 from release 1.2 on
    * - 1
      - ``ROOT``
      - read/write
@@ -361,9 +374,32 @@ byte 5. The frame is forwarded whether or not it was for this engine.
      - read
      - 0
      - completions with the overflow flag, wrapping
+   * - 7
+     - ``EAST_STALLS``
+     - read
+     - 0
+     - ``clk`` cycles in which at least one east port (``leaf0``, ``leaf1``, ``done``) holds its valid high while its
+       ready is low, wrapping. Release 1.2 on
+   * - 8 to 127
+     - none
+     - read
+     - 0
+     - read as zero, writes are ignored
 
 The counters count in the core and reach the ring registers through the status crossing, so a read may lag the core
-by a few ``ring_clk`` cycles. A core reset clears them.
+by a few ``ring_clk`` cycles. A core reset clears them. A ring reset clears the ring's copies, and the next status
+transfer brings the core's counts back.
+
+``EAST_STALLS`` counts a cycle once however many east ports stall in it. The stall is taken at each ``clk`` edge from
+the valid output and the ready input of the same edge, so it counts exactly the cycles in which a transfer was offered
+and refused. Cycles up to and including the edge at which the core reset is released are not counted, since every
+valid output is low from the second edge of the reset on. Two registers carry the flag from the east edge to the
+count, so a stall reaches the count two cycles after its edge.
+
+The core samples its counters into the status word every time the previous status handshake has closed, which takes
+about seven ``ring_clk`` cycles, and the ring copies the word in every cycle of its synchronized request. A read
+returns the copy that the ring holds when the command byte arrives. Software can tell the revision from ``ID``: a part
+of release 1.1 or earlier reads ``0x52540001`` there and zero at index 7.
 
 Tile ports
 ----------

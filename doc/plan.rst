@@ -247,6 +247,100 @@ because the SRAM's view charges its clock energy on every edge whatever the enab
 register tree and the gate alone drives the SRAM's clock pin. With the clock stopped the read data holds, and it is
 read only in the cycle after a read.
 
+Release 1.2: east-stall count
+-----------------------------
+
+Release 1.2 changes the top's function by an ECO on the routed database of release 1.1, whose RTL, constraints and
+layout scripts stay as they are. The tile does not change. ``ID`` reads ``0x52540002``, whose low byte is the
+functional revision, and the ring register ``EAST_STALLS`` (index 7) counts the ``clk`` cycles in which an east port
+offers a transfer that its ready refuses (:doc:`interface`). The RTL change is ``eco/rtl.patch``, which the build
+applies to a copy of ``rtl/``.
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock and gate
+     - place
+     - scan chain
+   * - ``u_east_strip.stat_east_stall``
+     - 1
+     - ``clk``, from the leaf net of the nearest base flop, reset by the registered core reset
+     - east strip, beside the output registers of ``leaf0``, ``leaf1`` and ``done``
+     - chain 48
+   * - ``u_core_ctrl.east_stall_q``
+     - 1
+     - ``clk``, from the leaf net of the nearest base flop, reset by the registered core reset
+     - core control, north strip
+     - chain 48, which holds core control
+   * - ``u_core_ctrl.east_stalls``
+     - 32
+     - ``clk`` through the gate ``u_east_stalls_gate``, enabled by the registered core reset or the registered flag
+     - core control, north strip
+     - chain 48
+   * - ``u_core_ctrl.status_east_stalls``
+     - 32
+     - ``clk`` through ``u_status_stalls_gate``, enabled when the status word is sampled
+     - core control, north strip
+     - chain 48
+   * - ``u_ring.east_stalls``
+     - 32
+     - ``ring_clk`` through ``u_ring.u_east_stalls_gate``, enabled by the ring reset or the synchronized status request
+     - ring, north strip
+     - chain 56, the ``ring_clk`` chain
+
+The flag is registered at the east edge because the ready inputs arrive 365 ps into the cycle, and it takes a whole
+cycle to cross the block to core control, as the completion and overflow events already do. The status crossing
+grows from 98 to 130 bits: the count travels as a word of its own, ``status_east_stalls``, sampled under the same
+condition as the status word and held until the handshake closes, so the ring takes it qualified by the same
+synchronized request, whose two-flop synchronizer the ring reset clears. The 909 ps bound on paths between the two
+clocks covers it unchanged. Three clock gates and 98 scan flops are new. The 66 new ``clk`` flops join chain 48,
+which already holds core control's flops, and the 32 ``ring_clk`` flops join chain 56, so that each chain takes an
+even number and keeps its end cell. Chain 48 grows from 2,537 to 2,603 flops and chain 56 from 224 to 256. Chains 49
+to 55 keep 2,354, 2,355, 2,538, 2,686, 2,685, 2,869 and 2,868, and chain 54 still sets the shift length.
+
+The cones that change are those of the new registers and the 32 bits of the ring's read word ``u_ring.frame_data``,
+whose multiplexer now has the new index and the new ``ID``. Every other register keeps its cone, since the
+status word keeps its 98 bits in place and the count has its own port.
+
+ECO flow
+~~~~~~~~
+
+The ECO is a stage of its own on release 1.1's final routed top, ``eco/function.tcl`` with its settings in
+``eco/settings.tcl``, written as a script that
+finds every object by query:
+
+1. The patched RTL is synthesized with the base's synthesis settings. Synthesis builds many unchanged cones with
+   other gates, so each register input, clock gate enable and output port is compared by its values in both
+   netlists under the same 32,768 random values of the ports and register outputs. An endpoint whose values differ,
+   or that the base lacks, is changed. The proof of the final netlist against the patched RTL then catches a
+   change that the patterns missed.
+2. The fill is taken out. The new netlist's gates of the changed cones are added under names that begin with
+   ``eco_``, and their leaves are joined to the base's nets of the same registers and ports (behind a port's input
+   buffer). The new flops become scan flops. Each changed register's input moves to its new cone, and the base
+   gates that then drive nothing are removed; the sweep starts from the unhooked inputs only, so no clock, scan or
+   other cell is touched. The removed gates are listed for the sign-off's frozen comparison.
+3. Each new cell is placed at the mean of the cells and pins it connects to and legalized while every other cell is
+   locked. A flop on a free clock takes the leaf net of the nearest base flop of its clock, and a clock gate the net
+   that clocks the nearest base clock gate, so that its flops sit as deep in the tree as the base's gated flops. The
+   ``ring_clk`` tree has no gate, so the ring's gate takes the nearest ring flop's leaf net.
+4. Each new flop is stitched in front of the element of its chain where it lengthens the chain's path least.
+5. The spare cells are placed, with their inputs tied, and legalized the same way.
+6. Timing and electrical repair work on estimated wires for the new cells' paths alone, with every base cell kept
+   as it is. Only the nets that changed are routed again, the fill is redrawn, and the stream is merged.
+
+Spare cells
+~~~~~~~~~~~
+
+For later metal-only changes the ECO places sets of spare cells where the top's control logic sits. Each set has two
+``INVx2``, one ``INVx4``, two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``AOI21x1``, two
+``SDFHx1`` scan flops and one ``TIELOx1``, which ties every spare input, scan inputs and clocks included. No output
+is loaded, and the spare flops are the only flops on no chain. Sets stand in the west strip every 120 um of height
+(five), at the fetch arbiter, in core control (two), in the ring, and in the east strip every 120 um (five), 14 in
+all, so that every point of each region lies within 100 um of a set by Manhattan distance, which is the length of
+the wire that a metal change would add. ``doc/integration.rst`` lists their places and area.
+
 Verification
 ------------
 

@@ -169,3 +169,86 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
      - low
      - none yet. A read may show a mixed snapshot once after a core reset, and the status registers are advisory.
      - open
+
+Release 1.2 review
+------------------
+
+The plan of the release 1.2 ECO (the east-stall count, :doc:`plan`) was reviewed before its RTL by a reviewer who had
+no part in it and got only the requirements, the changed specification and the plan. Each case was worked through
+and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Removing the gates that drive only changed registers removes the old read multiplexer of
+       ``u_ring.frame_data``, which the frozen comparison counts as removed start cells. A sweep that walked clock or
+       scan nets would also remove their buffers.
+     - high
+     - The sweep starts only from the unhooked register inputs and walks data nets. The removed gates are written to
+       ``eco_removed.txt`` and listed under the frozen table's exceptions with their reason.
+     - ECO sign-off, frozen check against release 1.1's routed top
+   * - E2
+     - A new cell starts at the origin, so the east flag would be legalized hundreds of micrometres from the ready
+       pins that it samples.
+     - medium
+     - A new register whose cone reads a port sits at the mean of its cone's ports and registers, any other at the
+       median of its module's flops, and gates at the mean of their neighbours, before legalizing.
+     - ECO stage log (each register's place and rule), ECO sign-off slack
+   * - E3
+     - The base is filled, so with every base cell locked no site is free for the new cells and spares.
+     - medium
+     - The fill is removed first and drawn again by the finishing stage.
+     - ECO stage (legal placement), frozen check
+   * - E4
+     - Repair after routing leaves its buffers unrouted, and repair may resize base cells.
+     - medium
+     - Repair runs on estimated wires before routing, with every base cell and untouched base net marked not to be
+       touched. Its cells are named as the ECO's own and routed with the changed nets.
+     - ECO stage route check (router DRC, unrouted nets), frozen check
+   * - E5
+     - An ungated new flop joined to the ``clk`` port sits at the root of the tree, a whole insertion delay ahead of
+       every other flop.
+     - medium
+     - Such a flop takes the leaf net of the nearest base flop of its clock, and a clock gate the net of the nearest
+       base clock gate.
+     - flat timing of the ECO top with its tiles at SS and FF (flop skew within 120 ps)
+   * - E6
+     - Three spare sets cannot bring the east strip within 100 um of a set: 125 um remains by Manhattan distance.
+     - medium
+     - Five sets in each of the west and east strips, 14 in all, at 120 um steps, with the distance stated as
+       Manhattan.
+     - spare cell list of the ECO stage against the stated distance
+   * - E7
+     - Plain spare flops would be flops outside full scan that a later metal change cannot stitch.
+     - medium
+     - The spare flops are ``SDFHx1`` scan flops with every input tied, the only flops on no chain.
+     - scan shift of the ECO top through every chain
+   * - E8
+     - A count gate enabled by the raw ``rst_n`` leaves the count at its old value plus one after a one-cycle reset.
+     - medium
+     - The gate's enable and the count's reset are the registered core reset.
+     - ``test=east_stalls_resets``
+   * - E9
+     - A core reset inside an open status handshake lets the ring take the word sampled before the reset after the
+       reset, so a read does not return the ring's last copy as stated.
+     - low
+     - The interface states that such a read returns a count sampled before the reset, either of the two.
+     - ``test=east_stalls_resets``
+   * - E10
+     - The ring-reset row needs the ring's status-request synchronizer to be cleared by the ring reset.
+     - low
+     - The plan states it. It is cleared, as in release 1.1.
+     - ``test=east_stalls_resets``
+   * - E11
+     - The chain of the east flag was not named, so the chain lengths had no target.
+     - low
+     - All 66 new ``clk`` flops join chain 48 and the 32 ``ring_clk`` flops chain 56, and every chain length is stated.
+     - scan shift of the ECO top through every chain
+

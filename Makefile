@@ -15,11 +15,22 @@ EARLY_STAGE ?= scan_stitch
 SIGNOFF := signoff
 
 # Levels
-# Each level goes by a short name in targets: tile is rtu_tile, top is rtu.
+# Each level goes by a short name in targets: tile is rtu_tile, top is rtu, and eco is the top of release 1.2, which
+# an ECO makes from release 1.1's routed top with the patched sources.
 DESIGN_tile := rtu_tile
 DESIGN_top := rtu
+DESIGN_eco := rtu
 RESETS_tile := rst_n
 RESETS_top := rst_n ring_rst_n
+RESETS_eco := $(RESETS_top)
+
+# Build folder and design file of each level
+LEVEL_DIR_tile := $(BUILD)
+LEVEL_DIR_top := $(BUILD)
+LEVEL_DIR_eco := $(BUILD)/eco
+DESIGN_FILE_tile := rtu_tile
+DESIGN_FILE_top := rtu
+DESIGN_FILE_eco := rtu_eco
 
 # Tile views for the top
 # The tile's finish stage writes its abstract and a timing view for each corner under these names.
@@ -31,22 +42,25 @@ TILE_VIEWS := $(TILE_LEF) $(TILE_LIBS)
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
     $(DESIGNS)/$(1).json $(2) 2>/dev/null)
 
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/abstract.tcl %.rst,$(shell find flow -type f 2>/dev/null | sort))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/abstract.tcl %.rst,\
+    $(shell find flow -type f 2>/dev/null | sort))
 # The finish stage also writes the block views, and merges the stream with its own script
 STAGE_INPUTS_finish := flow/abstract.tcl scripts/gds_merge.py
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # Content stamps
 # A stamp holds the sha256 of a step's inputs and settings and is rewritten only when they change, so that a step
-# reruns when content changes and never for a date alone.
+# reruns when content changes and never for a date alone. Each make writes its new stamp to a file of its own,
+# because CI's lanes can stamp the same step at the same time.
 define stamp
 	@mkdir -p $(@D)
 	@for input in $(1); do test -e $$input || { echo "$@: missing input $$input"; exit 1; }; done
-	@{ sha256sum $(1); printf '%s\n' "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	{ sha256sum $(1); printf '%s\n' "$(2)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth-tile synth-top tile top bench unit views view-check signoff ci help
+.PHONY: all synth-tile synth-top synth-eco tile top bench unit views view-check signoff ci help
 all: top
 
 help:
@@ -57,35 +71,70 @@ help:
 	@echo "make views                             hand-off views of both levels in build/views"
 	@echo "make view-check                        the views against the routed layouts"
 	@echo "make fairness-check                    the arbiter's worst grant wait in the stress runs (bound 48)"
+	@echo "make eco-src                           the sources with the ECO's patches in build/eco/src"
+	@echo "make synth-eco, bench-eco              synthesis and benches of the patched sources"
+	@echo "make eco-function, eco-finish          the ECO of release 1.1's top, and its finish stage"
+	@echo "make equiv-eco-synth, equiv-eco        the ECO's netlists against the patched RTL"
+	@echo "make base-check                        the rebuilt base against release 1.1's sums"
 	@echo "make signoff                           sign-off of record: build, sign off and own checks"
 	@echo "make ci                                all that CI runs"
 
+# Patched sources of the ECO
+# A copy of rtl/, tb/ and tests/ with the ECO's patches applied, rebuilt whole when a patch or a source changes. The
+# bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
+ECO_SOURCE_DIR := $(BUILD)/eco/src
+ECO_SOURCE := $(ECO_SOURCE_DIR)/inputs.sha256
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_SOURCE_FILES = $(shell find rtl tb tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+
+$(BUILD)/eco/src.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCE_FILES))
+
+$(ECO_SOURCE): $(BUILD)/eco/src.sha256
+	@rm -rf $(ECO_SOURCE_DIR)
+	@mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb tests $(ECO_SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO_SOURCE_DIR) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch \
+	        || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	cp $< $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SOURCE)
+
 # Synthesis
-# $(1) is the short name of the level, $(2) its top module.
+# $(1) is the short name of the level, $(2) its top module. The level's build folder, design file and the step that
+# must come first (SYNTH_AFTER) go by the short name.
 define synth_rules
-$(BUILD)/synth/$(2)/inputs.sha256: FORCE
-	$$(call stamp,$(DESIGNS)/$(2).json $$(call design_list,$(2),files) $$(filter-out %_flow.sdc,$$(CONSTRAINTS)) tools/synth.tcl tools/tools.mk \
+$(LEVEL_DIR_$(1))/synth/$(2)/inputs.sha256: $(SYNTH_AFTER_$(1)) FORCE
+	$$(call stamp,$(DESIGNS)/$(DESIGN_FILE_$(1)).json $$(call design_list,$(DESIGN_FILE_$(1)),files) $$(filter-out %_flow.sdc,$$(CONSTRAINTS)) tools/synth.tcl tools/tools.mk \
 	    $$(MACRO_LIBS_$(1)),$$(SLOW_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_LEAK_PRICE) $$(SYNTH_EFFORT))
 
-$(BUILD)/$(2)/synth.v: $(BUILD)/synth/$(2)/inputs.sha256
-	@test -n "$$(call design_list,$(2),files)" || { echo "$(DESIGNS)/$(2).json lists no files"; exit 1; }
-	@mkdir -p $(BUILD)/synth/$(2) $(BUILD)/$(2)
+$(LEVEL_DIR_$(1))/$(2)/synth.v: $(LEVEL_DIR_$(1))/synth/$(2)/inputs.sha256
+	@test -n "$$(call design_list,$(DESIGN_FILE_$(1)),files)" || { echo "$(DESIGNS)/$(DESIGN_FILE_$(1)).json lists no files"; exit 1; }
+	@mkdir -p $(LEVEL_DIR_$(1))/synth/$(2) $(LEVEL_DIR_$(1))/$(2)
 	@echo "synthesis of $(2)"
-	SYNTH_TOP=$(2) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/synth/$(2) SYNTH_SDC=constraints/$(2)_func.sdc \
-	    SYNTH_FILES="$$(call design_list,$(2),files)" SYNTH_INCLUDES="$$(call design_list,$(2),inc)" \
+	SYNTH_TOP=$(2) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(LEVEL_DIR_$(1))/synth/$(2) SYNTH_SDC=constraints/$(2)_func.sdc \
+	    SYNTH_FILES="$$(call design_list,$(DESIGN_FILE_$(1)),files)" SYNTH_INCLUDES="$$(call design_list,$(DESIGN_FILE_$(1)),inc)" \
 	    SYNTH_RESETS="$$(RESETS_$(1))" SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
-	    $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/synth/$(2)/synth.log
+	    $$(SYNTH_RUN) 2>&1 | tee $(LEVEL_DIR_$(1))/synth/$(2)/synth.log
 
-synth-$(1): $(BUILD)/$(2)/synth.v
+synth-$(1): $(LEVEL_DIR_$(1))/$(2)/synth.v
 endef
 
 BLACKBOXES_tile :=
 MACRO_LIBS_tile :=
 BLACKBOXES_top := rtu_tile
 MACRO_LIBS_top = $(SRAM_LIB) $(shell ls $(BUILD)/rtu_tile/rtu_tile_ss.lib 2>/dev/null)
+BLACKBOXES_eco := $(BLACKBOXES_top)
+MACRO_LIBS_eco = $(MACRO_LIBS_top)
+SYNTH_AFTER_eco = $(ECO_SOURCE)
 
 $(eval $(call synth_rules,tile,rtu_tile))
 $(eval $(call synth_rules,top,rtu))
+$(eval $(call synth_rules,eco,rtu))
 
 # Netlist figures
 # Count cells, flops and thresholds, and refuse an SLVT share over the limit or a barred cell.
@@ -105,11 +154,14 @@ define netlist_figures
 	        exit bad }' $(1)
 endef
 
-.PHONY: netlist-tile netlist-top
+.PHONY: netlist-tile netlist-top netlist-eco
 netlist-tile: $(BUILD)/rtu_tile/synth.v
 	$(call netlist_figures,$<,rtu_tile)
 
 netlist-top: $(BUILD)/rtu/synth.v
+	$(call netlist_figures,$<,rtu)
+
+netlist-eco: $(BUILD)/eco/rtu/synth.v
 	$(call netlist_figures,$<,rtu)
 
 # Equivalence of each netlist with the RTL
@@ -117,10 +169,10 @@ netlist-top: $(BUILD)/rtu/synth.v
 # final netlist's stitched chains drive scan_out, which the RTL ties low, so those ports leave both sides of its proof.
 define equiv_rule
 .PHONY: $(2)
-$(2): $(BUILD)/$(DESIGN_$(1))/$(3)
-	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$(BUILD)/$(DESIGN_$(1))/$(basename $(3)).v \
-	    EQUIV_STAGES=$(BUILD)/synth/$(DESIGN_$(1))/stages EQUIV_DIR=$(BUILD)/equiv/$(2) \
-	    EQUIV_FILES="$$(call design_list,$(DESIGN_$(1)),files)" \
+$(2): $(LEVEL_DIR_$(1))/$(DESIGN_$(1))/$(3)
+	EQUIV_TOP=$(DESIGN_$(1)) EQUIV_NETLIST=$(LEVEL_DIR_$(1))/$(DESIGN_$(1))/$(basename $(3)).v \
+	    EQUIV_STAGES=$(LEVEL_DIR_$(1))/synth/$(DESIGN_$(1))/stages EQUIV_DIR=$(BUILD)/equiv/$(2) \
+	    EQUIV_FILES="$$(call design_list,$(DESIGN_FILE_$(1)),files)" \
 	    EQUIV_LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" EQUIV_CLOCKS="$$(CLOCKS_$(1))" \
 	    EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_SCAN_OUTPUTS="$(4)" EQUIV_THREADS=$$(THREADS) $$(EQUIV_RUN)
 endef
@@ -129,9 +181,12 @@ $(eval $(call equiv_rule,tile,equiv-tile,synth.v,))
 $(eval $(call equiv_rule,top,equiv-top,synth.v,))
 $(eval $(call equiv_rule,tile,equiv-final-tile,finish.odb,scan_out))
 $(eval $(call equiv_rule,top,equiv-final-top,finish.odb,scan_out))
+$(eval $(call equiv_rule,eco,equiv-eco-synth,synth.v,))
+$(eval $(call equiv_rule,eco,equiv-eco,finish.odb,scan_out))
 
 CLOCKS_tile := clk
 CLOCKS_top := clk ring_clk
+CLOCKS_eco := $(CLOCKS_top)
 
 # Layout stages
 # Each stage restarts from the database of the stage before. $(1) is the short name, $(2) the design, $(3) the
@@ -176,6 +231,52 @@ $(TILE_VIEWS): $(BUILD)/rtu_tile/finish.odb
 
 tile: tile-finish
 top: top-finish
+
+# ECO of the top
+# The ECO stage changes release 1.1's routed top to the patched netlist, and the locked finish stage then runs on its
+# database. Both take the tile's views from beside their build folder, so the ECO's folder is given a link to the
+# tile's.
+ECO_DIR := $(BUILD)/eco/rtu
+ECO_SCRIPT := eco/function.tcl
+ECO_BASE_INPUTS := $(BUILD)/rtu/finish.odb $(BUILD)/rtu/synth.v $(BUILD)/rtu/scan_chains.json
+ECO_FLOW_INPUTS = $(ECO_SCRIPT) eco/settings.tcl $(wildcard scripts/eco_*.py) flow/common.tcl flow/settings/rtu.tcl \
+    $(CONSTRAINTS) tools/tools.mk
+
+$(BUILD)/eco/rtu_tile:
+	@mkdir -p $(@D)
+	ln -sfn ../rtu_tile $@
+
+$(BUILD)/rtu/scan_chains.json: $(BUILD)/rtu/finish.odb
+	@test -f $@ || { echo "the top's build wrote no $@"; exit 1; }
+
+$(ECO_DIR)/eco.sha256: $(ECO_BASE_INPUTS) $(ECO_DIR)/synth.v $(TILE_VIEWS) FORCE
+	$(call stamp,$(ECO_BASE_INPUTS) $(ECO_DIR)/synth.v $(ECO_FLOW_INPUTS) $(TILE_VIEWS),$(THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256 | $(BUILD)/eco/rtu_tile
+	@test -f $(ECO_SCRIPT) || { echo "$(ECO_SCRIPT) is missing"; exit 1; }
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "rtu: ECO of release 1.1"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) BASE_DB=$(BUILD)/rtu/finish.odb BASE_NETLIST=$(BUILD)/rtu/synth.v \
+	    BASE_CHAINS=$(BUILD)/rtu/scan_chains.json ECO_NETLIST=$(ECO_DIR)/synth.v \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rtu_flow.sdc \
+	    $(PNR) -log $(ECO_DIR)/logs/eco.log $(ECO_SCRIPT)
+	@test -f $@ || { echo "$(ECO_SCRIPT) wrote no $@"; exit 1; }
+	@test -f $(ECO_DIR)/scan_chains.json || { echo "$(ECO_SCRIPT) wrote no $(ECO_DIR)/scan_chains.json"; exit 1; }
+
+$(ECO_DIR)/finish.sha256: $(ECO_DIR)/eco.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(ECO_DIR)/eco.odb $(ECO_DIR)/scan_chains.json flow/finish.tcl $(STAGE_INPUTS_finish) $(FLOW_SHARED) \
+	    $(CONSTRAINTS) tools/tools.mk $(TILE_VIEWS),$(THREADS))
+
+$(ECO_DIR)/finish.odb: $(ECO_DIR)/finish.sha256 | $(BUILD)/eco/rtu_tile
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "rtu: finish of the ECO"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rtu_flow.sdc \
+	    $(PNR) -log $(ECO_DIR)/logs/finish.log flow/finish.tcl
+	@test -f $@ || { echo "flow/finish.tcl wrote no $@"; exit 1; }
+
+.PHONY: eco-function eco-finish
+eco-function: $(ECO_DIR)/eco.odb
+eco-finish: $(ECO_DIR)/finish.odb
 
 # Databases as DEF
 $(BUILD)/%.def: $(BUILD)/%.odb
@@ -247,6 +348,30 @@ gds-cells: $(BUILD)/rtu_tile/finish.odb $(BUILD)/rtu/finish.odb
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu/finish.gds
 
+# Own checks of the ECO's top
+# The same checks as on release 1.1's top, on the ECO's routed top beside the tile.
+ECO_NETLIST_SIMS := scan-shift-top-eco reset-known-top-eco
+.PHONY: $(ECO_NETLIST_SIMS) flat-timing-ss-eco flat-timing-ff-eco cell-mix-eco routed-check-eco gds-cells-eco
+$(ECO_NETLIST_SIMS): %-eco: | $(BUILD)/eco/rtu_tile
+	RTU_NETLIST_INPUTS=$(BUILD)/eco RTU_NETLIST_BUILD=$(NETLIST_BUILD)/eco bash tests/netlist/run.sh $*
+
+flat-timing-ss-eco flat-timing-ff-eco: flat-timing-%-eco: $(ECO_DIR)/finish.odb $(BUILD)/rtu_tile/finish.odb
+	CORNER=$* OUT=$(ECO_DIR)/reports LIBERTY="$(LIBS_$*) $(SRAM_LIB)" \
+	    TOP_NETLIST=$(ECO_DIR)/finish.v TILE_NETLIST=$(BUILD)/rtu_tile/finish.v \
+	    TOP_SPEF=$(ECO_DIR)/finish.spef TILE_SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    $(PNR) scripts/flat_timing.tcl
+
+cell-mix-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
+	python3 scripts/cell_mix.py --limit $(SLVT_SHARE_MAX) $(BUILD)/rtu_tile/finish.v $(ECO_DIR)/finish.v
+
+routed-check-eco: $(BUILD)/rtu_tile/finish.def $(ECO_DIR)/finish.def | $(BUILD)/eco/rtu_tile
+	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
+
+gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
+	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
+	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(ECO_DIR)/finish.gds
+
 # Fairness of the fetch arbiter
 # The specification bounds a pending slot's wait at 48 grant cycles. The wait is counted inside the arbiter, which
 # no port shows, so the sign-off limits carry no goal on it; this check runs tb/run.sh's probe build of the two
@@ -257,6 +382,12 @@ FAIRNESS_MAX ?= 48
 fairness-check:
 	RTU_BENCH_THREADS=$(THREADS) python3 scripts/fairness_check.py --max $(FAIRNESS_MAX) --build $(BUILD)/fairness \
 	    --log $(BUILD)/fairness/run.log
+
+# Run the patched benches from inside their copy, so that tb/run.sh takes the patched RTL.
+.PHONY: fairness-check-eco
+fairness-check-eco: $(ECO_SOURCE)
+	RTU_BENCH_THREADS=$(THREADS) python3 scripts/fairness_check.py --max $(FAIRNESS_MAX) --root $(ECO_SOURCE_DIR) \
+	    --build $(BUILD)/eco/fairness --log $(BUILD)/eco/fairness/run.log
 
 # Power breakdown
 # A level's power by unit and class from its sign-off folder, with the activity of sign-off's power check, into
@@ -279,12 +410,15 @@ floorplan-picture: $(BUILD)/rtu/finish.def $(TILE_LEF)
 	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(FLOORPLAN_PICTURE)
 
 # Configuration, lock, design and bench
-.PHONY: validate-tile validate-top function-tile function-top
+.PHONY: validate-tile validate-top validate-eco function-tile function-top function-eco
 validate-tile:
 	$(SIGNOFF) validate signoff/rtu_tile.toml
 
 validate-top:
 	$(SIGNOFF) validate signoff/rtu.toml
+
+validate-eco:
+	$(SIGNOFF) validate signoff/rtu_eco.toml
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -294,75 +428,122 @@ function-tile:
 function-top:
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/rtu.function
 
+function-eco: $(ECO_SOURCE)
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/rtu_eco.function
+
 # Hand-off views
 # Each level's views come from its final routed database: the stream, netlists and parasitics of the finish stage,
 # an abstract and a timing view for each corner, each corner in a session of its own, the constraints of each mode
 # and the scan chains. $(1) is the short name, $(2) the design and $(3) what views.py needs besides. The tile's
 # abstract and timing views must be those that the top was built with.
 VIEWS := $(BUILD)/views
+VIEWS_tile := $(VIEWS)
+VIEWS_top := $(VIEWS)
+VIEWS_eco := $(BUILD)/eco/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/abstract.tcl flow/common.tcl scripts/views.tcl scripts/views.py
 
 define view_rules
-$(VIEWS)/$(2)/MANIFEST: $(BUILD)/$(2)/finish.odb $(BUILD)/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl
-	@rm -rf $(VIEWS)/$(2)
-	@mkdir -p $(VIEWS)/$(2)/logs
+$(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl
+	@rm -rf $(VIEWS_$(1))/$(2)
+	@mkdir -p $(VIEWS_$(1))/$(2)/logs
 	$(foreach corner,$(VIEW_CORNERS),@echo "$(2): abstract and timing view at $(corner)"
-	@DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=constraints/$(2)_flow.sdc \
-	    ABSTRACT_SOURCE=finish ABSTRACT_CORNER=$(corner) ABSTRACT_DIR=$(VIEWS)/$(2) \
-	    $$(PNR) -log $(VIEWS)/$(2)/logs/abstract_$(corner).log flow/abstract.tcl > /dev/null \
-	    || { tail -n 20 $(VIEWS)/$(2)/logs/abstract_$(corner).log; exit 1; }
+	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=constraints/$(2)_flow.sdc \
+	    ABSTRACT_SOURCE=finish ABSTRACT_CORNER=$(corner) ABSTRACT_DIR=$(VIEWS_$(1))/$(2) \
+	    $$(PNR) -log $(VIEWS_$(1))/$(2)/logs/abstract_$(corner).log flow/abstract.tcl > /dev/null \
+	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/abstract_$(corner).log; exit 1; }
 	)
 	$(foreach mode,$(VIEW_MODES),@echo "$(2): $(mode) constraints"
-	@DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) OUT=$(VIEWS)/$(2)/$(2)_$(mode).sdc \
-	    $$(PNR) -log $(VIEWS)/$(2)/logs/constraints_$(mode).log scripts/views.tcl > /dev/null \
-	    || { tail -n 20 $(VIEWS)/$(2)/logs/constraints_$(mode).log; exit 1; }
+	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) OUT=$(VIEWS_$(1))/$(2)/$(2)_$(mode).sdc \
+	    $$(PNR) -log $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log scripts/views.tcl > /dev/null \
+	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log; exit 1; }
 	)
-	python3 scripts/views.py --design $(2) --build $(BUILD)/$(2) --out $(VIEWS)/$(2) \
+	python3 scripts/views.py --design $(2) --build $(LEVEL_DIR_$(1))/$(2) --out $(VIEWS_$(1))/$(2) \
 	    --rules $$(PLATFORM_DIR)/rcx_patterns.rules $(3)
 
 .PHONY: views-$(1)
-views-$(1): $(VIEWS)/$(2)/MANIFEST
+views-$(1): $(VIEWS_$(1))/$(2)/MANIFEST
 endef
 
 $(eval $(call view_rules,tile,rtu_tile,--read-by-parent $(BUILD)/rtu_tile))
 $(eval $(call view_rules,top,rtu,--block rtu_tile=$(BUILD)/rtu_tile --empty fakeram_256x64))
+$(eval $(call view_rules,eco,rtu,--block rtu_tile=$(BUILD)/rtu_tile --empty fakeram_256x64))
 
 views: views-tile views-top
 
 # View check
 # Each level's timing views against its routed netlist and parasitics at the same corner, and its abstract
-# against its DEF.
+# against its DEF. $(1) is the target, $(2) the levels' short names and $(3) the output folder.
+define view_check_rule
+.PHONY: $(1)
+$(1): $(foreach level,$(2),$(VIEWS_$(level))/$(DESIGN_$(level))/MANIFEST $(LEVEL_DIR_$(level))/$(DESIGN_$(level))/finish.def)
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@status=0; \
+	for level in $(foreach level,$(2),$(DESIGN_$(level)):$(LEVEL_DIR_$(level)):$(VIEWS_$(level))); do \
+	    IFS=: read -r design folder views <<< "$$$$level"; \
+	    for corner in $(VIEW_CORNERS); do \
+	        echo "view_check: timing $$$$design at $$$$corner on the routed netlist"; \
+	        DESIGN=$$$$design BUILD_DIR=$$$$folder/$$$$design PLATFORM_DIR=$$(PLATFORM_DIR) CORNER=$$$$corner \
+	            OUT=$(3)/$$$${design}_$$$$corner.tsv $$(PNR) -log $(3)/$$$${design}_$$$$corner.log \
+	            scripts/view_check.tcl > /dev/null || { tail -n 10 $(3)/$$$${design}_$$$$corner.log; status=1; }; \
+	    done; \
+	    python3 scripts/view_check.py --design $$$$design --views $$$$views/$$$$design --timing $(3) \
+	        --def $$$$folder/$$$$design/finish.def | tee $(3)/$$$$design.rpt || status=1; \
+	done; \
+	exit $$$$status
+endef
+
 VIEW_CHECK := $(BUILD)/view_check
 
-view-check: $(VIEWS)/rtu_tile/MANIFEST $(VIEWS)/rtu/MANIFEST $(BUILD)/rtu_tile/finish.def $(BUILD)/rtu/finish.def
-	@rm -rf $(VIEW_CHECK)
-	@mkdir -p $(VIEW_CHECK)
-	@status=0; \
-	for design in rtu_tile rtu; do \
-	    for corner in $(VIEW_CORNERS); do \
-	        echo "view_check: timing $$design at $$corner on the routed netlist"; \
-	        DESIGN=$$design BUILD_DIR=$(BUILD)/$$design PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
-	            OUT=$(VIEW_CHECK)/$${design}_$$corner.tsv $(PNR) -log $(VIEW_CHECK)/$${design}_$$corner.log \
-	            scripts/view_check.tcl > /dev/null || { tail -n 10 $(VIEW_CHECK)/$${design}_$$corner.log; status=1; }; \
-	    done; \
-	    python3 scripts/view_check.py --design $$design --views $(VIEWS)/$$design --timing $(VIEW_CHECK) \
-	        --def $(BUILD)/$$design/finish.def | tee $(VIEW_CHECK)/$$design.rpt || status=1; \
+$(eval $(call view_check_rule,view-check,tile top,$(VIEW_CHECK)))
+$(eval $(call view_check_rule,view-check-eco,tile eco,$(BUILD)/eco/view_check))
+
+$(VIEWS_eco)/rtu/MANIFEST: | $(BUILD)/eco/rtu_tile
+
+# Release 1.1's build
+# The rebuilt base must equal the release's files, whose sums eco/base_1_1.sha256 lists as sha256sum prints them
+# from the project's root. A file that is missing, unlisted or different fails the check.
+BASE_SUMS := eco/base_1_1.sha256
+BASE_FILES := rtu_tile/synth.v rtu_tile/finish.v rtu_tile/finish.def rtu/synth.v rtu/finish.v rtu/finish.def
+
+.PHONY: base-check
+base-check:
+	@test -f $(BASE_SUMS) || { echo "base-check: $(BASE_SUMS) is missing"; exit 1; }
+	@failed=0; \
+	for file in $(BASE_FILES); do \
+	    expected=$$(awk -v path=build/$$file '{ sub(/^\*/, "", $$2) } $$2 == path { print $$1 }' $(BASE_SUMS)); \
+	    if [ -z "$$expected" ]; then \
+	        echo "FAIL build/$$file: not listed in $(BASE_SUMS)"; failed=$$((failed + 1)); \
+	    elif [ ! -f $(BUILD)/$$file ]; then \
+	        echo "FAIL build/$$file: missing"; failed=$$((failed + 1)); \
+	    elif [ "$$(sha256sum < $(BUILD)/$$file | cut -d ' ' -f 1)" != "$$expected" ]; then \
+	        echo "FAIL build/$$file: differs from release 1.1"; failed=$$((failed + 1)); \
+	    else \
+	        echo "PASS build/$$file"; \
+	    fi; \
 	done; \
-	exit $$status
+	echo "base-check: $$(( $(words $(BASE_FILES)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Whole sign-off
-# The sign-off of record. Both levels are built to GDS, the sign-off command runs whole on each (the tile first,
-# since the top's levels check reads the tile's run), and then the own checks. Each part runs even if another has
-# failed, unless it needs a build that failed; the target fails if any part fails, and a level passes only on
-# SIGNOFF PASS. SIGNOFF_ARGS goes to both runs of the command (SIGNOFF_ARGS=--release).
+# The sign-off of record of release 1.2. Release 1.1's tile and top are built to GDS and the ECO is applied to the
+# top, the sign-off command runs whole on each configuration of SIGNOFF_CONFIGS (the tile first, since the top's
+# levels check reads the tile's run), and then the own checks. Each part runs even if another has failed, unless it
+# needs a build that failed; the target fails if any part fails, and a configuration passes only on SIGNOFF PASS.
+# SIGNOFF_ARGS goes to every run of the command (SIGNOFF_ARGS=--release). Release 1.1's top is built but not signed
+# off again; SIGNOFF_CONFIGS="rtu_tile rtu rtu_eco" puts its run back.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-OWN_CHECKS := flat-timing-ss:build-top flat-timing-ff:build-top cell-mix:build-top routed-check:build-top \
-    scan-shift-tile:build-tile scan-shift-top:build-top reset-known-tile:build-tile reset-known-top:build-top \
-    equiv-final-tile:build-tile equiv-final-top:build-top views:build-top view-check:views fairness-check: \
-    gds-cells:build-top
+SIGNOFF_CONFIGS ?= rtu_tile rtu_eco
+SIGNOFF_BUILD_rtu_tile := build-tile
+SIGNOFF_BUILD_rtu := build-top
+SIGNOFF_BUILD_rtu_eco := build-eco
+OWN_CHECKS := base-check:build-top flat-timing-ss-eco:build-eco flat-timing-ff-eco:build-eco cell-mix-eco:build-eco \
+    routed-check-eco:build-eco scan-shift-tile:build-tile scan-shift-top-eco:build-eco reset-known-tile:build-tile \
+    reset-known-top-eco:build-eco equiv-final-tile:build-tile equiv-eco-synth:build-eco equiv-eco:build-eco \
+    views-tile:build-tile views-eco:build-eco view-check-eco:views-eco fairness-check-eco: gds-cells-eco:build-eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -387,8 +568,8 @@ signoff:
 	}; \
 	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def; \
 	part build-top build-tile $(MAKE) --no-print-directory $(BUILD)/rtu/finish.def; \
-	part signoff-rtu_tile build-tile sign_off rtu_tile; \
-	part signoff-rtu build-top sign_off rtu; \
+	part build-eco build-top $(MAKE) --no-print-directory $(ECO_DIR)/finish.def; \
+	$(foreach config,$(SIGNOFF_CONFIGS),part signoff-$(config) $(SIGNOFF_BUILD_$(config)) sign_off $(config); )\
 	passed=0; failed=0; missed=""; \
 	for entry in $(OWN_CHECKS); do \
 	    check=$${entry%%:*}; \
@@ -397,14 +578,14 @@ signoff:
 	    else passed=$$((passed + 1)); fi; \
 	done; \
 	{ \
-	    for design in rtu_tile rtu; do \
-	        if [ -f $(SIGNOFF_LOGS)/signoff-$$design.log ]; then \
-	            tail -n 1 $(SIGNOFF_LOGS)/signoff-$$design.log; \
+	    for config in $(SIGNOFF_CONFIGS); do \
+	        if [ -f $(SIGNOFF_LOGS)/signoff-$$config.log ]; then \
+	            tail -n 1 $(SIGNOFF_LOGS)/signoff-$$config.log; \
 	        else \
-	            echo "$$design: not signed off, its build failed"; \
+	            echo "$$config: not signed off, its build failed"; \
 	        fi; \
 	    done; \
-	    for build in build-tile build-top; do \
+	    for build in build-tile build-top build-eco; do \
 	        [[ " $$failures " != *" $$build "* ]] || echo "$$build: failed"; \
 	    done; \
 	    echo "own checks: $$passed passed, $$failed failed$${missed:+: $${missed#, }}"; \
@@ -418,6 +599,11 @@ bench:
 	@test -f tb/run.sh || { echo "tb/run.sh is missing"; exit 1; }
 	bash tb/run.sh
 
+# Run the patched copy's benches, which take the copy's RTL and cases.
+.PHONY: bench-eco
+bench-eco: $(ECO_SOURCE)
+	cd $(ECO_SOURCE_DIR) && RTU_BENCH_BUILD=$(abspath $(BUILD))/eco/bench bash tb/run.sh
+
 unit: $(UNIT_CHECKS)
 	@test -n "$(UNIT_CHECKS)" || { echo "no unit checks under tests/unit"; exit 1; }
 
@@ -426,55 +612,85 @@ unit-%: FORCE
 
 # Checks that CI runs
 # Each check is NAME or NAME:NEEDED, where NEEDED is a check that must have passed first; a check whose need
-# failed is counted as failed without running. The function checks and the layout flow run side by side in two
-# lanes, the function lane on four threads and the layout lane on THREADS.
-CI_FUNCTION_CHECKS = validate-tile validate-top function-tile function-top bench fairness-check $(UNIT_CHECKS)
+# failed is counted as failed without running. The checks run in lanes side by side, each lane in its order. A
+# check whose need is in another lane waits for it, and fails if every other lane ends without running it. A lane
+# that stops early counts one failure more, so that no lane waits on it for ever. The function lanes run on four
+# threads. The layout lanes run on THREADS, because every layout stage's stamp holds the thread count, and a lane
+# on another count would lay the design out again.
+CI_LANES := function function-eco bench bench-eco layout checks eco-checks
+CI_FUNCTION_LANES := function function-eco bench bench-eco
 
-CI_LAYOUT_CHECKS = synth-tile netlist-tile:synth-tile equiv-tile:synth-tile \
-    tile-floorplan:synth-tile $(call chain,tile) \
-    signoff-early-tile:tile-$(EARLY_STAGE) signoff-placed-tile:tile-$(EARLY_STAGE) \
-    floorplan-check-tile:tile-$(EARLY_STAGE) route-check-tile:tile-eco \
-    synth-top netlist-top:synth-top equiv-top:synth-top \
-    top-floorplan:tile-finish $(call chain,top) \
-    signoff-early-top:top-$(EARLY_STAGE) signoff-placed-top:top-$(EARLY_STAGE) \
-    floorplan-check-top:top-$(EARLY_STAGE) route-check-top:top-eco \
-    equiv-final-tile:tile-finish equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
-    flat-timing-ss:top-finish flat-timing-ff:top-finish \
-    $(NETLIST_SIMS:%=%:top-finish)
+CI_CHECKS_function = validate-tile validate-top validate-eco function-tile function-top $(UNIT_CHECKS)
+CI_CHECKS_function-eco = eco-src function-eco:eco-src
+CI_CHECKS_bench = bench fairness-check
+CI_CHECKS_bench-eco = bench-eco:eco-src fairness-check-eco:eco-src
+
+# Layout flow
+# The top's synthesis, and the ECO's, read the tile's timing view, so they must follow the tile's finish stage.
+CI_CHECKS_layout = synth-tile tile-floorplan:synth-tile $(call chain,tile) \
+    synth-top:tile-finish synth-eco:eco-src top-floorplan:synth-top $(call chain,top) \
+    eco-function:top-finish eco-finish:eco-function
+
+# Checks of the base levels
+CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
+    signoff-early-tile:tile-finish signoff-placed-tile:tile-finish floorplan-check-tile:tile-finish \
+    route-check-tile:tile-finish equiv-final-tile:tile-finish \
+    netlist-top:synth-top equiv-top:synth-top \
+    signoff-placed-top:top-finish floorplan-check-top:top-finish route-check-top:top-finish \
+    equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
+    flat-timing-ss:top-finish flat-timing-ff:top-finish $(NETLIST_SIMS:%=%:top-finish) routed-check-eco:eco-finish
+
+# Checks of the ECO
+# The top's early sign-off runs here while the ECO's stages run, and the ECO's routed check in the lane above.
+CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
+    equiv-eco:eco-finish cell-mix-eco:eco-finish \
+    flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish)
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 
+CI_STATUS := $(BUILD)/ci/status
+
 .PHONY: ci-lane
 ci-lane:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(CI_STATUS)
+	@passed=0; failed=0; \
+	trap 'echo "$$passed $$((failed + 1))" > $(BUILD)/ci/$(CI_NAME).counts' EXIT; \
 	for entry in $(CI_LIST); do \
 	    check=$${entry%%:*}; need=$${entry#*:}; [ "$$need" = "$$entry" ] && need=""; \
 	    log=$(BUILD)/ci/$$check.log; \
-	    if [ -n "$$need" ] && [[ " $$failures " == *" $$need "* ]]; then \
-	        echo "check $$check: failed, not run because $$need failed"; \
-	        failed=$$((failed + 1)); failures="$$failures $$check"; continue; \
+	    if [ -n "$$need" ] && [ ! -f $(CI_STATUS)/$$need ]; then \
+	        echo "check $$check: waiting for $$need"; \
+	        until [ -f $(CI_STATUS)/$$need ]; do \
+	            ended=$$(find $(BUILD)/ci -maxdepth 1 -name '*.counts' | wc -l); \
+	            [ $$ended -ge $$(( $(words $(CI_LANES)) - 1 )) ] && [ ! -f $(CI_STATUS)/$$need ] && break; \
+	            sleep 10; \
+	        done; \
+	    fi; \
+	    if [ -n "$$need" ] && [ "$$(cat $(CI_STATUS)/$$need 2> /dev/null)" != passed ]; then \
+	        echo "check $$check: failed, not run because $$need $$([ -f $(CI_STATUS)/$$need ] && echo failed || echo never ran)"; \
+	        failed=$$((failed + 1)); echo failed > $(CI_STATUS)/$$check; continue; \
 	    fi; \
 	    echo "check $$check: running"; start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
 	        echo "check $$check: passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	        echo passed > $(CI_STATUS)/$$check; \
 	    else \
 	        echo "check $$check: failed in $$((SECONDS - start)) s, last lines of $$log:"; \
 	        tail -n 25 $$log | sed 's/^/    /'; \
-	        failed=$$((failed + 1)); failures="$$failures $$check"; \
+	        failed=$$((failed + 1)); echo failed > $(CI_STATUS)/$$check; \
 	    fi; \
 	done; \
+	trap - EXIT; \
 	echo "$$passed $$failed" > $(BUILD)/ci/$(CI_NAME).counts
 
 ci:
-	@rm -f $(BUILD)/ci/function.counts $(BUILD)/ci/layout.counts
-	@$(MAKE) --no-print-directory ci-lane CI_NAME=function CI_LIST="$(CI_FUNCTION_CHECKS)" THREADS=4 \
-	    2>&1 | sed -u 's/^/[function] /' & \
-	$(MAKE) --no-print-directory ci-lane CI_NAME=layout CI_LIST="$(CI_LAYOUT_CHECKS)" \
-	    2>&1 | sed -u 's/^/[layout] /'; \
-	wait
-	@for lane in function layout; do \
+	@rm -rf $(CI_STATUS) $(CI_LANES:%=$(BUILD)/ci/%.counts)
+	@$(foreach lane,$(CI_LANES),\
+	$(MAKE) --no-print-directory ci-lane CI_NAME=$(lane) CI_LIST="$(CI_CHECKS_$(lane))" \
+	    THREADS=$(if $(filter $(lane),$(CI_FUNCTION_LANES)),4,$(THREADS)) 2>&1 | sed -u 's/^/[$(lane)] /' & \
+	) wait
+	@for lane in $(CI_LANES); do \
 	    test -f $(BUILD)/ci/$$lane.counts || { echo "the $$lane lane wrote no counts"; echo "0 passed, 1 failed"; exit 1; }; \
 	done
 	@awk '{ passed += $$1; failed += $$2 } END { print passed " passed, " failed " failed"; exit failed != 0 }' \
-	    $(BUILD)/ci/function.counts $(BUILD)/ci/layout.counts
+	    $(CI_LANES:%=$(BUILD)/ci/%.counts)

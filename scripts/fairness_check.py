@@ -29,9 +29,8 @@ KNOWN_LINES = [
 CLOSING_LINE = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
-def run_benches(build, timeout, log_path):
-    """Run tb/run.sh on the stress runs' benches, and return its output and exit status."""
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+def run_benches(build, timeout, log_path, root):
+    """Run tb/run.sh of the checkout at root on the stress runs' benches, and return its output and exit status."""
     env = dict(os.environ, RTU_BENCH_BUILD=build)
     benches = sorted({bench for bench, _ in STRESS_RUNS}, key=[b for b, _ in STRESS_RUNS].index)
     command = ["bash", os.path.join(root, "tb", "run.sh")] + benches
@@ -137,6 +136,8 @@ def main():
     parser.add_argument("--build", default="build/fairness", help="bench build folder (RTU_BENCH_BUILD)")
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of tb/run.sh in seconds")
     parser.add_argument("--log", help="where to keep tb/run.sh's output")
+    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        help="the folder whose tb/run.sh runs, with rtl/ and tests/ beside it (default: this checkout)")
     args = parser.parse_args()
 
     if args.output:
@@ -150,7 +151,7 @@ def main():
         print(f"fairness: reading {args.output}")
     else:
         output, status = run_benches(os.path.abspath(args.build), args.timeout,
-                                     args.log or os.path.join(args.build, "run.log"))
+                                     args.log or os.path.join(args.build, "run.log"), os.path.abspath(args.root))
     for line in output.splitlines():
         if line.startswith(("PASS", "FAIL")) or CLOSING_LINE.match(line):
             print("  " + line)

@@ -216,8 +216,8 @@ and the plan was fixed.
      - An ungated new flop joined to the ``clk`` port sits at the root of the tree, a whole insertion delay ahead of
        every other flop.
      - medium
-     - Such a flop takes the leaf net of the nearest base flop of its clock, and a clock gate the net of the nearest
-       base clock gate.
+     - Such a flop gets a leaf buffer of its own, and a clock gate takes the place of a leaf buffer, each on the net
+       above the leaf buffer of the nearest base flop of its clock.
      - flat timing of the ECO top with its tiles at SS and FF (flop skew within 120 ps)
    * - E6
      - Three spare sets cannot bring the east strip within 100 um of a set: 125 um remains by Manhattan distance.

@@ -266,12 +266,12 @@ applies to a copy of ``rtl/``.
      - scan chain
    * - ``u_east_strip.stat_east_stall``
      - 1
-     - ``clk``, from the leaf net of the nearest base flop, reset by the registered core reset
+     - ``clk``, through a leaf buffer of its own, reset by the registered core reset
      - east strip, beside the output registers of ``leaf0``, ``leaf1`` and ``done``
      - chain 48
    * - ``u_core_ctrl.east_stall_q``
      - 1
-     - ``clk``, from the leaf net of the nearest base flop, reset by the registered core reset
+     - ``clk``, through a leaf buffer of its own, reset by the registered core reset
      - core control, north strip
      - chain 48, which holds core control
    * - ``u_core_ctrl.east_stalls``
@@ -322,13 +322,36 @@ finds every object by query:
    gates that then drive nothing are removed; the sweep starts from the unhooked inputs only, so no clock, scan or
    other cell is touched. The removed gates are listed for the sign-off's frozen comparison.
 3. Each new cell is placed at the mean of the cells and pins it connects to and legalized while every other cell is
-   locked. A flop on a free clock takes the leaf net of the nearest base flop of its clock, and a clock gate the net
-   that clocks the nearest base clock gate, so that its flops sit as deep in the tree as the base's gated flops. The
-   ``ring_clk`` tree has no gate, so the ring's gate takes the nearest ring flop's leaf net.
+   locked. No base leaf net takes a new sink, because its extra load would move the latency of the leaf's flops,
+   among them the register that the port budgets count from. A clock gate takes the net above the leaf buffer of
+   the nearest base flop of its clock, in the place of a leaf buffer, and a flop on a free clock gets a leaf buffer
+   of its own on that net, so that every new flop sits as deep in the tree as its neighbours.
 4. Each new flop is stitched in front of the element of its chain where it lengthens the chain's path least.
 5. The spare cells are placed, with their inputs tied, and legalized the same way.
 6. Timing and electrical repair work on estimated wires for the new cells' paths alone, with every base cell kept
    as it is. Only the nets that changed are routed again, the fill is redrawn, and the stream is merged.
+
+The ECO's budget, which its sign-off holds as goals on the frozen comparison with release 1.1's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at most
+     - from
+   * - cells added
+     - 1,100
+     - about 340 gates of the new cones, 98 flops and three clock gates, one tap buffer for each base net that the
+       cones read (about 190), 196 spare cells, and up to 250 repair, hold and leaf buffers
+   * - cells removed
+     - 200
+     - the old read multiplexer of ``u_ring.frame_data`` and its buffers, about 130 gates
+   * - cells resized or moved
+     - 0
+     - every base cell is locked, and repair touches only the ECO's own cells
+   * - nets routed again
+     - 3,000
+     - about 1,300 nets that the new cells touch, and the neighbours that the router moves
 
 Spare cells
 ~~~~~~~~~~~

@@ -372,6 +372,18 @@ gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(ECO_DIR)/finish.gds
 
+# Spare cells of the ECO top
+# Every set whole, and every point of the top's control regions within the plan's reach of a set, by Manhattan
+# distance: the west strip, the east strip, the north strip over the tile array (core control and the ring), and the
+# fetch arbiter's corner of the west strip.
+SPARE_KINDS := INVx2_ASAP7_75t_R=2,INVx4_ASAP7_75t_R=1,BUFx4_ASAP7_75t_R=2,NAND2x1_ASAP7_75t_R=2,NOR2x1_ASAP7_75t_R=2,$\
+    AOI22x1_ASAP7_75t_R=1,AOI21x1_ASAP7_75t_R=1,SDFHx1_ASAP7_75t_R=2,TIELOx1_ASAP7_75t_R=1
+SPARE_REGIONS := --region west_strip 0 0 60 602.64 --region east_strip 316 0 375.84 602.64 \
+    --region north_strip 60 587 316 602.64 --region arbiter 0 241 31 323
+.PHONY: spare-check-eco
+spare-check-eco: $(ECO_DIR)/eco.odb
+	python3 scripts/spare_check.py $(ECO_DIR)/reports/eco_spares.txt --kinds $(SPARE_KINDS) --reach 100 $(SPARE_REGIONS)
+
 # Fairness of the fetch arbiter
 # The specification bounds a pending slot's wait at 48 grant cycles. The wait is counted inside the arbiter, which
 # no port shows, so the sign-off limits carry no goal on it; this check runs tb/run.sh's probe build of the two
@@ -543,7 +555,8 @@ SIGNOFF_BUILD_rtu_eco := build-eco
 OWN_CHECKS := base-check:build-top flat-timing-ss-eco:build-eco flat-timing-ff-eco:build-eco cell-mix-eco:build-eco \
     routed-check-eco:build-eco scan-shift-tile:build-tile scan-shift-top-eco:build-eco reset-known-tile:build-tile \
     reset-known-top-eco:build-eco equiv-final-tile:build-tile equiv-eco-synth:build-eco equiv-eco:build-eco \
-    views-tile:build-tile views-eco:build-eco view-check-eco:views-eco fairness-check-eco: gds-cells-eco:build-eco
+    views-tile:build-tile views-eco:build-eco view-check-eco:views-eco fairness-check-eco: gds-cells-eco:build-eco \
+    spare-check-eco:build-eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -644,7 +657,8 @@ CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
 # The top's early sign-off runs here while the ECO's stages run, and the ECO's routed check in the lane above.
 CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
     equiv-eco:eco-finish cell-mix-eco:eco-finish \
-    flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish)
+    flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish) \
+    spare-check-eco:eco-finish
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

@@ -55,7 +55,7 @@ set eco(spare_places) {
   west_5        30 540
   arbiter       15 280
   control_west  60 590
-  control_east 200 590
+  control_east 230 590
   ring         100 594
   east_1       345  60
   east_2       345 180

@@ -13,11 +13,20 @@ the top's whole sign-off run of that release (``runs/excerpts/rtu_whole_run20.tx
 Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the DEF
 that the top sign-off judged.
 
+Release 1.2 changes the top by an ECO on release 1.1's routed top and leaves the tile as it is. It adds the ring
+register ``EAST_STALLS`` and the revision 2 in ``ID`` (:doc:`interface`), 98 scan flops, three clock gates and 14
+sets of spare cells. Outline, pins, pin order, supply grid, the tiles and SRAMs, and every base cell's place are those
+of release 1.1, which the ECO's sign-off checks against release 1.1's routed top. Figures of release 1.2 name their
+run (the ECO record, ``runs/21_release_1_2_eco.rst``); the others are release 1.1's and hold for both.
+
 Views
 -----
 
 ``make views`` writes the hand-off views of each level into ``build/views/LEVEL/``. Integrate the ones of ``rtu``.
-The tile's views are used only inside the block, and its layout is already merged into the block's GDS.
+The tile's views are used only inside the block, and its layout is already merged into the block's GDS. The views
+of release 1.2's top come from the ECO's final database, under the same names, in ``build/eco/views/rtu/`` (``make
+views-eco``), and ``make view-check-eco`` checks them against that layout as ``make view-check`` does for release
+1.1. The abstract of release 1.2 equals release 1.1's, because pins, outline and obstructions are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +109,14 @@ Write ``ROOT`` before ``CONTROL``, because each write carries the whole register
 before ``STATUS`` reads 3 is lost, because the ring clears ``run`` when it answers the core's refresh. ``STATUS`` lags
 the core by a few ``ring_clk`` cycles.
 
+``ID`` (index 0) tells the releases apart. Its low byte is the functional revision: a part of release 1.0 or 1.1
+reads ``0x52540001``, a part of release 1.2 reads ``0x52540002``. Read ``EAST_STALLS`` (index 7) only on a part of
+revision 2 or later; an older part reads 0 there, as at every unused index. It counts the ``clk`` cycles in which
+``leaf0``, ``leaf1`` or ``done`` offered a transfer that its ready refused, one count a cycle, wrapping at 2\ :sup:`32`.
+A core reset clears it, and like the other counters it lags the core by a few ``ring_clk`` cycles. Its rise between
+two reads over the ``clk`` cycles between them gives the share of cycles in which the intersection unit held the
+engine back.
+
 After a core reset alone, the engine has dropped its rays and stays halted. Wait until the node cache and the
 intersection unit hold no work from before the reset, since slot tags are reused, then repeat steps 2 to 4. After a
 ring reset alone, traffic goes on with the core's old configuration, but the ring registers are back at their reset
@@ -127,9 +144,9 @@ also holds the clock gates open. Lengths are from the views' scan files of both 
      - 2,664, 2,664, 2,663, 2,663
      - below the tile's column
    * - 48 to 51
-     - top, west side
+     - top, west side, and core control
      - ``clk``
-     - 2,537, 2,354, 2,355, 2,538
+     - 2,603 (release 1.1: 2,537), 2,354, 2,355, 2,538
      - 1.9 to 41.3
    * - 52 to 55
      - top, east side and core control
@@ -139,17 +156,65 @@ also holds the clock gates open. Lengths are from the views' scan files of both 
    * - 56
      - ring
      - ``ring_clk``
-     - 224
+     - 256 (release 1.1: 224)
      - 165.4 to 176.6
 
-The block has 148,964 scan flops (21,116 in the top and 10,654 in each tile), and a full load takes 2,869 shift
-cycles. No chain has a lock-up latch.
+The block has 149,062 scan flops in its chains (21,214 in the top and 10,654 in each tile), and a full load takes
+2,869 shift cycles. No chain has a lock-up latch. Release 1.2 stitches its 66 new ``clk`` flops into chain 48 and its
+32 new ``ring_clk`` flops into chain 56, an even number each, so no chain's end cell changed. The 28 spare flops are
+scan flops on no chain, with every input tied low.
 
 The kit's scan flop has only an inverted output, and each flop feeds the next from it, so polarity alternates along a
 chain. Counting positions from 0 at ``scan_in``, a flop at an even position stores the bit you shifted in and a flop
 at an odd position stores its inverse. A chain of odd length ends on an inverter, so every chain passes its input to
 its output unchanged after as many cycles as it has flops. ``rtu_scan.json`` lists every chain's flops in shift order
 and marks their polarity.
+
+Spare cells
+-----------
+
+Release 1.2 places 14 sets of spare cells for later metal-only changes where the top's control logic sits. Every
+input of a set is tied low by the set's own tie cell, no output is loaded, and no spare is used. A set holds 14 cells
+of 1.79 um2 (25.1 um2 in all, 196 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a set
+   * - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 2, 1
+   * - ``BUFx4_ASAP7_75t_R``
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2, 2
+   * - ``AOI22x1_ASAP7_75t_R`` (a multiplexer with an inverter), ``AOI21x1_ASAP7_75t_R``
+     - 1, 1
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 2
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - sets, at (x, y) um
+   * - west strip
+     - ``west_1`` to ``west_5`` at x 30, y 60, 180, 300, 420 and 540
+   * - fetch arbiter
+     - ``arbiter`` at (15, 280)
+   * - core control, north strip
+     - ``control_west`` at (60, 590), ``control_east`` at (230, 590)
+   * - ring
+     - ``ring`` at (100, 594)
+   * - east strip
+     - ``east_1`` to ``east_5`` at x 345, y 60, 180, 300, 420 and 540
+
+The cells of a set are named ``spare_REGION_N_CELL`` and stand within a few micrometres of the set's place, as
+``build/eco/rtu/reports/eco_spares.txt`` lists them. Every point of the west, east and north strips is within
+100 um of a set by Manhattan distance (``make spare-check-eco``). The README counts the spares apart from the
+function's cells.
 
 Power
 -----

@@ -310,12 +310,15 @@ floorplan-check-top: $(BUILD)/rtu/$(EARLY_STAGE).def
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu openroad -exit -no_splash scripts/floorplan_check.tcl
 
 # Routed layout against the pending list
-.PHONY: route-check-tile route-check-top
+.PHONY: route-check-tile route-check-top route-check-eco
 route-check-tile: $(BUILD)/rtu_tile/eco.odb
 	python3 scripts/route_check.py rtu_tile $(BUILD)/rtu_tile/reports eco signoff/pending
 
 route-check-top: $(BUILD)/rtu/eco.odb
 	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports eco signoff/pending
+
+route-check-eco: $(ECO_DIR)/eco.odb
+	python3 scripts/route_check.py rtu $(ECO_DIR)/reports eco_function signoff/pending
 
 # Scan shift and four-state reset simulations of the final netlists
 NETLIST_BUILD ?= $(BUILD)/netlist
@@ -658,7 +661,7 @@ CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
 CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
     equiv-eco:eco-finish cell-mix-eco:eco-finish \
     flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish) \
-    spare-check-eco:eco-finish
+    spare-check-eco:eco-finish route-check-eco:eco-function
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

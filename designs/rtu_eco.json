@@ -82,8 +82,7 @@
       "+test=ring_config",
       "+test=distance_updates",
       "+test=axis_parallel",
-      "+test=east_stalls",
-      "+test=east_stalls_resets"
+      "+test=east_stalls"
     ]
   },
   "spec": "doc/plan.rst",

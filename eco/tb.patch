@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index e8292ea..d8bbc79 100644
+index e8292ea..063713d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -1,10 +1,11 @@
@@ -29,7 +29,7 @@ index e8292ea..d8bbc79 100644
  Builds and logs go to ``build/bench/SIMULATOR/BENCH``. You can change the folder with ``RTU_BENCH_BUILD`` and the
  build threads with ``RTU_BENCH_THREADS`` (3 by default). A top build takes four to five minutes, depending on the load
 -of the machine, and the eleven runs of ``rtu_tb`` take about thirteen seconds of simulation together.
-+of the machine, and the thirteen runs of ``rtu_tb`` take about twenty-five seconds of simulation together.
++of the machine, and the twelve runs of ``rtu_tb`` take about seventeen seconds of simulation together.
  
  ``tb/run.sh`` builds the engine benches with the macro ``RTU_BENCH_PROBES`` defined, which adds the probes of
  ``rtu_probes.svh`` (see below). They read signals inside the top by hierarchical reference. The sign-off flow builds
@@ -71,15 +71,15 @@ index e8292ea..d8bbc79 100644
 +``request_stalls`` and the held leaf ports of ``leaf_backpressure`` count as well.
 +
 +In ``east_stalls`` a port under test has its ``ready`` low in two cycles of three, drawn at random, and the other
-+ports stay ready. When both leaf ports are under test they share one draw. The run offers only the workload rays
-+with exactly one leaf (278 of 600), because with the leaf ports stalling the engine can send the leaves of one ray
-+out of the order that the scoreboard requires (see the limits below). Each phase must stall each of its
-+ports in at least 20 cycles and no other port at all, and the phase with all three ports must have at least 20 cycles
-+in which two or more stall at once, which a count per port would add up twice. The reads of indices 8 to 127 run at a
-+``ring_clk`` period of 700 ps to keep the run short. They come while every lower register but ``OVERFLOWS`` reads a
-+value other than 0, so a decoder that ignores an index bit reads a live register there. Before them the bench writes
-+``0xFFFFFF80`` to indices 8, 9, 10, 15, 71 and 127 and to ``EAST_STALLS``. ``ROOT``, ``CONTROL`` and ``EAST_STALLS``
-+must keep their values.
++ports stay ready. When both leaf ports are under test they share one draw. The run offers only the workload rays with
++exactly one leaf (278 of 600), because with the leaf ports stalling the engine can send the leaves of one ray out of
++the order that the scoreboard requires (see the limits below). Each phase must stall each of its ports in at least 20
++cycles and no other port at all, and the phase with all three ports must have at least 20 cycles in which two or more
++stall at once, which a count per port would add up twice. The reads of indices 8 to 127 run at a ``ring_clk`` period
++of 700 ps to keep the run short. They come while every lower register but ``OVERFLOWS`` reads a value other than 0, so
++a decoder that ignores an index bit reads a live register there. Before them the bench writes ``0xFFFFFF80`` to
++indices 8, 9, 10, 15, 71 and 127 and to ``EAST_STALLS``. ``ROOT``, ``CONTROL`` and ``EAST_STALLS`` must keep their
++values.
 +
 +Once the counters have been compared, ``east_stalls`` goes on with the same rays on the running engine and checks the
 +two conflict rules of the count. The intake now repeats them without a pause.
@@ -157,6 +157,39 @@ index e8292ea..d8bbc79 100644
  
  Surviving mutants
  -----------------
+@@ -500,6 +591,32 @@ survivors are listed in the history of this file, and the proof of its top mutan
+        the row distribution is proved equal to the original from reset at all its ports by k-induction
+        (``runs/11_mutant_107_proof.rst``, ``tools/mutant_proof/skid_buffer_107.sh``)
+ 
++Release 1.2
++~~~~~~~~~~~
++
++The mutant run of the release 1.2 top (``signoff run -j 4 signoff/rtu_eco.toml --only
++lock,design,bench,coverage,mutants``, with the twelve runs of the patched ``rtu_tb``) caught 29 of the 30 mutants
++drawn over all modules and 18 of the 20 in control logic, against bars of 26 and 14. Lines reached 99.4% (1,033 of
++1,039) and branches 97.1% (428 of 441), and no point that was missed lies in logic that release 1.2 adds. The draw
++takes each mutant from the text of its own expression, so the unchanged RTL gave the same mutants as release 1.1.
++None of the 50 lies in the new logic (the ring's read of ``ID`` and ``EAST_STALLS``, the stall flag of the east
++strip, and the flag, count, clock gates and status copy of core control), and the new checks are not measured by
++this draw. These mutants survive.
++
++.. list-table::
++   :header-rows: 1
++
++   * - mutant
++     - why it survives
++   * - 14: bit 12 of ``special_value_q`` in tile 6's near-plane product, axis x, stuck at 0
++     - the same mutant and reason as in release 1.1 above. The east-stall checks watch the east handshakes and the
++       ring, not a tile's arithmetic.
++   * - 99: ``write_valid`` stuck at 1 in the clock enable of tile 5's node-buffer entry 7
++     - the same as in release 1.1. Like the locked runs, ``east_stalls`` keeps at most 96 rays in flight while
++       intake takes the lowest free slot, so it does not keep tile 5's slot 7 busy under such traffic either.
++   * - 109: ``arrive`` stuck at 1 in ``head_turn`` of the second skid buffer
++     - no run can catch it, since it changes nothing that the design reads (proved, see above).
++
+ Some checks rest on bounds of the bench's own (``ray_ready`` within four edges of a freed slot, a tile's first leaf
+ behind at most 15 others, the distance-update window of 64 cycles), and the axis, overflow and row-contention runs
+ rely on intake taking the lowest free slot. They fail loudly if that changes.
 diff --git a/tb/rtu_bench.svh b/tb/rtu_bench.svh
 index 899b8f2..be01d32 100644
 --- a/tb/rtu_bench.svh

@@ -277,3 +277,30 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 20,000
+   * - :doc:`21_release_1_2_eco` (ECO stage, first run: new cells at the mean of their neighbours)
+     - ``rtu`` (ECO)
+     - ECO stage on release 1.1's top, flow's timing
+     - -1,044.7
+     - -21,523.9
+     - 
+     - 0
+     - 0
+     - 
+   * - :doc:`21_release_1_2_eco` (placed by module, repair after a first route, gates from a base gate's net)
+     - ``rtu`` (ECO)
+     - ECO stage, flow's timing
+     - -38.9
+     - -441.9
+     - -208.0 (FF)
+     - 0
+     - 0
+     - 
+   * - :doc:`21_release_1_2_eco` (leaf buffers and gates of its own, kept)
+     - ``rtu`` (ECO)
+     - ECO and finish; frozen check and slack of the ECO sign-off pass (setup +0.6 ps SS)
+     - +0.6
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 20,103

@@ -16,6 +16,12 @@ rtu,setup_slack_ns,0.007773
 rtu,synth_cells,75216
 rtu,timed_endpoints,101794
 rtu,wire_length_um,2.71145e+06
+rtu_eco,cell_area_um2,20103.4
+rtu_eco,core_area_um2,224387
+rtu_eco,die_area_um2,226496
+rtu_eco,power_mw,187.594
+rtu_eco,synth_cells,75301
+rtu_eco,wire_length_um,2.72184e+06
 rtu_tile,bench_cycles,10088
 rtu_tile,bench_tile_latency_max,14
 rtu_tile,cell_area_um2,7128.63

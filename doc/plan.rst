@@ -254,7 +254,8 @@ Release 1.2 changes the top's function by an ECO on the routed database of relea
 layout scripts stay as they are. The tile does not change. ``ID`` reads ``0x52540002``, whose low byte is the
 functional revision, and the ring register ``EAST_STALLS`` (index 7) counts the ``clk`` cycles in which an east port
 offers a transfer that its ready refuses (:doc:`interface`). The RTL change is ``eco/rtl.patch``, which the build
-applies to a copy of ``rtl/``.
+applies to a copy of ``rtl/``. The Python model covers the records, the slab arithmetic and traversal but not the
+configuration ring, so it has no part in this change.
 
 .. list-table:: New registers
    :header-rows: 1

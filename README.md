@@ -13,21 +13,39 @@ The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floor
 `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and tile of the same build
 (`scripts/layout_picture.tcl`).
 
-**Status: release 1.1 is signed off at both levels, and every own check passes.** Release 1.1 is commit `9de1eef`.
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` ran at that commit in a new clone of main with an empty build
-folder beside the locked limits, and took 2 h 31 min (`runs/20_release_1_1_all_checks.rst` gives every step):
+**Status: release 1.2 is built by the ECO, and its release run has not yet been made; release 1.1 (below) is the last
+release signed off.** Release 1.2 changes the top's function by an ECO on release 1.1's routed top: `ID` reads
+`0x52540002`, whose low byte is the functional revision, and the new ring register `EAST_STALLS` (index 7) counts
+the `clk` cycles in which `leaf0`, `leaf1` or `done` offered a transfer that its ready refused
+([doc/interface.rst](doc/interface.rst)). The tile is release 1.1's.
 
-- `rtu_tile`: SIGNOFF PASS under `--release`, 28 checks passed, power 9.74 mW against the goal of 10.5
-  (`runs/excerpts/rtu_tile_whole_run20.txt`).
-- `rtu`: SIGNOFF PASS under `--release`, 30 checks passed, power 187.91 mW against the goal of 231
-  (`runs/excerpts/rtu_whole_run20.txt`).
-- The own checks: 14 passed, 0 failed, flat timing at SS and FF among them (`runs/excerpts/make_signoff_run20.txt`).
+What changed, and why: the specification of release 1.2 adds a count of the cycles in which the intersection unit
+holds the engine back, and a revision that software can read. Release 1.1's RTL, constraints and layout scripts
+are locked, so that make rebuilds its databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). The change is a patch,
+`eco/rtl.patch`, that make applies to a copy, and an ECO stage, `eco/function.tcl`, on release 1.1's final top
+([doc/plan.rst](doc/plan.rst), "Release 1.2: east-stall count"; `runs/21_release_1_2_eco.rst`). The patched top is
+synthesized with the base's settings; the ECO compares both netlists endpoint by endpoint, takes in the 237 changed
+endpoints' cones (339 gates), sweeps the 129 gates of the old read multiplexer of `u_ring.frame_data`, adds 98 scan
+flops in chains 48 and 56 and three clock gates, clocks them through leaf buffers and gates of their own, places 14
+sets of spare cells, repairs only its own cells and routes only the changed nets. Every base cell keeps its place and
+size. The test change is `eco/tb.patch`, and the sign-off of the ECO'd top is `signoff/rtu_eco.toml`, with the same
+limits, a frozen comparison against release 1.1's routed top, and the ECO's budget as goals.
 
-The levels were built at commit `8f41634` in the same clone, and the record was renewed on that build in runs of
-their own (`--record` is refused beside `--release`). Commit `9de1eef` holds the renewed record and changes no build
-input, so `make signoff` found the build up to date. A first build of release 1.1, commit `10760bb`
-(`runs/19_release_1_1.rst`), signed off at both levels but missed flat timing at SS by 9.03 ps; release 1.1 now
-carries the fix, a larger clock cell in front of each tile in the top's routed ECO.
+| ECO figure, frozen check against release 1.1's routed top | budget | development layout |
+|---|---|---|
+| cells added (of them 196 spare cells) | <= 1,100 | 968 (run 21) |
+| cells removed | <= 200 | 129 |
+| cells resized or moved | 0 | 0 and 0 |
+| nets routed again | <= 3,000 | 1,366 (run 21) |
+
+The function's cells and the spares are counted apart: the top's synthesized netlist grows from 75,216 to 75,325
+cells, the ECO adds 772 function cells in the layout (gates, taps, registers, clock gates and buffers, repair and hold
+cells) and 196 spare cells (14 sets of 14, 25.1 um2), which the integration notes list.
+
+**Release 1.1** is commit `9de1eef`, signed off at both levels with every own check passing
+(`runs/20_release_1_1_all_checks.rst`). To build it, clone this repository, check out `9de1eef`, link `build` to an
+empty folder and run `make signoff THREADS=8`; `make build/rtu/finish.def THREADS=8` at any later commit builds the
+same databases, as `make base-check` confirms.
 
 Power at TT, with sign-off's activity (the top's workload run, `test=workload`, and the tile bench's first run,
 `test=vectors`, for the tile). The units are the first level of the hierarchy; cells that synthesis or layout made
@@ -114,6 +132,16 @@ says otherwise. Timing is at SS with 5% OCV derates and the specification's unce
 
 Closed:
 
+- Release 1.2's specification, its review before the RTL (E1 to E11 in `doc/design_review.rst`), the RTL patch and
+  the bench patch, whose new run checks the count with no stall, on each east port alone and on all three, the
+  unused indices, and the count against a core reset and a ring reset with a read in the first cycle after each; a
+  unit bench checks the count across its wrap. The patched benches pass on the patched RTL (12 runs in 13.1 s in
+  sign-off's build), and the ECO configuration's coverage (99.4% of lines, 97.1% of branches) and mutants (29 of 30,
+  18 of 20; survivors top 14, 99 and 109, as at release 1.1) pass their bars.
+- The rebuilt base equals release 1.1: netlists and DEFs of both levels have release 1.1's SHA-256, and the streams
+  differ only in their dates (`runs/21_release_1_2_eco.rst`).
+- The ECO stage on release 1.1's routed top, with every base cell kept, the 98 new flops in chains 48 and 56, and
+  14 spare sets within 100 um of every point of the control regions (`make spare-check-eco`).
 - Specification, interface, arithmetic and review table, with the second review round (S1 to S6) and the review of
   the plan's own changes (C1 to C10). The interface states the tile's rules on node-buffer entries and result
   fields, and the top bench asserts the first at every tile.
@@ -140,9 +168,16 @@ Closed:
 
 Open:
 
-- The top's setup margin is thin: +1.23 ps at SS at an `nret0_data` input end into the first skid buffer.
+- The top's setup margin is thin: +0.6 ps at SS in release 1.2 (release 1.1: +1.23 ps) at the same `nret0_data`
+  input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock arrival, which the
+  ECO's new flops move.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
-  `tb/README.rst`; the benches cannot get new runs.
+  `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
+  configuration fell in the new logic, so that draw does not measure the new checks.
+- The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
+  not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
+  around it with one-leaf rays (`tb/README.rst` in the bench patch).
+- CI was not run by hand on the landed commit; its time is not measured.
 - The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
   (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
 - Peak current and dynamic drop are not measured; figures through the SRAMs rest on their typical-only view and are
@@ -156,11 +191,15 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (52 checks passed from a clean clone of commit `d9c9b79` with an empty build folder and an empty HOME, in 52 minutes while the top's release sign-off run shared the 15 cores): sign-off configuration, lock, design and bench checks of both levels, the unit checks, synthesis, equivalence, every layout stage of both levels with the routed ECO, the early sign-off on the placed layouts, the floorplan and routed checks, the route check against `signoff/pending`, final-netlist equivalence, the SLVT share, flat timing at SS and FF, scan shift and four-state reset, and the fairness check |
+| `make ci` | the test command (not yet run by hand with the ECO's lanes): seven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
-| `make signoff` | the sign-off of record: both levels to GDS, a whole sign-off run of each, then the own checks, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | the sign-off of record: release 1.1's levels to GDS, the ECO to release 1.2's top, a whole sign-off run of the tile and of the ECO's top (`SIGNOFF_CONFIGS`, default `rtu_tile rtu_eco`), then the own checks on the ECO's top, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
+| `make base-check` | the rebuilt release 1.1 netlists and DEFs against `eco/base_1_1.sha256` |
+| `make eco-src`, `synth-eco`, `eco-function`, `eco-finish` | the patched sources in `build/eco/src`, their synthesis, the ECO stage on release 1.1's final top and the finish stage on its result, in `build/eco/rtu` |
+| `make bench-eco`, `function-eco` | the patched benches on the patched RTL, and the ECO configuration's lock, design, bench, coverage and mutant checks |
+| `make equiv-eco`, `flat-timing-ss-eco`, `scan-shift-top-eco`, `spare-check-eco`, `views-eco`, `view-check-eco` | own checks of the ECO's top, as their release 1.1 counterparts do for the base |
 | `make views`, `make view-check` | the hand-off views in `build/views/LEVEL/`, and their check against the layouts |
 | `make flat-timing-ss`, `flat-timing-ff`, `cell-mix`, `routed-check` | own checks of the routed build |
 | `make fairness-check` | the own check of the fairness bound: `tb/run.sh rtu_tb rtu_tiles14_tb`, every run passing and `grant_wait_max` at most 48 in both stress runs (`FAIRNESS_MAX`) |

@@ -424,6 +424,14 @@ floorplan-picture: $(BUILD)/rtu/finish.def $(TILE_LEF)
 	python3 scripts/floorplan_picture.py --def $(BUILD)/rtu/finish.def --lef $(TILE_LEF) --lef $(SRAM_LEF) \
 	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(FLOORPLAN_PICTURE)
 
+# Picture of release 1.2's ECO for the README: the ECO's own cells and the spares over release 1.1's cells
+ECO_PICTURE := doc/images/rtu_eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/finish.def $(TILE_LEF)
+	python3 scripts/floorplan_picture.py --def $(ECO_DIR)/finish.def --lef $(TILE_LEF) --lef $(SRAM_LEF) \
+	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(ECO_PICTURE) \
+	    --eco-cells $(ECO_DIR)/reports/eco_cells.txt --spares $(ECO_DIR)/reports/eco_spares.txt
+
 # Configuration, lock, design and bench
 .PHONY: validate-tile validate-top validate-eco function-tile function-top function-eco
 validate-tile:

@@ -2,7 +2,9 @@
 # Floorplan picture
 
 # The PNG that this script writes (doc/images/rtu_floorplan.png) is a generated file. Draw it again with
-# `make floorplan-picture` after a new layout, and commit it with the run that made the layout.
+# `make floorplan-picture` after a new layout, and commit it with the run that made the layout. With --eco-cells
+# and --spares (`make eco-picture`, doc/images/rtu_eco.png), the base cells are drawn pale and the ECO's own cells
+# and spare cells in colours of their own, each drawn at least MARK_SIZE wide so that a single cell shows.
 
 import argparse
 import re
@@ -27,6 +29,10 @@ TILE_COLOR = "#d9d9d9"
 MEMORY_COLOR = "#f3e1b0"
 OUTLINE_COLOR = "#202020"
 PIN_COLOR = "#505050"
+BASE_COLOR = "#c8d4e0"
+ECO_COLOR = "#d0342c"
+SPARE_COLOR = "#1f5fbf"
+MARK_SIZE = 2.4
 
 
 def progress(text):
@@ -45,6 +51,19 @@ def read_sizes(lef_paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_names(path):
+    # The first word of each line is a cell's name as the DEF writes it, unescaped as read_def does
+    names = set()
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                names.add(words[0].replace("\\", ""))
+    if not names:
+        sys.exit(f"floorplan_picture: no cell names in {path}")
+    return names
 
 
 def read_def(path):
@@ -140,7 +159,13 @@ def main():
     parser.add_argument("--width", type=int, default=720)
     parser.add_argument("--tile", default="rtu_tile")
     parser.add_argument("--memory", default="fakeram_256x64")
+    parser.add_argument("--eco-cells", help="list of the ECO's own cells, drawn apart from the base")
+    parser.add_argument("--spares", help="list of spare cells, drawn apart from the base")
     options = parser.parse_args()
+    if bool(options.eco_cells) != bool(options.spares):
+        sys.exit("floorplan_picture: give both --eco-cells and --spares, or neither")
+    eco_names = read_names(options.eco_cells) if options.eco_cells else set()
+    spare_names = read_names(options.spares) if options.spares else set()
 
     # Read sizes and placement
     sizes = read_sizes(options.lef)
@@ -165,19 +190,36 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
     layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(REGIONS)}
-    for index, name in enumerate(("tile", "memory", "outline", "bounds", "pin", "text")):
+    for index, name in enumerate(("tile", "memory", "outline", "bounds", "pin", "text", "base", "eco", "spare")):
         layers[name] = layout.layer(20 + index, 0)
 
     # Colour the standard cells by region
+    # In a picture of an ECO, the base cells are pale and the ECO's cells and spares are drawn on top of them
     counts = dict.fromkeys(layers, 0)
+    marked = []
     for name, master, x, y, orient in components:
         if master in (options.tile, options.memory) or PHYSICAL.match(master):
             continue
         width, height = sizes[master]
-        region = region_of(x + width / 2, y + height / 2, array)
+        if name in eco_names or name in spare_names:
+            kind = "eco" if name in eco_names else "spare"
+            cx, cy = x + width / 2, y + height / 2
+            size = max(MARK_SIZE, width, height) / 2
+            marked.append((kind, db.DBox(cx - size, cy - size, cx + size, cy + size)))
+            counts[kind] += 1
+            continue
+        region = "base" if options.eco_cells else region_of(x + width / 2, y + height / 2, array)
         top.shapes(layers[region]).insert(db.DBox(x, y, x + width, y + height))
         counts[region] += 1
-    progress("cells by region: " + ", ".join(f"{name} {counts[name]}" for name, _, _ in REGIONS))
+    for kind, shape in marked:
+        top.shapes(layers[kind]).insert(shape)
+    if options.eco_cells:
+        for kind, names in (("eco", eco_names), ("spare", spare_names)):
+            if counts[kind] != len(names):
+                sys.exit(f"floorplan_picture: {len(names)} {kind} names listed, {counts[kind]} placed in the DEF")
+        progress(f"cells: base {counts['base']}, ECO {counts['eco']}, spare {counts['spare']}")
+    else:
+        progress("cells by region: " + ", ".join(f"{name} {counts[name]}" for name, _, _ in REGIONS))
 
     # Outline the macros
     for name, _, x, y, _ in tiles:
@@ -212,7 +254,11 @@ def main():
 
     # Add the legend
     legend_x = die[2] + 24
-    entries = [(name, label) for name, label, _ in REGIONS]
+    if options.eco_cells:
+        entries = [("base", "release 1.1 cells"), ("eco", f"ECO cells ({counts['eco']})"),
+                   ("spare", f"spare cells ({counts['spare']})")]
+    else:
+        entries = [(name, label) for name, label, _ in REGIONS]
     entries += [("tile", "tile (rtu_tile)"), ("memory", "stack SRAM"), ("pin", "signal pins")]
     step = 22
     y = die[3] - 20
@@ -236,7 +282,7 @@ def main():
     view.active_cellview_index = index
     colors = {name: color for name, _, color in REGIONS}
     colors.update(tile=TILE_COLOR, memory=MEMORY_COLOR, outline=OUTLINE_COLOR, bounds="#909090",
-                  pin=PIN_COLOR, text=OUTLINE_COLOR)
+                  pin=PIN_COLOR, text=OUTLINE_COLOR, base=BASE_COLOR, eco=ECO_COLOR, spare=SPARE_COLOR)
     for name, layer in layers.items():
         info = layout.get_info(layer)
         properties = lay.LayerPropertiesNode()

@@ -369,7 +369,8 @@ cell-mix-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 
 routed-check-eco: $(BUILD)/rtu_tile/finish.def $(ECO_DIR)/finish.def | $(BUILD)/eco/rtu_tile
 	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
-	DESIGN=rtu BUILD_DIR=$(ECO_DIR) STAGE=finish openroad -exit -no_splash scripts/floorplan_check.tcl
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) STAGE=finish SPARES=$(ECO_DIR)/reports/eco_spares.txt \
+	    openroad -exit -no_splash scripts/floorplan_check.tcl
 
 gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds

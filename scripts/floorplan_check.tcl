@@ -631,10 +631,31 @@ set enable_faults {}
 set clock_faults {}
 set lockup_faults {}
 set end_faults {}
+# Spare flops stand on no chain by design. SPARES names a list of spare cells, one name first on each line (the ECO's
+# reports/eco_spares.txt); its flops are left out of the chains' count and checked on their own below.
+set spare_names [dict create]
+if {[info exists ::env(SPARES)]} {
+  set channel [open $::env(SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] > 0 && ![string match "#*" [lindex $line 0]]} {
+      dict set spare_names [string map {\\ ""} [lindex $line 0]] 1
+    }
+  }
+  close $channel
+  if {[dict size $spare_names] == 0} {
+    puts "floorplan_check: no spare names in $::env(SPARES)"
+    exit 1
+  }
+}
 set flops {}
+set spare_flops {}
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+    if {[dict exists $spare_names [string map {\\ ""} [$inst getName]]]} {
+      lappend spare_flops $inst
+    } else {
+      lappend flops $inst
+    }
   }
 }
 foreach chain $chains {
@@ -713,6 +734,34 @@ verdict [expr {[llength $enable_faults] == 0}] "scan_en reaches every chain flop
 verdict [expr {[llength $clock_faults] == 0}] "each chain on one clock" "[lindex $clock_faults 0]"
 verdict [expr {[llength $lockup_faults] == 0}] "lockup latch at each change of clock or edge" "[lindex $lockup_faults 0]"
 verdict [expr {[llength $end_faults] == 0}] "chains shift without inversion" "[lindex $end_faults 0]"
+if {[dict size $spare_names] > 0} {
+  # Each spare flop: on no chain, every input on a net that only a tie cell drives, and its output unloaded
+  set spare_faults {}
+  foreach inst $spare_flops {
+    if {[dict exists $members [$inst getName]]} {
+      lappend spare_faults "[$inst getName] on a chain"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          lappend spare_faults "[$inst getName]/[$mterm getName] not tied"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend spare_faults "[$inst getName]/[$mterm getName] loaded"
+      }
+    }
+  }
+  verdict [expr {[llength $spare_flops] > 0 && [llength $spare_faults] == 0}] \
+    "each of [llength $spare_flops] spare flops on no chain, inputs tied and output unloaded" \
+    "[llength $spare_faults] faults, first [lindex $spare_faults 0]"
+}
 set others [lsearch -all -inline -regexp [lmap inst $cells {[$inst getMaster] getName}] {^DFF}]
 verdict [expr {[llength $others] == 0}] "no flop without scan" "[llength $others], first [lindex $others 0]"
 

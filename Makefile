@@ -642,13 +642,16 @@ unit-%: FORCE
 # that stops early counts one failure more, so that no lane waits on it for ever. The function lanes run on four
 # threads. The layout lanes run on THREADS, because every layout stage's stamp holds the thread count, and a lane
 # on another count would lay the design out again.
-CI_LANES := function function-eco bench bench-eco layout checks eco-checks
-CI_FUNCTION_LANES := function function-eco bench bench-eco
+# The fairness checks build their two benches again, so they run in lanes of their own beside the benches.
+CI_LANES := function function-eco bench bench-eco fairness fairness-eco layout checks eco-checks
+CI_FUNCTION_LANES := function function-eco bench bench-eco fairness fairness-eco
 
 CI_CHECKS_function = validate-tile validate-top validate-eco function-tile function-top $(UNIT_CHECKS)
 CI_CHECKS_function-eco = eco-src function-eco:eco-src
-CI_CHECKS_bench = bench fairness-check
-CI_CHECKS_bench-eco = bench-eco:eco-src fairness-check-eco:eco-src
+CI_CHECKS_bench = bench
+CI_CHECKS_bench-eco = bench-eco:eco-src
+CI_CHECKS_fairness = fairness-check
+CI_CHECKS_fairness-eco = fairness-check-eco:eco-src
 
 # Layout flow
 # The top's synthesis, and the ECO's, read the tile's timing view, so they must follow the tile's finish stage.

@@ -26,7 +26,10 @@ Views
 The tile's views are used only inside the block, and its layout is already merged into the block's GDS. The views
 of release 1.2's top come from the ECO's final database, under the same names, in ``build/eco/views/rtu/`` (``make
 views-eco``), and ``make view-check-eco`` checks them against that layout as ``make view-check`` does for release
-1.1. The abstract of release 1.2 equals release 1.1's, because pins, outline and obstructions are unchanged.
+1.1. The abstract of release 1.2 equals release 1.1's, because pins, outline and obstructions are unchanged. On
+release 1.2's build of run 22 (``runs/22_release_1_2.rst``), the view check found the top's timing views within
+3.11 ps of its routed netlist at SS, 3.02 ps at TT and 2.14 ps at FF over 7,648 arcs, and its LEF equal to its
+DEF; release 1.2 has had no release run yet, so these views are not yet those of a signed-off release.
 
 .. list-table::
    :header-rows: 1

@@ -304,3 +304,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 0
      - 0
      - 20,103
+   * - :doc:`22_release_1_2` (release 1.2's build, CI by hand and the ECO record; no release run)
+     - ``rtu`` (ECO)
+     - finish; record run of slack, bench and constraints
+     - +0.58
+     - 0
+     - +6.72 (FF)
+     - 0
+     - 
+     - 20,103

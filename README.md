@@ -14,22 +14,23 @@ The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floor
 (`scripts/layout_picture.tcl`).
 
 **Status: release 1.2 is built by the ECO, and its release run has not yet been made; release 1.1 (below) is the last
-release signed off.** Release 1.2 changes the top's function by an ECO on release 1.1's routed top: `ID` reads
-`0x52540002`, whose low byte is the functional revision, and the new ring register `EAST_STALLS` (index 7) counts
-the `clk` cycles in which `leaf0`, `leaf1` or `done` offered a transfer that its ready refused
-([doc/interface.rst](doc/interface.rst)). The tile is release 1.1's.
+release signed off.** `runs/22_release_1_2.rst` gives what ran on release 1.2's build: CI by hand, the ECO
+configuration's record, and the own checks of the ECO top, each passing. Release 1.2 changes the top's function by an
+ECO on release 1.1's routed top: `ID` reads `0x52540002`, whose low byte is the functional revision, and the new ring
+register `EAST_STALLS` (index 7) counts the `clk` cycles in which `leaf0`, `leaf1` or `done` offered a transfer that its
+ready refused ([doc/interface.rst](doc/interface.rst)). The tile is release 1.1's.
 
-What changed, and why: the specification of release 1.2 adds a count of the cycles in which the intersection unit
-holds the engine back, and a revision that software can read. Release 1.1's RTL, constraints and layout scripts
-are locked, so that make rebuilds its databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). The change is a patch,
+What changed, and why: the specification of release 1.2 adds a count of the cycles in which the intersection unit holds
+the engine back, and a revision that software can read. Release 1.1's RTL, constraints and layout scripts are locked, so
+that make rebuilds its databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). The change is a patch,
 `eco/rtl.patch`, that make applies to a copy, and an ECO stage, `eco/function.tcl`, on release 1.1's final top
 ([doc/plan.rst](doc/plan.rst), "Release 1.2: east-stall count"; `runs/21_release_1_2_eco.rst`). The patched top is
 synthesized with the base's settings; the ECO compares both netlists endpoint by endpoint, takes in the 237 changed
 endpoints' cones (339 gates), sweeps the 129 gates of the old read multiplexer of `u_ring.frame_data`, adds 98 scan
-flops in chains 48 and 56 and three clock gates, clocks them through leaf buffers and gates of their own, places 14
-sets of spare cells, repairs only its own cells and routes only the changed nets. Every base cell keeps its place and
-size. The test change is `eco/tb.patch`, and the sign-off of the ECO'd top is `signoff/rtu_eco.toml`, with the same
-limits, a frozen comparison against release 1.1's routed top, and the ECO's budget as goals.
+flops in chains 48 and 56 and three clock gates, clocks them through leaf buffers and gates of their own, places 14 sets
+of spare cells, repairs only its own cells and routes only the changed nets. Every base cell keeps its place and size.
+The test change is `eco/tb.patch`, and the sign-off of the ECO'd top is `signoff/rtu_eco.toml`, with the same limits, a
+frozen comparison against release 1.1's routed top, and the ECO's budget as goals.
 
 | ECO figure, frozen check against release 1.1's routed top | budget | development layout |
 |---|---|---|
@@ -38,9 +39,14 @@ limits, a frozen comparison against release 1.1's routed top, and the ECO's budg
 | cells resized or moved | 0 | 0 and 0 |
 | nets routed again | <= 3,000 | 1,366 (run 21) |
 
-The function's cells and the spares are counted apart: the top's synthesized netlist grows from 75,216 to 75,325
-cells, the ECO adds 772 function cells in the layout (gates, taps, registers, clock gates and buffers, repair and hold
-cells) and 196 spare cells (14 sets of 14, 25.1 um2), which the integration notes list.
+The function's cells and the spares are counted apart: the top's synthesized netlist grows from 75,216 to 75,301
+cells (sign-off's count), and the ECO's final DEF holds 771 new function cells (gates, taps, registers, clock gates
+and buffers, repair and hold cells, as `reports/eco_cells.txt` lists them) and 196 spare cells (14 sets of 14,
+25.1 um2), which the integration notes list. The frozen check of run 21 counted 968 cells added, one more than the
+967 new names of the DEF; that difference is not traced. `doc/images/rtu_eco.png` (`make eco-picture`) shows them
+over release 1.1's cells.
+
+![Release 1.2's ECO: release 1.1's cells pale, the ECO's 771 cells in red, mostly in the north strip's core control and ring, and its 14 spare sets in blue](doc/images/rtu_eco.png)
 
 **Release 1.1** is commit `9de1eef`, signed off at both levels with every own check passing
 (`runs/20_release_1_1_all_checks.rst`). To build it, clone this repository, check out `9de1eef`, link `build` to an
@@ -95,8 +101,11 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`) unless the row
-says otherwise. Timing is at SS with 5% OCV derates and the specification's uncertainty.
+Every figure comes from the release run of release 1.1, commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`),
+unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far, from CI by hand and
+the own checks on its build, are in `runs/22_release_1_2.rst` (flat timing at SS setup +2.48 ps and hold
++15.41 ps, FF hold +6.21 ps, flop spread 82.29 ps, SLVT 16.97%, view check within 3.11 ps). Timing is at SS with
+5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -140,6 +149,8 @@ Closed:
   18 of 20; survivors top 14, 99 and 109, as at release 1.1) pass their bars.
 - The rebuilt base equals release 1.1: netlists and DEFs of both levels have release 1.1's SHA-256, and the streams
   differ only in their dates (`runs/21_release_1_2_eco.rst`).
+- The ECO configuration's record, in a run of its own on release 1.2's build (`--record`, run 22): the slack, bench,
+  exceptions and constraint figures, beside those of power, size, placement and routing from run 21.
 - The ECO stage on release 1.1's routed top, with every base cell kept, the 98 new flops in chains 48 and 56, and
   14 spare sets within 100 um of every point of the control regions (`make spare-check-eco`).
 - Specification, interface, arithmetic and review table, with the second review round (S1 to S6) and the review of
@@ -168,16 +179,25 @@ Closed:
 
 Open:
 
-- The top's setup margin is thin: +0.6 ps at SS in release 1.2 (release 1.1: +1.23 ps) at the same `nret0_data`
-  input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock arrival, which the
-  ECO's new flops move.
+- Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
+  release 1.2 has no SIGNOFF PASS yet. Its build, CI by hand, the ECO configuration's record and the own checks that CI
+  does not run (but for the tile's views) passed on its build (`runs/22_release_1_2.rst`); the tile's whole sign-off
+  under `--release` passed on run 21's release build.
+- The top's setup margin is thin: +0.58 ps at SS in release 1.2's record run (release 1.1: +1.23 ps) at the same
+  `nret0_data` input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock
+  arrival, which the ECO's new flops move.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
   `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
   configuration fell in the new logic, so that draw does not measure the new checks.
 - The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
   not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
   around it with one-leaf rays (`tb/README.rst` in the bench patch).
-- CI was not run by hand on the landed commit; its time is not measured.
+- CI takes 1 h 6 min by hand (commit `e525fac`, 71 passed), against the aim of 30 minutes and 52 minutes at
+  release 1.1, with more checks than then. Its longest lane runs the patched benches (66 min: four simulator builds
+  of 10 to 20 minutes in turn, since the bench script builds each bench before its runs); the locked benches' lane
+  takes 34 min and each fairness check, which builds two of the benches again, 20 to 40 min in a lane of its own.
+  The bench builds are the rest of the gap: the fairness checks could read the bench runs' figures instead of
+  building again, and the benches could build side by side. Neither is made.
 - The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
   (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
 - Peak current and dynamic drop are not measured; figures through the SRAMs rest on their typical-only view and are
@@ -191,7 +211,7 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (not yet run by hand with the ECO's lanes): seven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
+| `make ci` | the test command (71 checks passed from a clean clone of commit `e525fac` with an empty build folder and an empty HOME, in 1 h 6 min while the ECO record's sign-off run shared the 15 cores; later commits change documents and the record only; `runs/22_release_1_2.rst`): nine lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |

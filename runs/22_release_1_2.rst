@@ -34,6 +34,12 @@ and an empty HOME for CI:
    lane was the patched benches' (3,958 s); the fairness checks took 1,193 and 2,408 s in their own lanes.
 5. ``make base-check views-eco view-check-eco gds-cells-eco THREADS=8`` on step 1's build (23:30 to 23:37), the own
    checks of the release run that CI does not run, but for ``views-tile``, which was not run.
+6. ``signoff run -j 8 signoff/rtu_eco.toml --only frozen,goals`` on step 1's build, with the clone at commit
+   ``20a510e`` (00:38 to 00:44): frozen PASS, 7 of 7 items (ports, pins, pin order, outline, placement and clock
+   tree unchanged against release 1.1's routed top but for the listed exceptions, and no exception unused); the
+   ECO's goals passed at 967 cells added, 129 removed, none resized or moved and 1,376 nets routed again, against
+   the plan's 1,100, 200, 0, 0 and 3,000. The limits' three goals on bench, size and power errored, since this run
+   measures none of those figures (``runs/excerpts/rtu_eco_frozen_run22.txt``).
 
 Results on step 1's build
 -------------------------

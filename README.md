@@ -32,18 +32,19 @@ of spare cells, repairs only its own cells and routes only the changed nets. Eve
 The test change is `eco/tb.patch`, and the sign-off of the ECO'd top is `signoff/rtu_eco.toml`, with the same limits, a
 frozen comparison against release 1.1's routed top, and the ECO's budget as goals.
 
-| ECO figure, frozen check against release 1.1's routed top | budget | development layout |
+| ECO figure, frozen check against release 1.1's routed top | budget | release 1.2's build (run 22) |
 |---|---|---|
-| cells added (of them 196 spare cells) | <= 1,100 | 968 (run 21) |
+| cells added (of them 196 spare cells) | <= 1,100 | 967 |
 | cells removed | <= 200 | 129 |
 | cells resized or moved | 0 | 0 and 0 |
-| nets routed again | <= 3,000 | 1,366 (run 21) |
+| nets routed again | <= 3,000 | 1,376 |
 
 The function's cells and the spares are counted apart: the top's synthesized netlist grows from 75,216 to 75,301
 cells (sign-off's count), and the ECO's final DEF holds 771 new function cells (gates, taps, registers, clock gates
 and buffers, repair and hold cells, as `reports/eco_cells.txt` lists them) and 196 spare cells (14 sets of 14,
-25.1 um2), which the integration notes list. The frozen check of run 21 counted 968 cells added, one more than the
-967 new names of the DEF; that difference is not traced. `doc/images/rtu_eco.png` (`make eco-picture`) shows them
+25.1 um2), which the integration notes list. The frozen check passed on release 1.2's build with the figures above
+(`runs/excerpts/rtu_eco_frozen_run22.txt`); on run 21's last development layout, before one spare set moved, it
+counted 968 cells added and 1,366 nets. `doc/images/rtu_eco.png` (`make eco-picture`) shows them
 over release 1.1's cells.
 
 ![Release 1.2's ECO: release 1.1's cells pale, the ECO's 771 cells in red, mostly in the north strip's core control and ring, and its 14 spare sets in blue](doc/images/rtu_eco.png)

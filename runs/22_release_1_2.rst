@@ -106,6 +106,7 @@ The release run of 1.2 (``make signoff THREADS=8 SIGNOFF_ARGS=--release``: the t
 under ``--release`` and the 17 own checks) was not made, so release 1.2 has no SIGNOFF PASS yet. The ECO top's whole
 sign-off, whose constraint audit alone took 2 h 3 min in run 20, and the tile's run need about three hours on an idle
 machine. The record's audit in step 3 ran beside the CI runs and took 4 h 15 min, so a release run on a shared machine
-can need five hours. The tile's whole sign-off under ``--release`` passed on this ECO's first release build (run 21's
-``2c08dce`` clone: 28 passed, setup +25.85 ps, hold +6.77 ps at FF, power 9.7363 mW); its build is unchanged, but that
-is not the release run.
+can need five hours. The tile's whole sign-off under ``--release`` passed on this ECO's first release build, in run 21's
+release clone at commit ``ed4ad89`` (28 passed, setup +25.85 ps, hold +6.77 ps at FF, power 9.7363 mW); its build is
+unchanged, but that is not the release run, and its log, kept under ``/var/cache``, was lost with that machine and is
+not committed.

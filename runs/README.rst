@@ -310,6 +310,6 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - +0.58
      - 0
      - +6.72 (FF)
-     - 0
+     - 
      - 
      - 20,103

@@ -183,7 +183,7 @@ Open:
 - Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
   release 1.2 has no SIGNOFF PASS yet. Its build, CI by hand, the ECO configuration's record and the own checks that CI
   does not run (but for the tile's views) passed on its build (`runs/22_release_1_2.rst`); the tile's whole sign-off
-  under `--release` passed on run 21's release build.
+  under `--release` passed on run 21's release build at commit `ed4ad89` (its log was not kept).
 - The top's setup margin is thin: +0.58 ps at SS in release 1.2's record run (release 1.1: +1.23 ps) at the same
   `nret0_data` input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock
   arrival, which the ECO's new flops move.

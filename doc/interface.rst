@@ -353,7 +353,8 @@ byte 5. The frame is forwarded whether or not it was for this engine.
      - ``CONTROL``
      - read/write
      - 0
-     - bit 0 ``run``: rays are accepted while set, and setting it ends the halt after a core reset
+     - bit 0 ``run``: rays are accepted while set, and setting it ends the halt after a core reset. Bits 31:1 read 0,
+       writes to them are ignored
    * - 3
      - ``STATUS``
      - read

@@ -221,7 +221,7 @@ Node requests and returns
    Each request port carries at most one request a cycle. A request may appear on either port. The memory may return
    nodes on either return port in any order, tagged with the slot of the request. A return for a busy slot is the node
    the slot asked for. Each return port accepts a node a cycle unless its skid buffer is full, which happens only when
-   both returns and a ray write target the same tile row.
+   returns and ray writes keep arriving for one tile row faster than one a cycle. Tile ``t`` is on row ``t % 4``.
 
 Leaf candidates and completions
    A popped leaf whose entry distance is within the ray's t-max leaves as a leaf candidate on either leaf port. All leaf
@@ -255,7 +255,7 @@ Ordering and conflicts
    * - both node returns for one row or one tile in one cycle
      - a pending ray write wins the row, then the two returns alternate. The loser waits in its port's input register,
        and the port's skid entry takes the next return. A port's ``nretK_ready`` falls when both are full, which
-       happens when more than one return a cycle keeps arriving for one row.
+       happens when returns and ray writes keep arriving for one row faster than one a cycle.
    * - two leaf candidates or two completions ready in one cycle
      - round-robin over the stack controllers. Order between different rays is free.
    * - leaf candidates against the completion of their ray

@@ -257,7 +257,8 @@ Ordering and conflicts
        and the port's skid entry takes the next return. A port's ``nretK_ready`` falls when both are full, which
        happens when returns and ray writes keep arriving for one row faster than one a cycle.
    * - two leaf candidates or two completions ready in one cycle
-     - round-robin over the stack controllers. Order between different rays is free.
+     - round-robin over the stack controllers. Order between different rays is free. The order of one ray's candidates
+       across the two ports is free too.
    * - leaf candidates against the completion of their ray
      - every leaf candidate of a ray is transferred before its completion is offered (a per-slot count of leaves in
        flight gates the completion).

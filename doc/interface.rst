@@ -207,8 +207,8 @@ Slots
 A slot number is ``{local[2:0], tile[3:0]}``, so the eight slots of a tile are 16 apart. Numbers whose tile field is
 ``TILES`` or more do not exist, and a distance update or a node return for such a number is accepted and ignored. A slot
 is free until a ray is accepted into it and free again after its completion is transferred on ``done``. The freed slot
-reaches intake in time for ``ray_ready`` to rise at the fourth rising edge after the completion transfer. While busy, a
-slot has at most one node request outstanding.
+reaches intake in time for a ray to be accepted into it at the fourth rising edge after the completion transfer. While
+busy, a slot has at most one node request outstanding.
 
 Normal operation
 ----------------

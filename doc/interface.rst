@@ -296,8 +296,11 @@ Resets
 Core reset (``rst_n``)
    While ``rst_n`` is low no transfer takes place on any port. From the second edge of the reset on, every ``ready``
    and ``valid`` output is low. The reset drops every ray, empties every queue, clears the shadow configuration and
-   halts the core. After release, the core asks the ring for a fresh copy of its registers, and the ring clears
-   ``CONTROL.run`` before sending it. While halted, ``ray_ready`` is low and node returns and distance updates are
+   halts the core. From the second edge of the reset on, the core asks the ring for a fresh copy of its registers.
+   The ring answers during the reset once the request has crossed, unless a transfer was still waiting for the core
+   when the reset came, and again after release. It clears ``CONTROL.run`` in each answer, so ``CONTROL`` reads 0
+   during a long reset until it is written, and a ``run`` written during the reset is lost. While halted,
+   ``ray_ready`` is low and node returns and distance updates are
    accepted and discarded. While the refresh request is up, the core takes only a transfer that began after
    the reset and carries ``run`` cleared, which is the ring's answer. It acknowledges and drops any other, so a write
    that was under way during the reset cannot end the halt. The halt ends when

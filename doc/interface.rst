@@ -216,7 +216,8 @@ Normal operation
 Rays
    A ray is accepted when ``ray_ready`` is high, which needs a free slot, fewer than 96 rays in flight, a captured
    configuration with ``run`` set, and no halt. The engine then requests the root node (the ring register ``ROOT``)
-   for the ray's slot.
+   for the ray's slot. A ray accepted while a write of ``ROOT`` is on its way to the core may start from the old or
+   the new root.
 
 Node requests and returns
    Each request port carries at most one request a cycle. A request may appear on either port. The memory may return

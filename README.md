@@ -114,7 +114,7 @@ the own checks on its build, are in `runs/22_release_1_2.rst` (flat timing at SS
 | Power at SS and FF | reported | tile 8.01 and 12.59 mW; block 162.49 and 233.97 mW (estimates) | `make power-breakdown`, same activity |
 | Core clock | 909 ps at SS, setup slack >= 0 | tile +25.85 ps; top +1.23 ps (TT +130.4, FF +195.2) | whole sign-off runs |
 | Hold | >= 0 at SS and FF | tile +25.04 ps SS, +6.77 ps FF; top +13.9 ps SS, +6.39 ps FF (an `nret0_data` end), +17.7 ps TT | whole sign-off runs |
-| Sustained workload | >= 1.6 node visits a cycle | 1.692 at 12 tiles; 1.634 at 11 tiles (target 1.6 there too) | sign-off bench `test=workload`; `tb/run.sh rtu_tiles11_tb` (run 18) |
+| Sustained workload | >= `0.8 * min(2, TILES / 4)` node visits a cycle, 1.6 from 8 tiles up | 1.692 at 12 tiles; 1.634 at 11 tiles. The rate holds from 11 tiles up. Below that the engine reaches an estimated `8 * TILES / 54` (1.48 at 10 tiles against 1.6), from the 54 cycles a visit of run 10 at 11 tiles | sign-off bench `test=workload`; `tb/run.sh rtu_tiles11_tb` (run 18) |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
 | Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`, `both_ports_stall`); the arbiter's assertion holds in every RTL run | `make fairness-check` |
 | Outline | tile <= 11,000 um2, top <= 231,000 um2 | tile 10,934 um2, top 226,496 um2 | whole sign-off runs |

@@ -167,8 +167,10 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
    * - C10
      - A short core reset can reload the status snapshot while the ring captures it.
      - low
-     - none yet. A read may show a mixed snapshot once after a core reset, and the status registers are advisory.
-     - open
+     - The core holds its status word through a core reset and for 64 ``clk`` cycles after it, so the word does not
+       change while the ring can still take it.
+     - ``test=east_stalls`` (``EAST_STALLS`` read in the first ``clk`` cycle after two core resets). No run checks
+       the other status registers there or the 64 cycles after release.
 
 Release 1.2 review
 ------------------

@@ -236,18 +236,18 @@ and the plan was fixed.
      - A count gate enabled by the raw ``rst_n`` leaves the count at its old value plus one after a one-cycle reset.
      - medium
      - The gate's enable and the count's reset are the registered core reset.
-     - ``test=east_stalls_resets``
+     - ``test=east_stalls``
    * - E9
      - A core reset inside an open status handshake lets the ring take the word sampled before the reset after the
        reset, so a read does not return the ring's last copy as stated.
      - low
      - The interface states that such a read returns a count sampled before the reset, either of the two.
-     - ``test=east_stalls_resets``
+     - ``test=east_stalls``
    * - E10
      - The ring-reset row needs the ring's status-request synchronizer to be cleared by the ring reset.
      - low
      - The plan states it. It is cleared, as in release 1.1.
-     - ``test=east_stalls_resets``
+     - ``test=east_stalls``
    * - E11
      - The chain of the east flag was not named, so the chain lengths had no target.
      - low

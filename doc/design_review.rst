@@ -236,7 +236,7 @@ and the plan was fixed.
      - A count gate enabled by the raw ``rst_n`` leaves the count at its old value plus one after a one-cycle reset.
      - medium
      - The gate's enable and the count's reset are the registered core reset.
-     - ``test=east_stalls``
+     - ``test=east_stalls``, whose core resets last 8 cycles or more. No run applies the one-cycle reset of this case.
    * - E9
      - A core reset inside an open status handshake lets the ring take the word sampled before the reset after the
        reset, so a read does not return the ring's last copy as stated.

@@ -8,9 +8,9 @@ while the core is in reset. Every ``ready`` and ``valid`` output comes straight 
 output through logic alone. The configuration ring runs on its own clock ``ring_clk``.
 
 The parameter ``TILES`` (default 12, legal 7 to 14) sets the number of tiles. The required rate of
-``0.8 * min(2, TILES / 4)`` node visits a cycle holds from 11 tiles up. Below 11 tiles it is not met. A busy slot
-visits a node about every 54 cycles (run 10, at 11 tiles), so the engine reaches an estimated ``8 * TILES / 54``
-visits a cycle there, 1.48 at 10 tiles. The engine has ``8 * TILES`` ray slots and never holds more than 96 rays.
+``0.8 * min(2, TILES / 4)`` node visits a cycle holds from 11 tiles up. Below 11 tiles the engine falls short of
+it: a busy slot visits a node about every 54 cycles (run 10, at 11 tiles), so the engine reaches an estimated
+``8 * TILES / 54`` visits a cycle, 1.48 at 10 tiles and 1.04 at 7. No run has measured fewer than 11 tiles. The engine has ``8 * TILES`` ray slots and never holds more than 96 rays.
 
 Top ports
 ---------

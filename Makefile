@@ -80,12 +80,12 @@ help:
 	@echo "make ci                                all that CI runs"
 
 # Patched sources of the ECO
-# A copy of rtl/, tb/ and tests/ with the ECO's patches applied, rebuilt whole when a patch or a source changes. The
-# bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
+# A copy of rtl/, tb/, tests/ and constraints/ with the ECO's patches applied, rebuilt whole when a patch or a source
+# changes. The bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
 ECO_SOURCE_DIR := $(BUILD)/eco/src
 ECO_SOURCE := $(ECO_SOURCE_DIR)/inputs.sha256
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_SOURCE_FILES = $(shell find rtl tb tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) eco/constraints.patch
+ECO_SOURCE_FILES = $(shell find rtl tb tests constraints -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 $(BUILD)/eco/src.sha256: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCE_FILES))
@@ -93,7 +93,7 @@ $(BUILD)/eco/src.sha256: FORCE
 $(ECO_SOURCE): $(BUILD)/eco/src.sha256
 	@rm -rf $(ECO_SOURCE_DIR)
 	@mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb tests $(ECO_SOURCE_DIR)/
+	cp -r rtl tb tests constraints $(ECO_SOURCE_DIR)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -d $(ECO_SOURCE_DIR) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch \

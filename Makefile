@@ -287,7 +287,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 early_database = $(BUILD)/$(1)/$(if $(filter synth,$(EARLY_STAGE)),synth.v,$(EARLY_STAGE).def)
 
 .PHONY: signoff-early-tile signoff-early-top
-signoff-early-tile: $(call early_database,rtu_tile)
+signoff-early-tile: $(call early_database,rtu_tile) $(ECO_SOURCE)
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --early $< --out $(BUILD)/signoff/rtu_tile.early
 
 signoff-early-top: $(call early_database,rtu)
@@ -459,17 +459,22 @@ function-eco: $(ECO_SOURCE)
 # Each level's views come from its final routed database: the stream, netlists and parasitics of the finish stage,
 # an abstract and a timing view for each corner, each corner in a session of its own, the constraints of each mode
 # and the scan chains. $(1) is the short name, $(2) the design and $(3) what views.py needs besides. The tile's
-# abstract and timing views must be those that the top was built with.
+# abstract and timing views must be those that the top was built with. The tile and release 1.2's top hand off the
+# modes' constraints of the ECO's patched copy, and release 1.1's top its own.
 VIEWS := $(BUILD)/views
 VIEWS_tile := $(VIEWS)
 VIEWS_top := $(VIEWS)
 VIEWS_eco := $(BUILD)/eco/views
+VIEW_SDC_DIR_tile := $(ECO_SOURCE_DIR)/constraints
+VIEW_SDC_DIR_top := constraints
+VIEW_SDC_DIR_eco := $(ECO_SOURCE_DIR)/constraints
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/abstract.tcl flow/common.tcl scripts/views.tcl scripts/views.py
 
 define view_rules
-$(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl
+$(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl \
+    $(if $(filter-out constraints,$(VIEW_SDC_DIR_$(1))),$(ECO_SOURCE))
 	@rm -rf $(VIEWS_$(1))/$(2)
 	@mkdir -p $(VIEWS_$(1))/$(2)/logs
 	$(foreach corner,$(VIEW_CORNERS),@echo "$(2): abstract and timing view at $(corner)"
@@ -479,7 +484,8 @@ $(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))
 	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/abstract_$(corner).log; exit 1; }
 	)
 	$(foreach mode,$(VIEW_MODES),@echo "$(2): $(mode) constraints"
-	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) OUT=$(VIEWS_$(1))/$(2)/$(2)_$(mode).sdc \
+	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) SDC_DIR=$(VIEW_SDC_DIR_$(1)) \
+	    OUT=$(VIEWS_$(1))/$(2)/$(2)_$(mode).sdc \
 	    $$(PNR) -log $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log scripts/views.tcl > /dev/null \
 	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log; exit 1; }
 	)
@@ -591,7 +597,7 @@ signoff:
 	    $(SIGNOFF) run -j $(THREADS) signoff/$$1.toml --out $(BUILD)/signoff/$$1 $(SIGNOFF_ARGS) \
 	        && [[ "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$1.log)" == "SIGNOFF PASS"* ]]; \
 	}; \
-	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def; \
+	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def $(ECO_SOURCE); \
 	part build-top build-tile $(MAKE) --no-print-directory $(BUILD)/rtu/finish.def; \
 	part build-eco build-top $(MAKE) --no-print-directory $(ECO_DIR)/finish.def; \
 	$(foreach config,$(SIGNOFF_CONFIGS),part signoff-$(config) $(SIGNOFF_BUILD_$(config)) sign_off $(config); )\

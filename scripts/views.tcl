@@ -20,7 +20,7 @@ set ::build_dir [file normalize [setting BUILD_DIR]]
 set ::stage views
 set mode [setting MODE]
 set out [file normalize [setting OUT]]
-set sdc [file join $root constraints ${::design}_$mode.sdc]
+set sdc [file join $root [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}] ${::design}_$mode.sdc]
 foreach file [list [file join $::build_dir finish.v] [file join $::build_dir finish.spef] $sdc] {
   if {![file isfile $file]} {
     error "missing $file"

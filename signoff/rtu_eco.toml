@@ -68,9 +68,10 @@ max = 3000
 name = "func"
 sdc = ["constraints/rtu_func.sdc"]
 
+# The shift mode's constraints are the patched copy that make eco-src writes, which times scan_en.
 [[mode]]
 name = "shift"
-sdc = ["constraints/rtu_shift.sdc"]
+sdc = ["build/eco/src/constraints/rtu_shift.sdc"]
 
 # Idle scan chains in functional mode, at 10% outside since they carry no data there
 [[timing.port]]
@@ -107,13 +108,11 @@ reason = "The layout swaps the top's flops for their scan twins and stitches nin
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["func"]
-reason = "The core reset is synchronous to clk at the pin and timed by its 410 ps budget; it is registered once for the control flops, and its raw level only closes the port handshakes."
+reason = "The core reset is synchronous to clk at the pin and timed by its budget, 410 ps in functional mode and 4 ns in shift; it is registered once for the control flops, and its raw level only closes the port handshakes."
 
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-modes = ["func"]
 reason = "The ring reset is synchronous to ring_clk at the pin and timed by its 4 ns budget; it resets the ring flops directly, so that a byte in the first cycle after release is taken."
 
 # Ring crossing

@@ -18,9 +18,10 @@ gds = "build/rtu_tile/finish.gds"
 name = "func"
 sdc = ["constraints/rtu_tile_func.sdc"]
 
+# The shift mode's constraints are the patched copy that make eco-src writes, which times scan_en.
 [[mode]]
 name = "shift"
-sdc = ["constraints/rtu_tile_shift.sdc"]
+sdc = ["build/eco/src/constraints/rtu_tile_shift.sdc"]
 
 # Ports, budgeted from the top's plan
 [[timing.port]]

@@ -376,6 +376,30 @@ gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(ECO_DIR)/finish.gds
 
+# Scan enable in the shift mode
+# Setup and hold of scan_en at every pin that its tree reaches, in the shift mode of the patched constraints: the
+# tile alone, the ECO's top with the tiles by their timing views as sign-off times it, and the ECO's top flat with
+# the tiles' netlist and parasitics. Only the flat run reaches the tiles' flops for setup, since the tile's view has
+# no setup arc on scan_en.
+SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
+SCAN_ENABLE_RUN = $(PNR) scripts/scan_enable_timing.tcl
+.PHONY: scan-enable-ss-tile scan-enable-ff-tile scan-enable-ss-eco scan-enable-ff-eco scan-enable-ss-flat scan-enable-ff-flat
+scan-enable-ss-tile scan-enable-ff-tile: scan-enable-%-tile: $(BUILD)/rtu_tile/finish.odb $(ECO_SOURCE)
+	DESIGN=rtu_tile CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu_tile LIBERTY="$(LIBS_$*)" \
+	    NETLIST=$(BUILD)/rtu_tile/finish.v SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_tile_shift.sdc $(SCAN_ENABLE_RUN)
+
+scan-enable-ss-eco scan-enable-ff-eco: scan-enable-%-eco: $(ECO_DIR)/finish.odb $(TILE_LIBS) $(ECO_SOURCE)
+	DESIGN=rtu CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu LIBERTY="$(LIBS_$*) $(SRAM_LIB) $(BUILD)/rtu_tile/rtu_tile_$*.lib" \
+	    NETLIST=$(ECO_DIR)/finish.v SPEF=$(ECO_DIR)/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_shift.sdc $(SCAN_ENABLE_RUN)
+
+scan-enable-ss-flat scan-enable-ff-flat: scan-enable-%-flat: $(ECO_DIR)/finish.odb $(BUILD)/rtu_tile/finish.odb $(ECO_SOURCE)
+	DESIGN=rtu CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu_flat LIBERTY="$(LIBS_$*) $(SRAM_LIB)" \
+	    NETLIST=$(ECO_DIR)/finish.v SPEF=$(ECO_DIR)/finish.spef \
+	    TILE_NETLIST=$(BUILD)/rtu_tile/finish.v TILE_SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_shift.sdc $(SCAN_ENABLE_RUN)
+
 # Spare cells of the ECO top
 # Every set whole, and every point of the top's control regions within the plan's reach of a set, by Manhattan
 # distance: the west strip, the east strip, the north strip over the tile array (core control and the ring), and the
@@ -574,7 +598,7 @@ OWN_CHECKS := base-check:build-top flat-timing-ss-eco:build-eco flat-timing-ff-e
     routed-check-eco:build-eco scan-shift-tile:build-tile scan-shift-top-eco:build-eco reset-known-tile:build-tile \
     reset-known-top-eco:build-eco equiv-final-tile:build-tile equiv-eco-synth:build-eco equiv-eco:build-eco \
     views-tile:build-tile views-eco:build-eco view-check-eco:views-eco fairness-check-eco: gds-cells-eco:build-eco \
-    spare-check-eco:build-eco
+    spare-check-eco:build-eco scan-enable-ss-flat:build-eco scan-enable-ff-flat:build-eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -679,7 +703,7 @@ CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
 CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
     equiv-eco:eco-finish cell-mix-eco:eco-finish \
     flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish) \
-    spare-check-eco:eco-finish route-check-eco:eco-function
+    spare-check-eco:eco-finish route-check-eco:eco-function scan-enable-ss-flat:eco-finish scan-enable-ff-flat:eco-finish
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

@@ -39,11 +39,11 @@ rtu_tile,cell_area_um2,7128.63
 rtu_tile,core_area_um2,10471.5
 rtu_tile,die_area_um2,10934.3
 rtu_tile,excepted_endpoints,0
-rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,0.006299
+rtu_tile,exceptions,1
+rtu_tile,hold_slack_ns,0.006773
 rtu_tile,period_ns,0.909
 rtu_tile,power_mw,9.73627
-rtu_tile,setup_slack_ns,0.030179
+rtu_tile,setup_slack_ns,0.025854
 rtu_tile,synth_cells,35788
-rtu_tile,timed_endpoints,42654
+rtu_tile,timed_endpoints,53355
 rtu_tile,wire_length_um,204998

@@ -383,7 +383,8 @@ gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 # no setup arc on scan_en.
 SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
 SCAN_ENABLE_RUN = $(PNR) scripts/scan_enable_timing.tcl
-.PHONY: scan-enable-ss-tile scan-enable-ff-tile scan-enable-ss-eco scan-enable-ff-eco scan-enable-ss-flat scan-enable-ff-flat
+.PHONY: scan-enable-ss-tile scan-enable-ff-tile scan-enable-ss-eco scan-enable-ff-eco
+.PHONY: scan-enable-ss-flat scan-enable-ff-flat
 scan-enable-ss-tile scan-enable-ff-tile: scan-enable-%-tile: $(BUILD)/rtu_tile/finish.odb $(ECO_SOURCE)
 	DESIGN=rtu_tile CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu_tile LIBERTY="$(LIBS_$*)" \
 	    NETLIST=$(BUILD)/rtu_tile/finish.v SPEF=$(BUILD)/rtu_tile/finish.spef \

@@ -197,7 +197,8 @@ proc main {} {
   cd $here
   set_propagated_clock [all_clocks]
   read_parasitics $spef $tiles
-  say "linked $design[expr {$flat ? " with [llength $tiles] tiles" : ""}], [sta::network_leaf_instance_count] leaf instances"
+  set linked [expr {$flat ? "$design with [llength $tiles] tiles" : $design}]
+  say "linked $linked, [sta::network_leaf_instance_count] leaf instances"
 
   # Find what scan_en reaches
   lassign [enable_loads] buffers loads
@@ -216,9 +217,9 @@ proc main {} {
   }
   set unannotated [lmap line [split $text \n] {string trim $line}]
   set bare [lmap name $::tree_drivers {expr {$name in $unannotated ? $name : [continue]}}]
+  set first [expr {[llength $bare] ? ", first [lindex $bare 0]" : ""}]
   verdict [expr {[llength $bare] == 0 && $partial == 0}] "parasitics on all [llength $::tree_drivers] drivers of the\
-    scan_en tree: [llength $bare] unannotated[expr {[llength $bare] ? ", first [lindex $bare 0]" : ""}], $partial partial\
-    drivers in the level"
+    scan_en tree: [llength $bare] unannotated$first, $partial partial drivers in the level"
 
   # Judge setup and hold from scan_en
   # A tile's timing view has a hold arc for scan_en and no setup arc, so at the top the tile pins are timed for

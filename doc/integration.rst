@@ -418,12 +418,18 @@ of the port's clock, with 0 as the minimum (hold) delay. Inputs are driven by a 
      - 4 ns (idle)
      - 4 ns
    * - ``scan_en``
-     - 
+     - ``clk``, ``ring_clk``
      - held at 0
-     - held at 1
+     - 4 ns against each clock, at that clock's flops and clock gates
 
 Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 909 ps, with hold not timed, because
 they pass two-flop synchronizers.
+
+In scan shift ``scan_en`` is timed as an input, for setup and hold, at every scan flop and clock gate it reaches
+(149,062 flops and 539 clock gates with the tiles'). When you switch between shift and capture, change it 0 to 4 ns
+after the rising edge of ``clk`` and of ``ring_clk`` alike, counted as every budget from the mean flop arrival. Its
+arrival counted from one clock at the other clock's flops is bounded by one shift period. The shift constraints of
+release 1.1 hold it at 1 and time neither its setup nor its hold.
 
 The Liberty views hold, for every input, setup and hold against its clock, and for every output the clock-to-output
 delay. They also hold each clock's insertion delay (clock tree path), minimum pulse width and minimum period, and the
@@ -447,6 +453,9 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
    * - setup slack, ``shift``
      - SS +406.3 ps
      - top sign-off
+   * - ``scan_en`` in ``shift``, release 1.2, top with tiles
+     - setup SS +3,776.7 ps against each flop's own clock and +3,255.5 ps on the one-period bound, hold FF +84.5 ps
+     - ``make scan-enable-ss-flat``, ``scan-enable-ff-flat`` (run 23)
    * - port register skew from the mean, ``clk``
      - 34.3 ps at SS (limit 45.5 ps)
      - top sign-off

@@ -313,3 +313,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 
      - 20,103
+   * - :doc:`23_scan_enable_shift` (``scan_en`` timed in the shift mode; the tile's timing record)
+     - ``rtu_tile``
+     - finish; timing checks and record with the patched shift constraints
+     - +25.85
+     - 0
+     - +6.77 (FF)
+     - 
+     - 
+     - 7,129

@@ -177,6 +177,11 @@ Closed:
 - The top's static IR drop (0.99% on VSS), hand-off views of both levels (`make views`) and their check against the
   layouts (`make view-check`), the integration notes (`doc/integration.rst`).
 - RTL freeze of release 1.1 (commit `14413b2`).
+- `scan_en` is timed in the shift mode of both levels: release 1.1's constraints held it at 1, and
+  `eco/constraints.patch` frees it in the copy that the tile's and the ECO top's sign-off and views read. Its setup
+  and hold are met at SS and FF at all 10,681 pins it reaches in the tile and 149,601 at the top with its tiles
+  (worst hold +60.5 ps in the tile and +84.5 ps at the top, at FF), and the tile's timing checks pass in sign-off
+  with it (`runs/23_scan_enable_shift.rst`).
 
 Open:
 
@@ -184,6 +189,9 @@ Open:
   release 1.2 has no SIGNOFF PASS yet. Its build, CI by hand, the ECO configuration's record and the own checks that CI
   does not run (but for the tile's views) passed on its build (`runs/22_release_1_2.rst`); the tile's whole sign-off
   under `--release` passed on run 21's release build at commit `ed4ad89` (its log was not kept).
+- The ECO top's sign-off has not run with the patched shift constraints: its crossing, constraint and exception
+  checks, and its record, whose exception count, bounded delays and timed endpoints will move, are still to come
+  (`runs/23_scan_enable_shift.rst`).
 - The top's setup margin is thin: +0.58 ps at SS in release 1.2's record run (release 1.1: +1.23 ps) at the same
   `nret0_data` input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock
   arrival, which the ECO's new flops move.
@@ -212,15 +220,16 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (71 checks passed from a clean clone of commit `e525fac` with an empty build folder and an empty HOME, in 1 h 6 min while the ECO record's sign-off run shared the 15 cores; later commits change documents and the record only; `runs/22_release_1_2.rst`): nine lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
+| `make ci` | the test command (71 checks passed from a clean clone of commit `e525fac` with an empty build folder and an empty HOME, in 1 h 6 min while the ECO record's sign-off run shared the 15 cores; `runs/22_release_1_2.rst`; later commits add the two flat checks of `scan_en` in shift, which CI has not yet run, `runs/23_scan_enable_shift.rst`): nine lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
 | `make signoff` | the sign-off of record: release 1.1's levels to GDS, the ECO to release 1.2's top, a whole sign-off run of the tile and of the ECO's top (`SIGNOFF_CONFIGS`, default `rtu_tile rtu_eco`), then the own checks on the ECO's top, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
 | `make base-check` | the rebuilt release 1.1 netlists and DEFs against `eco/base_1_1.sha256` |
-| `make eco-src`, `synth-eco`, `eco-function`, `eco-finish` | the patched sources in `build/eco/src`, their synthesis, the ECO stage on release 1.1's final top and the finish stage on its result, in `build/eco/rtu` |
+| `make eco-src`, `synth-eco`, `eco-function`, `eco-finish` | the patched sources and constraints in `build/eco/src`, their synthesis, the ECO stage on release 1.1's final top and the finish stage on its result, in `build/eco/rtu` |
 | `make bench-eco`, `function-eco` | the patched benches on the patched RTL, and the ECO configuration's lock, design, bench, coverage and mutant checks |
 | `make equiv-eco`, `flat-timing-ss-eco`, `scan-shift-top-eco`, `spare-check-eco`, `views-eco`, `view-check-eco` | own checks of the ECO's top, as their release 1.1 counterparts do for the base |
+| `make scan-enable-ss-flat`, `scan-enable-ff-flat` | the own check of `scan_en` in the shift mode of the patched constraints: setup and hold at every scan flop and clock gate it reaches, on the ECO's top flat with its tiles (`-tile` and `-eco` for the tile alone and the top with the tiles' views) |
 | `make views`, `make view-check` | the hand-off views in `build/views/LEVEL/`, and their check against the layouts |
 | `make flat-timing-ss`, `flat-timing-ff`, `cell-mix`, `routed-check` | own checks of the routed build |
 | `make fairness-check` | the own check of the fairness bound: `tb/run.sh rtu_tb rtu_tiles14_tb`, every run passing and `grant_wait_max` at most 48 in both stress runs (`FAIRNESS_MAX`) |

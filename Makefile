@@ -80,12 +80,12 @@ help:
 	@echo "make ci                                all that CI runs"
 
 # Patched sources of the ECO
-# A copy of rtl/, tb/ and tests/ with the ECO's patches applied, rebuilt whole when a patch or a source changes. The
-# bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
+# A copy of rtl/, tb/, tests/ and constraints/ with the ECO's patches applied, rebuilt whole when a patch or a source
+# changes. The bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
 ECO_SOURCE_DIR := $(BUILD)/eco/src
 ECO_SOURCE := $(ECO_SOURCE_DIR)/inputs.sha256
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_SOURCE_FILES = $(shell find rtl tb tests -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) eco/constraints.patch
+ECO_SOURCE_FILES = $(shell find rtl tb tests constraints -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 $(BUILD)/eco/src.sha256: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCE_FILES))
@@ -93,7 +93,7 @@ $(BUILD)/eco/src.sha256: FORCE
 $(ECO_SOURCE): $(BUILD)/eco/src.sha256
 	@rm -rf $(ECO_SOURCE_DIR)
 	@mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb tests $(ECO_SOURCE_DIR)/
+	cp -r rtl tb tests constraints $(ECO_SOURCE_DIR)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -d $(ECO_SOURCE_DIR) -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch \
@@ -287,7 +287,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 early_database = $(BUILD)/$(1)/$(if $(filter synth,$(EARLY_STAGE)),synth.v,$(EARLY_STAGE).def)
 
 .PHONY: signoff-early-tile signoff-early-top
-signoff-early-tile: $(call early_database,rtu_tile)
+signoff-early-tile: $(call early_database,rtu_tile) $(ECO_SOURCE)
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --early $< --out $(BUILD)/signoff/rtu_tile.early
 
 signoff-early-top: $(call early_database,rtu)
@@ -376,6 +376,31 @@ gds-cells-eco: $(BUILD)/rtu_tile/finish.odb $(ECO_DIR)/finish.odb
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(BUILD)/rtu_tile/finish.gds
 	$(or $(PYTHON_EXE),python3) scripts/gds_cells_check.py $(ECO_DIR)/finish.gds
 
+# Scan enable in the shift mode
+# Setup and hold of scan_en at every pin that its tree reaches, in the shift mode of the patched constraints: the
+# tile alone, the ECO's top with the tiles by their timing views as sign-off times it, and the ECO's top flat with
+# the tiles' netlist and parasitics. Only the flat run reaches the tiles' flops for setup, since the tile's view has
+# no setup arc on scan_en.
+SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
+SCAN_ENABLE_RUN = $(PNR) scripts/scan_enable_timing.tcl
+.PHONY: scan-enable-ss-tile scan-enable-ff-tile scan-enable-ss-eco scan-enable-ff-eco
+.PHONY: scan-enable-ss-flat scan-enable-ff-flat
+scan-enable-ss-tile scan-enable-ff-tile: scan-enable-%-tile: $(BUILD)/rtu_tile/finish.odb $(ECO_SOURCE)
+	DESIGN=rtu_tile CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu_tile LIBERTY="$(LIBS_$*)" \
+	    NETLIST=$(BUILD)/rtu_tile/finish.v SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_tile_shift.sdc $(SCAN_ENABLE_RUN)
+
+scan-enable-ss-eco scan-enable-ff-eco: scan-enable-%-eco: $(ECO_DIR)/finish.odb $(TILE_LIBS) $(ECO_SOURCE)
+	DESIGN=rtu CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu LIBERTY="$(LIBS_$*) $(SRAM_LIB) $(BUILD)/rtu_tile/rtu_tile_$*.lib" \
+	    NETLIST=$(ECO_DIR)/finish.v SPEF=$(ECO_DIR)/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_shift.sdc $(SCAN_ENABLE_RUN)
+
+scan-enable-ss-flat scan-enable-ff-flat: scan-enable-%-flat: $(ECO_DIR)/finish.odb $(BUILD)/rtu_tile/finish.odb $(ECO_SOURCE)
+	DESIGN=rtu CORNER=$* OUT=$(SCAN_ENABLE_OUT)/rtu_flat LIBERTY="$(LIBS_$*) $(SRAM_LIB)" \
+	    NETLIST=$(ECO_DIR)/finish.v SPEF=$(ECO_DIR)/finish.spef \
+	    TILE_NETLIST=$(BUILD)/rtu_tile/finish.v TILE_SPEF=$(BUILD)/rtu_tile/finish.spef \
+	    SDC=$(ECO_SOURCE_DIR)/constraints/rtu_shift.sdc $(SCAN_ENABLE_RUN)
+
 # Spare cells of the ECO top
 # Every set whole, and every point of the top's control regions within the plan's reach of a set, by Manhattan
 # distance: the west strip, the east strip, the north strip over the tile array (core control and the ring), and the
@@ -459,17 +484,22 @@ function-eco: $(ECO_SOURCE)
 # Each level's views come from its final routed database: the stream, netlists and parasitics of the finish stage,
 # an abstract and a timing view for each corner, each corner in a session of its own, the constraints of each mode
 # and the scan chains. $(1) is the short name, $(2) the design and $(3) what views.py needs besides. The tile's
-# abstract and timing views must be those that the top was built with.
+# abstract and timing views must be those that the top was built with. The tile and release 1.2's top hand off the
+# modes' constraints of the ECO's patched copy, and release 1.1's top its own.
 VIEWS := $(BUILD)/views
 VIEWS_tile := $(VIEWS)
 VIEWS_top := $(VIEWS)
 VIEWS_eco := $(BUILD)/eco/views
+VIEW_SDC_DIR_tile := $(ECO_SOURCE_DIR)/constraints
+VIEW_SDC_DIR_top := constraints
+VIEW_SDC_DIR_eco := $(ECO_SOURCE_DIR)/constraints
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/abstract.tcl flow/common.tcl scripts/views.tcl scripts/views.py
 
 define view_rules
-$(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl
+$(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))/$(2)/finish.def $(VIEW_SCRIPTS) $$(CONSTRAINTS) flow/settings/$(2).tcl \
+    $(if $(filter-out constraints,$(VIEW_SDC_DIR_$(1))),$(ECO_SOURCE))
 	@rm -rf $(VIEWS_$(1))/$(2)
 	@mkdir -p $(VIEWS_$(1))/$(2)/logs
 	$(foreach corner,$(VIEW_CORNERS),@echo "$(2): abstract and timing view at $(corner)"
@@ -479,7 +509,8 @@ $(VIEWS_$(1))/$(2)/MANIFEST: $(LEVEL_DIR_$(1))/$(2)/finish.odb $(LEVEL_DIR_$(1))
 	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/abstract_$(corner).log; exit 1; }
 	)
 	$(foreach mode,$(VIEW_MODES),@echo "$(2): $(mode) constraints"
-	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) OUT=$(VIEWS_$(1))/$(2)/$(2)_$(mode).sdc \
+	@DESIGN=$(2) BUILD_DIR=$(LEVEL_DIR_$(1))/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) MODE=$(mode) SDC_DIR=$(VIEW_SDC_DIR_$(1)) \
+	    OUT=$(VIEWS_$(1))/$(2)/$(2)_$(mode).sdc \
 	    $$(PNR) -log $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log scripts/views.tcl > /dev/null \
 	    || { tail -n 20 $(VIEWS_$(1))/$(2)/logs/constraints_$(mode).log; exit 1; }
 	)
@@ -568,7 +599,7 @@ OWN_CHECKS := base-check:build-top flat-timing-ss-eco:build-eco flat-timing-ff-e
     routed-check-eco:build-eco scan-shift-tile:build-tile scan-shift-top-eco:build-eco reset-known-tile:build-tile \
     reset-known-top-eco:build-eco equiv-final-tile:build-tile equiv-eco-synth:build-eco equiv-eco:build-eco \
     views-tile:build-tile views-eco:build-eco view-check-eco:views-eco fairness-check-eco: gds-cells-eco:build-eco \
-    spare-check-eco:build-eco
+    spare-check-eco:build-eco scan-enable-ss-flat:build-eco scan-enable-ff-flat:build-eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -591,7 +622,7 @@ signoff:
 	    $(SIGNOFF) run -j $(THREADS) signoff/$$1.toml --out $(BUILD)/signoff/$$1 $(SIGNOFF_ARGS) \
 	        && [[ "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$1.log)" == "SIGNOFF PASS"* ]]; \
 	}; \
-	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def; \
+	part build-tile "" $(MAKE) --no-print-directory $(BUILD)/rtu_tile/finish.def $(ECO_SOURCE); \
 	part build-top build-tile $(MAKE) --no-print-directory $(BUILD)/rtu/finish.def; \
 	part build-eco build-top $(MAKE) --no-print-directory $(ECO_DIR)/finish.def; \
 	$(foreach config,$(SIGNOFF_CONFIGS),part signoff-$(config) $(SIGNOFF_BUILD_$(config)) sign_off $(config); )\
@@ -673,7 +704,7 @@ CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
 CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
     equiv-eco:eco-finish cell-mix-eco:eco-finish \
     flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish) \
-    spare-check-eco:eco-finish route-check-eco:eco-function
+    spare-check-eco:eco-finish route-check-eco:eco-function scan-enable-ss-flat:eco-finish scan-enable-ff-flat:eco-finish
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

@@ -15,8 +15,8 @@ EARLY_STAGE ?= scan_stitch
 SIGNOFF := signoff
 
 # Levels
-# Each level goes by a short name in targets: tile is rtu_tile, top is rtu, and eco is the top of release 1.2, which
-# an ECO makes from release 1.1's routed top with the patched sources.
+# Each level goes by a short name in targets: tile is rtu_tile, top is rtu, and eco is the top of the patched
+# sources in eco/, laid out by the same flow as release 1.1's top, with the spare cells added after its last repair.
 DESIGN_tile := rtu_tile
 DESIGN_top := rtu
 DESIGN_eco := rtu
@@ -73,7 +73,7 @@ help:
 	@echo "make fairness-check                    the arbiter's worst grant wait in the stress runs (bound 48)"
 	@echo "make eco-src                           the sources with the ECO's patches in build/eco/src"
 	@echo "make synth-eco, bench-eco              synthesis and benches of the patched sources"
-	@echo "make eco-function, eco-finish          the ECO of release 1.1's top, and its finish stage"
+	@echo "make eco-STAGE, eco-spares, eco-finish the patched top's layout stages, spare cells and finish stage"
 	@echo "make equiv-eco-synth, equiv-eco        the ECO's netlists against the patched RTL"
 	@echo "make base-check                        the rebuilt base against release 1.1's sums"
 	@echo "make signoff                           sign-off of record: build, sign off and own checks"
@@ -84,7 +84,7 @@ help:
 # changes. The bench patch is optional until it is written; a patch that does not apply cleanly fails the copy.
 ECO_SOURCE_DIR := $(BUILD)/eco/src
 ECO_SOURCE := $(ECO_SOURCE_DIR)/inputs.sha256
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) eco/constraints.patch
+ECO_PATCHES = eco/rtl.patch eco/rtl_returns.patch eco/rtl_stack.patch eco/constraints.patch eco/tb.patch
 ECO_SOURCE_FILES = $(shell find rtl tb tests constraints -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 $(BUILD)/eco/src.sha256: FORCE
@@ -193,23 +193,39 @@ CLOCKS_eco := $(CLOCKS_top)
 # stage and $(4) the file it starts from. The top's stages need the tile's views first, so that the top's netlist
 # is built against the tile's timing view.
 define stage_rules
-$(BUILD)/$(2)/$(3).sha256: $$(EXTRA_INPUTS_$(1)) $(4) FORCE
-	$$(call stamp,$(4) flow/$(3).tcl $$(STAGE_INPUTS_$(3)) $$(FLOW_SHARED) $$(CONSTRAINTS) tools/tools.mk $$(EXTRA_INPUTS_$(1)),$$(THREADS))
+$(STAGE_DIR_$(1))/$(3).sha256: $$(EXTRA_INPUTS_$(1)) $$(EXTRA_NEEDS_$(1)) $(4) FORCE
+	$$(call stamp,$(4) flow/$(3).tcl $$(STAGE_INPUTS_$(3)) $$(FLOW_SHARED) $$(CONSTRAINTS_$(1)) tools/tools.mk $$(EXTRA_INPUTS_$(1)),$$(THREADS))
 
-$(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/$(3).sha256
+$(STAGE_DIR_$(1))/$(3).odb: $(STAGE_DIR_$(1))/$(3).sha256 | $$(TILE_LINK_$(1))
 	@test -f flow/$(3).tcl || { echo "flow/$(3).tcl is missing"; exit 1; }
-	@mkdir -p $(BUILD)/$(2)/logs
+	@mkdir -p $(STAGE_DIR_$(1))/logs
 	@echo "$(2): $(3)"
-	DESIGN=$(2) BUILD_DIR=$(BUILD)/$(2) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=constraints/$(2)_flow.sdc \
-	    $$(PNR) -log $(BUILD)/$(2)/logs/$(3).log flow/$(3).tcl
+	DESIGN=$(2) BUILD_DIR=$(STAGE_DIR_$(1)) PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=$$(FLOW_SDC_$(1)) \
+	    $$(PNR) -log $(STAGE_DIR_$(1))/logs/$(3).log flow/$(3).tcl
 	@test -f $$@ || { echo "flow/$(3).tcl wrote no $$@"; exit 1; }
 
 .PHONY: $(1)-$(3)
-$(1)-$(3): $(BUILD)/$(2)/$(3).odb
+$(1)-$(3): $(STAGE_DIR_$(1))/$(3).odb
 endef
 
+# Folder, constraints and extra inputs of each level's stages
+# The patched top's stages run in a folder of their own, since its finish stage starts from the spare cells'
+# database in the level's folder. They read the patched copy of the constraints, and need the copy made first
+# without taking its stamp as an input, so that a change of the benches alone lays nothing out again.
+STAGE_DIR_tile := $(BUILD)/rtu_tile
+STAGE_DIR_top := $(BUILD)/rtu
+STAGE_DIR_eco := $(BUILD)/eco/layout/rtu
+CONSTRAINTS_tile = $(CONSTRAINTS)
+CONSTRAINTS_top = $(CONSTRAINTS)
+CONSTRAINTS_eco = $(patsubst constraints/%,$(ECO_SOURCE_DIR)/constraints/%,$(CONSTRAINTS))
+FLOW_SDC_tile := constraints/rtu_tile_flow.sdc
+FLOW_SDC_top := constraints/rtu_flow.sdc
+FLOW_SDC_eco := $(ECO_SOURCE_DIR)/constraints/rtu_flow.sdc
 EXTRA_INPUTS_tile :=
 EXTRA_INPUTS_top = $(TILE_VIEWS)
+EXTRA_INPUTS_eco = $(TILE_VIEWS)
+EXTRA_NEEDS_eco = $(ECO_SOURCE)
+TILE_LINK_eco := $(BUILD)/eco/layout/rtu_tile
 
 # Stage before each stage
 PRIOR_scan_swap := floorplan
@@ -225,6 +241,8 @@ start_file = $(if $(PRIOR_$(1)),$(PRIOR_$(1)).odb,synth.v)
 $(foreach stage,$(STAGES),\
     $(eval $(call stage_rules,tile,rtu_tile,$(stage),$(BUILD)/rtu_tile/$(call start_file,$(stage))))\
     $(eval $(call stage_rules,top,rtu,$(stage),$(BUILD)/rtu/$(call start_file,$(stage)))))
+$(foreach stage,$(filter-out finish,$(STAGES)),\
+    $(eval $(call stage_rules,eco,rtu,$(stage),$(STAGE_DIR_eco)/$(call start_file,$(stage)))))
 
 $(TILE_VIEWS): $(BUILD)/rtu_tile/finish.odb
 	@test -f $@ || { echo "the tile's finish stage wrote no $@"; exit 1; }
@@ -232,50 +250,46 @@ $(TILE_VIEWS): $(BUILD)/rtu_tile/finish.odb
 tile: tile-finish
 top: top-finish
 
-# ECO of the top
-# The ECO stage changes release 1.1's routed top to the patched netlist, and the locked finish stage then runs on its
-# database. Both take the tile's views from beside their build folder, so the ECO's folder is given a link to the
-# tile's.
+# Patched top
+# The patched sources are laid out by the same stages as release 1.1's top, up to the last repair. The spare cells
+# are then placed on that database, and the finish stage runs on theirs in the level's own folder. Every stage takes
+# the tile's views from beside its build folder, so both folders get a link to the tile's.
 ECO_DIR := $(BUILD)/eco/rtu
-ECO_SCRIPT := eco/function.tcl
-ECO_BASE_INPUTS := $(BUILD)/rtu/finish.odb $(BUILD)/rtu/synth.v $(BUILD)/rtu/scan_chains.json
-ECO_FLOW_INPUTS = $(ECO_SCRIPT) eco/settings.tcl $(wildcard scripts/eco_*.py) flow/common.tcl flow/settings/rtu.tcl \
-    $(CONSTRAINTS) tools/tools.mk
+SPARES_SCRIPT := eco/spares.tcl
 
-$(BUILD)/eco/rtu_tile:
+$(BUILD)/eco/rtu_tile $(BUILD)/eco/layout/rtu_tile:
 	@mkdir -p $(@D)
-	ln -sfn ../rtu_tile $@
+	ln -sfn $(if $(findstring layout,$@),../../rtu_tile,../rtu_tile) $@
 
-$(BUILD)/rtu/scan_chains.json: $(BUILD)/rtu/finish.odb
-	@test -f $@ || { echo "the top's build wrote no $@"; exit 1; }
+$(STAGE_DIR_eco)/synth.v: $(ECO_DIR)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(ECO_DIR)/eco.sha256: $(ECO_BASE_INPUTS) $(ECO_DIR)/synth.v $(TILE_VIEWS) FORCE
-	$(call stamp,$(ECO_BASE_INPUTS) $(ECO_DIR)/synth.v $(ECO_FLOW_INPUTS) $(TILE_VIEWS),$(THREADS))
+$(ECO_DIR)/eco.sha256: $(STAGE_DIR_eco)/eco.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(STAGE_DIR_eco)/eco.odb $(SPARES_SCRIPT) eco/settings.tcl $(FLOW_SHARED) $(CONSTRAINTS_eco) \
+	    tools/tools.mk $(TILE_VIEWS),$(THREADS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256 | $(BUILD)/eco/rtu_tile
-	@test -f $(ECO_SCRIPT) || { echo "$(ECO_SCRIPT) is missing"; exit 1; }
 	@mkdir -p $(ECO_DIR)/logs
-	@echo "rtu: ECO of release 1.1"
-	DESIGN=rtu BUILD_DIR=$(ECO_DIR) BASE_DB=$(BUILD)/rtu/finish.odb BASE_NETLIST=$(BUILD)/rtu/synth.v \
-	    BASE_CHAINS=$(BUILD)/rtu/scan_chains.json ECO_NETLIST=$(ECO_DIR)/synth.v \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rtu_flow.sdc \
-	    $(PNR) -log $(ECO_DIR)/logs/eco.log $(ECO_SCRIPT)
-	@test -f $@ || { echo "$(ECO_SCRIPT) wrote no $@"; exit 1; }
-	@test -f $(ECO_DIR)/scan_chains.json || { echo "$(ECO_SCRIPT) wrote no $(ECO_DIR)/scan_chains.json"; exit 1; }
+	@echo "rtu: spare cells"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) LAYOUT_DB=$(STAGE_DIR_eco)/eco.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SDC_FILE=$(FLOW_SDC_eco) $(PNR) -log $(ECO_DIR)/logs/spares.log $(SPARES_SCRIPT)
+	@test -f $@ || { echo "$(SPARES_SCRIPT) wrote no $@"; exit 1; }
+	cp $(STAGE_DIR_eco)/scan_chains.json $(ECO_DIR)/scan_chains.json
 
 $(ECO_DIR)/finish.sha256: $(ECO_DIR)/eco.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(ECO_DIR)/eco.odb $(ECO_DIR)/scan_chains.json flow/finish.tcl $(STAGE_INPUTS_finish) $(FLOW_SHARED) \
-	    $(CONSTRAINTS) tools/tools.mk $(TILE_VIEWS),$(THREADS))
+	    $(CONSTRAINTS_eco) tools/tools.mk $(TILE_VIEWS),$(THREADS))
 
 $(ECO_DIR)/finish.odb: $(ECO_DIR)/finish.sha256 | $(BUILD)/eco/rtu_tile
 	@mkdir -p $(ECO_DIR)/logs
-	@echo "rtu: finish of the ECO"
-	DESIGN=rtu BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rtu_flow.sdc \
+	@echo "rtu: finish of the patched top"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FLOW_SDC_eco) \
 	    $(PNR) -log $(ECO_DIR)/logs/finish.log flow/finish.tcl
 	@test -f $@ || { echo "flow/finish.tcl wrote no $@"; exit 1; }
 
-.PHONY: eco-function eco-finish
-eco-function: $(ECO_DIR)/eco.odb
+.PHONY: eco-spares eco-finish
+eco-spares: $(ECO_DIR)/eco.odb
 eco-finish: $(ECO_DIR)/finish.odb
 
 # Databases as DEF
@@ -286,28 +300,38 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 # Constraints and taps of a level on its placed layout, or on its netlist with EARLY_STAGE=synth.
 early_database = $(BUILD)/$(1)/$(if $(filter synth,$(EARLY_STAGE)),synth.v,$(EARLY_STAGE).def)
 
-.PHONY: signoff-early-tile signoff-early-top
+.PHONY: signoff-early-tile signoff-early-top signoff-early-eco
 signoff-early-tile: $(call early_database,rtu_tile) $(ECO_SOURCE)
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --early $< --out $(BUILD)/signoff/rtu_tile.early
 
 signoff-early-top: $(call early_database,rtu)
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --early $< --out $(BUILD)/signoff/rtu.early
 
+signoff-early-eco: $(call early_database,eco/layout/rtu)
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_eco.toml --early $< --out $(BUILD)/signoff/rtu_eco.early
+
 # Macros and supplies of the placed layout
-.PHONY: signoff-placed-tile signoff-placed-top
+.PHONY: signoff-placed-tile signoff-placed-top signoff-placed-eco
 signoff-placed-tile: $(BUILD)/rtu_tile/$(EARLY_STAGE).def
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu_tile.toml --only macros,grid -D layout=$(EARLY_STAGE) --out $(BUILD)/signoff/rtu_tile.placed
 
 signoff-placed-top: $(BUILD)/rtu/$(EARLY_STAGE).def
 	$(SIGNOFF) run -j $(THREADS) signoff/rtu.toml --only macros,grid -D layout=$(EARLY_STAGE) --out $(BUILD)/signoff/rtu.placed
 
+signoff-placed-eco: $(STAGE_DIR_eco)/$(EARLY_STAGE).def
+	$(SIGNOFF) run -j $(THREADS) signoff/rtu_eco.toml --only macros,grid -D layout=layout/rtu/$(EARLY_STAGE) \
+	    --out $(BUILD)/signoff/rtu_eco.placed
+
 # Floorplan and scan targets of the placed layout
-.PHONY: floorplan-check-tile floorplan-check-top
+.PHONY: floorplan-check-tile floorplan-check-top floorplan-check-eco
 floorplan-check-tile: $(BUILD)/rtu_tile/$(EARLY_STAGE).def
 	DESIGN=rtu_tile BUILD_DIR=$(BUILD)/rtu_tile openroad -exit -no_splash scripts/floorplan_check.tcl
 
 floorplan-check-top: $(BUILD)/rtu/$(EARLY_STAGE).def
 	DESIGN=rtu BUILD_DIR=$(BUILD)/rtu openroad -exit -no_splash scripts/floorplan_check.tcl
+
+floorplan-check-eco: $(STAGE_DIR_eco)/$(EARLY_STAGE).def
+	DESIGN=rtu BUILD_DIR=$(STAGE_DIR_eco) openroad -exit -no_splash scripts/floorplan_check.tcl
 
 # Routed layout against the pending list
 .PHONY: route-check-tile route-check-top route-check-eco
@@ -317,8 +341,8 @@ route-check-tile: $(BUILD)/rtu_tile/eco.odb
 route-check-top: $(BUILD)/rtu/eco.odb
 	python3 scripts/route_check.py rtu $(BUILD)/rtu/reports eco signoff/pending
 
-route-check-eco: $(ECO_DIR)/eco.odb
-	python3 scripts/route_check.py rtu $(ECO_DIR)/reports eco_function signoff/pending
+route-check-eco: $(STAGE_DIR_eco)/eco.odb
+	python3 scripts/route_check.py rtu $(STAGE_DIR_eco)/reports eco signoff/pending
 
 # Scan shift and four-state reset simulations of the final netlists
 NETLIST_BUILD ?= $(BUILD)/netlist
@@ -450,13 +474,12 @@ floorplan-picture: $(BUILD)/rtu/finish.def $(TILE_LEF)
 	python3 scripts/floorplan_picture.py --def $(BUILD)/rtu/finish.def --lef $(TILE_LEF) --lef $(SRAM_LEF) \
 	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(FLOORPLAN_PICTURE)
 
-# Picture of release 1.2's ECO for the README: the ECO's own cells and the spares over release 1.1's cells
+# Floorplan picture of release 1.2's routed top for the README
 ECO_PICTURE := doc/images/rtu_eco.png
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/finish.def $(TILE_LEF)
 	python3 scripts/floorplan_picture.py --def $(ECO_DIR)/finish.def --lef $(TILE_LEF) --lef $(SRAM_LEF) \
-	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(ECO_PICTURE) \
-	    --eco-cells $(ECO_DIR)/reports/eco_cells.txt --spares $(ECO_DIR)/reports/eco_spares.txt
+	    $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(ECO_PICTURE)
 
 # Configuration, lock, design and bench
 .PHONY: validate-tile validate-top validate-eco function-tile function-top function-eco
@@ -674,21 +697,23 @@ unit-%: FORCE
 # threads. The layout lanes run on THREADS, because every layout stage's stamp holds the thread count, and a lane
 # on another count would lay the design out again.
 # The fairness checks build their two benches again, so they run in lanes of their own beside the benches.
-CI_LANES := function function-eco bench bench-eco fairness fairness-eco layout checks eco-checks
+CI_LANES := function function-eco bench bench-eco fairness fairness-eco layout layout-eco checks eco-checks
 CI_FUNCTION_LANES := function function-eco bench bench-eco fairness fairness-eco
 
 CI_CHECKS_function = validate-tile validate-top validate-eco function-tile function-top $(UNIT_CHECKS)
-CI_CHECKS_function-eco = eco-src function-eco:eco-src
+CI_CHECKS_function-eco = function-eco:eco-src
 CI_CHECKS_bench = bench
 CI_CHECKS_bench-eco = bench-eco:eco-src
 CI_CHECKS_fairness = fairness-check
 CI_CHECKS_fairness-eco = fairness-check-eco:eco-src
 
 # Layout flow
-# The top's synthesis, and the ECO's, read the tile's timing view, so they must follow the tile's finish stage.
+# Both tops' synthesis reads the tile's timing view, so it must follow the tile's finish stage. The patched top is
+# laid out in a lane of its own beside release 1.1's, and its lane makes the patched sources first for every lane.
 CI_CHECKS_layout = synth-tile tile-floorplan:synth-tile $(call chain,tile) \
-    synth-top:tile-finish synth-eco:eco-src top-floorplan:synth-top $(call chain,top) \
-    eco-function:top-finish eco-finish:eco-function
+    synth-top:tile-finish top-floorplan:synth-top $(call chain,top)
+CI_CHECKS_layout-eco = eco-src synth-eco:tile-finish eco-floorplan:synth-eco \
+    $(filter-out eco-finish:%,$(call chain,eco)) eco-spares:eco-eco eco-finish:eco-spares
 
 # Checks of the base levels
 CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
@@ -697,14 +722,15 @@ CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \
     netlist-top:synth-top equiv-top:synth-top \
     signoff-placed-top:top-finish floorplan-check-top:top-finish route-check-top:top-finish \
     equiv-final-top:top-finish routed-check:top-finish cell-mix:top-finish \
-    flat-timing-ss:top-finish flat-timing-ff:top-finish $(NETLIST_SIMS:%=%:top-finish) routed-check-eco:eco-finish
+    flat-timing-ss:top-finish flat-timing-ff:top-finish $(NETLIST_SIMS:%=%:top-finish)
 
-# Checks of the ECO
-# The top's early sign-off runs here while the ECO's stages run, and the ECO's routed check in the lane above.
+# Checks of the patched top
+# Release 1.1's top's early sign-off runs here while the patched top's stages run.
 CI_CHECKS_eco-checks = netlist-eco:synth-eco equiv-eco-synth:synth-eco signoff-early-top:top-finish \
-    equiv-eco:eco-finish cell-mix-eco:eco-finish \
+    signoff-early-eco:eco-scan_stitch signoff-placed-eco:eco-scan_stitch floorplan-check-eco:eco-scan_stitch \
+    route-check-eco:eco-eco equiv-eco:eco-finish cell-mix-eco:eco-finish routed-check-eco:eco-finish \
     flat-timing-ss-eco:eco-finish flat-timing-ff-eco:eco-finish $(ECO_NETLIST_SIMS:%=%:eco-finish) \
-    spare-check-eco:eco-finish route-check-eco:eco-function scan-enable-ss-flat:eco-finish scan-enable-ff-flat:eco-finish
+    spare-check-eco:eco-spares scan-enable-ss-flat:eco-finish scan-enable-ff-flat:eco-finish
 
 chain = $(foreach stage,$(filter-out floorplan,$(STAGES)),$(1)-$(stage):$(1)-$(PRIOR_$(stage)))
 

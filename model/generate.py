@@ -12,7 +12,7 @@ from .formats import (RESULT_POP, TILE_NODE, TILE_RAY, TILE_UPDATE, Node, Ray, e
 from .r19 import POS_INF, f32_bits, f32_value, is_inf, r19_value
 from .scene import (NODE_BYTES, TIME_SPAN, Builder, Primitive, exact_ray_hits_box, make_node)
 from .slab import CHILD_INTERNAL, CHILD_LEAF, child_test, node_setup
-from .traversal import test_node, trace_ray
+from .traversal import STACK_ENTRIES, test_node, trace_ray
 
 F32_POS_INF = 0x7F800000
 F32_NEG_INF = 0xFF800000
@@ -246,8 +246,9 @@ def case_stack_edges(folder):
                 break
         else:
             raise AssertionError("ray {} meets no node with four leaf hits".format(ray.tag))
-        if trace.max_depth != 32:
-            raise AssertionError("ray {} does not fill the stack".format(ray.tag))
+        if trace.max_depth != min(edges[-1] + 3, STACK_ENTRIES):
+            raise AssertionError("ray {} holds {} entries at most, not its three pushes on {}".format(
+                ray.tag, trace.max_depth, edges[-1]))
     summary["depths_before_leaf_node"] = " ".join(str(depth) for depth in edges)
 
     # Add rays that start inside each chain, past the siblings of its first levels, and so stay below the limit
@@ -260,6 +261,107 @@ def case_stack_edges(folder):
             rays.append(ray)
     summary["rays"] = len(rays)
     write_case(folder, "stack_edges", scene_files(nodes, rays, summary), summary)
+
+
+# Chains that fill the stack to its last entry and past it
+
+STACK_CHAIN_PLANS = (
+    ("32 pushes", [3] * 10 + [2], "miss"),
+    ("33 pushes", [3] * 11, "miss"),
+    ("34 pushes", [3] * 11 + [1], "miss"),
+    ("32 pushes, then a leaf visit", [3] * 10 + [2], "leaf"),
+)
+
+
+def case_stack_chains(folder):
+    """Chains of nodes whose children share one box, so that child 0 leads on and the others push leaves.
+
+    The root picks the chain by sample time. Each chain ends in a node that hits nothing, or in one whose only hit
+    is a leaf, which is then visited on a full stack.
+    """
+    nodes = [None]
+    leaf = [0x6000]
+    shared = box(0.0, 40.0)
+    away = box(0.0, 40.0, 10.0, 14.0)
+
+    def add(node):
+        nodes.append(node)
+        return NODE_BYTES * (len(nodes) - 1)
+
+    def next_leaf():
+        leaf[0] += 1
+        return leaf[0]
+
+    def last_node(ending):
+        if ending == "leaf":
+            specs = [(shared[0], shared[1], 0, 255, next_leaf(), CHILD_LEAF)]
+        else:
+            specs = [(away[0], away[1], 0, 255, next_leaf(), CHILD_LEAF)]
+        specs += [(away[0], away[1], 0, 255, next_leaf(), CHILD_LEAF) for _ in range(3)]
+        return add(make_node(specs))
+
+    # Build each chain from its end, so that every node knows the address of the next
+    heads = []
+    for _, plan, ending in STACK_CHAIN_PLANS:
+        below = last_node(ending)
+        for pushes in reversed(plan):
+            specs = [(shared[0], shared[1], 0, 255, below, CHILD_INTERNAL)]
+            specs += [(shared[0], shared[1], 0, 255, next_leaf(), CHILD_LEAF) for _ in range(pushes)]
+            specs += [(away[0], away[1], 0, 255, 0, 0)] * (3 - pushes)
+            below = add(make_node(specs))
+        heads.append(below)
+    nodes[0] = make_node([(shared[0], shared[1], 64 * index, 64 * index + 63, head, CHILD_INTERNAL)
+                          for index, head in enumerate(heads)])
+
+    # Send two rays down each chain
+    rays = []
+    for index in range(len(STACK_CHAIN_PLANS)):
+        time = (TIME_SPAN * (2 * index + 1)) // 8
+        rays.append(make_ray((-5.0, 0.25, -0.5), (1.0, 0.01, -0.005), time, len(rays)))
+        rays.append(make_ray((-7.0, -1.5, 1.0), (1.0, 0.03, -0.02), time + 1, len(rays)))
+
+    # Check that the model keeps 32 pushes, drops the rest and offers the leaf visit
+    for ray in rays:
+        name, plan, ending = STACK_CHAIN_PLANS[ray.tag // 2]
+        pushes = sum(plan)
+        wanted = min(pushes, STACK_ENTRIES) + int(ending == "leaf")
+        trace = trace_ray(ray, nodes)
+        if len(trace.leaves) != wanted or trace.overflow != (pushes > STACK_ENTRIES):
+            raise AssertionError("ray {} on the chain of {}: {} leaves, overflow {}".format(
+                ray.tag, name, len(trace.leaves), trace.overflow))
+        if trace.max_depth != STACK_ENTRIES:
+            raise AssertionError("ray {} holds {} entries at most".format(ray.tag, trace.max_depth))
+    summary = {"nodes": len(nodes), "rays": len(rays),
+               "pushes": " ".join(str(sum(plan)) for _, plan, _ in STACK_CHAIN_PLANS)}
+    write_case(folder, "stack_chains", scene_files(nodes, rays, summary), summary)
+
+
+# Returns for free slots
+
+def case_free_slots(folder):
+    """A workload-like scene with a last node that no node points to and whose four leaves every ray hits."""
+    rng = random.Random(606)
+    primitives = random_primitives(rng, 200, 40.0, 2.0, 0.4, 20.0)
+    builder = Builder(time_split_motion=0.5, time_split_depth=1)
+    builder.build(primitives)
+    rays = target_rays(rng, primitives, 300, 25.0, finite_share=0.9)
+    nodes = list(builder.nodes)
+
+    # Enclose every ray origin, so that each leaf is entered at the ray's t-min
+    reach = 40.0 + 2.0 + 20.0 + 25.0 + 8.0
+    specs = []
+    for index in range(4):
+        extent = reach + 2.0 * index
+        corner = tuple(Fraction(-extent) for _ in range(3)), tuple(Fraction(extent) for _ in range(3))
+        specs.append((corner[0], corner[1], 0, 255, 0x7000 + index, CHILD_LEAF))
+    nodes.append(make_node(specs))
+    for ray in rays:
+        results = test_node(nodes[-1], ray)
+        if len(results) != 4 or not all(result.leaf for result in results):
+            raise AssertionError("ray {} does not hit the four leaves of the last node".format(ray.tag))
+    summary = {"nodes": len(nodes), "rays": len(rays),
+               "time_splits": builder.time_splits, "space_splits": builder.space_splits}
+    write_case(folder, "free_slots", scene_files(nodes, rays, summary), summary)
 
 
 # Axis-parallel rays on shared faces
@@ -711,6 +813,7 @@ def case_tile(folder):
 
 
 CASES = {"basic": case_basic, "workload": case_workload, "stack_edges": case_stack_edges,
+         "stack_chains": case_stack_chains, "free_slots": case_free_slots,
          "axis_parallel": case_axis_parallel, "time_edges": case_time_edges, "tile": case_tile}
 
 

@@ -7,7 +7,6 @@ from .r19 import f32_to_r19_up, f32_value, r19_key
 from .slab import child_test, node_setup
 
 STACK_ENTRIES = 32
-TILE_PUSH_LIMIT = 31
 NODE_BYTES = 128
 
 
@@ -76,13 +75,16 @@ class RayTraversal:
         if r19_key(update) < r19_key(self.tmax_copy):
             self.tmax_copy = update
 
-    def push(self, result, leaf_visit=False):
-        limit = STACK_ENTRIES if leaf_visit else TILE_PUSH_LIMIT
-        if len(self.stack) < limit:
+    def push(self, result):
+        if len(self.stack) < STACK_ENTRIES:
             self.stack.append((result.reference, result.distance, result.leaf))
             self.trace.max_depth = max(self.trace.max_depth, len(self.stack))
         else:
             self.trace.overflow = True
+
+    def offer_leaf(self, reference, distance):
+        if r19_key(distance) <= r19_key(self.tmax_copy):
+            self.trace.leaves.append((reference, distance))
 
     def visit_node(self):
         """Fetch and test the pending node, then pop until the next fetch or the end."""
@@ -102,20 +104,18 @@ class RayTraversal:
             elif result.kind == RESULT_VISIT and not result.leaf:
                 self.next_fetch = result.reference
             elif result.kind == RESULT_VISIT:
-                self.push(result, leaf_visit=True)
+                self.offer_leaf(result.reference, result.distance)
         if self.next_fetch is None:
             self.pop_until_fetch()
 
     def pop_until_fetch(self):
         while self.stack:
             reference, distance, leaf = self.stack.pop()
-            if r19_key(distance) > r19_key(self.tmax_copy):
-                continue
             if leaf:
-                self.trace.leaves.append((reference, distance))
-                continue
-            self.next_fetch = reference
-            return
+                self.offer_leaf(reference, distance)
+            elif r19_key(distance) <= r19_key(self.tmax_copy):
+                self.next_fetch = reference
+                return
         self.done = True
 
     def run(self, updates=None):

@@ -1,5 +1,5 @@
 diff --git a/rtl/rtu_stack_ctrl.sv b/rtl/rtu_stack_ctrl.sv
-index fe83b57..41fb44f 100644
+index fe83b57..a41b108 100644
 --- a/rtl/rtu_stack_ctrl.sv
 +++ b/rtl/rtu_stack_ctrl.sv
 @@ -61,7 +61,7 @@ module rtu_stack_ctrl
@@ -11,34 +11,41 @@ index fe83b57..41fb44f 100644
  
    localparam logic [2:0] STATE_FREE = 3'd0;
    localparam logic [2:0] STATE_FETCHING = 3'd1;
-@@ -114,6 +114,8 @@ module rtu_stack_ctrl
+@@ -114,6 +114,7 @@ module rtu_stack_ctrl
    logic        push_write;
    logic        push_drop;
    logic        leaf_visit;
 +  logic        visit_write;
-+  logic        visit_replace;
    logic        node_visit;
    logic        result_pop;
    logic        stack_write;
-@@ -171,6 +173,17 @@ module rtu_stack_ctrl
-   logic [31:0] backing_reference;
-   logic [18:0] backing_distance;
+@@ -141,12 +142,25 @@ module rtu_stack_ctrl
+   logic [2:0]             pop_slot;
+   logic [18:0]            pop_tmax;
  
-+  // Leaf visit on a full stack
-+  logic        bypass_room;
-+  logic        bypass_load;
-+  logic        bypass_serve;
-+  logic        bypass_culled;
-+  logic        bypass_to_leaf;
-+  logic        bypass_valid;
-+  logic        bypass_clk;
-+  logic [31:0] bypass_reference;
-+  logic [18:0] bypass_distance;
++  // Held leaf visits
++  logic [SLOTS-1:0]       held_load;
++  logic [SLOTS-1:0]       held_valid;
++  logic [SLOTS-1:0]       held_clk;
++  logic [SLOTS-1:0][31:0] held_reference;
++  logic [SLOTS-1:0][18:0] held_distance;
++  logic                   serve_valid;
++  logic [31:0]            served_reference;
++  logic [18:0]            served_distance;
++  logic                   served_culled;
 +
-   // Completion
-   logic [SLOTS-1:0] complete_request;
-   logic [SLOTS-1:0] complete_grant;
-@@ -220,6 +233,7 @@ module rtu_stack_ctrl
+   // Pop outcome
+   logic [31:0] popped_reference;
+   logic [18:0] popped_distance;
+   logic        popped_leaf;
+   logic        popped_culled;
+   logic        pop_to_leaf;
++  logic [31:0] leaf_reference;
++  logic [18:0] leaf_distance;
+   logic        pop_to_node;
+   logic        pop_to_fetch;
+   logic        pop_replay;
+@@ -220,6 +234,7 @@ module rtu_stack_ctrl
    assign push_write = result_valid && result_kind == RESULT_PUSH && push_fits;
    assign push_drop = result_valid && result_kind == RESULT_PUSH && !push_fits;
    assign leaf_visit = result_valid && result_kind == RESULT_VISIT && result_leaf;
@@ -46,129 +53,115 @@ index fe83b57..41fb44f 100644
    assign node_visit = result_valid && result_kind == RESULT_VISIT && !result_leaf;
    assign result_pop = result_valid && result_kind == RESULT_POP;
    assign stack_write = result_valid && (result_kind == RESULT_PUSH || (result_kind == RESULT_VISIT && result_leaf));
-@@ -275,7 +289,7 @@ module rtu_stack_ctrl
- 
-   // Issue when the port and a credit are free
-   assign pop_credit = leaf_held == 2'd0 || (leaf_held == 2'd1 && !pop_valid);
--  assign pop_issue = !stack_write && pop_credit && pop_any;
-+  assign pop_issue = !stack_write && pop_credit && pop_any && !bypass_valid;
- 
-   rtu_prefix_scan #(
-     .WIDTH (SLOTS)
-@@ -303,8 +317,15 @@ module rtu_stack_ctrl
-     end
+@@ -307,6 +322,39 @@ module rtu_stack_ctrl
+     pop_select <= pop_grant;
    end
  
-+  // Hold the bypassed visit's slot as the pop choice until it is served, which selects its t-max and tag
-   always_ff @(posedge clk) begin
--    pop_select <= pop_grant;
-+    if (bypass_load) begin
-+      for (int slot = 0; slot < SLOTS; slot++) begin
-+        pop_select[slot] <= result_slot == 3'(slot);
-+      end
-+    end else if (!bypass_valid) begin
-+      pop_select <= pop_grant;
++  // Hold a leaf visit that meets a full stack
++  // A slot only pops after its leaf visit, so it holds at most one, and its next pop grant serves the visit instead
++  // of reading an entry. Its stack stays full until then, which keeps its completion back.
++  always_comb begin
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      held_load[slot] = leaf_visit && !push_fits && result_slot == 3'(slot);
 +    end
-   end
- 
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      held_valid <= '0;
++      serve_valid <= 1'b0;
++    end else begin
++      held_valid <= held_load | (held_valid & ~(pop_grant & {SLOTS{pop_issue}}));
++      serve_valid <= pop_issue && |(pop_grant & held_valid);
++    end
++  end
++
++  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_held
++    rtu_clock_gate gate (
++      .clk        (clk),
++      .enable     (held_load[slot]),
++      .test_enable(scan_en),
++      .gated_clk  (held_clk[slot])
++    );
++
++    always_ff @(posedge held_clk[slot]) begin
++      held_reference[slot] <= result_reference;
++      held_distance[slot] <= result_distance;
++    end
++  end
++
    // Mark the slots with a pop in flight, read or retiring
-@@ -317,9 +338,10 @@ module rtu_stack_ctrl
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -317,7 +365,8 @@ module rtu_stack_ctrl
    end
  
    // Drive the stack memory, pushes first
 -  assign ram_write = push_write || leaf_visit;
-+  // A replacing visit meets a full stack, whose pointer reads 32, and overwrites its top entry 31.
-+  assign ram_write = push_write || visit_write || visit_replace;
++  // A serve also reads the slot's top entry and drops it, which keeps the hold flags off the enable path.
++  assign ram_write = push_write || visit_write;
    assign ram_enable = ram_write || pop_issue;
--  assign ram_address = stack_write ? {result_slot, result_pointer[4:0]} : pop_address;
-+  assign ram_address = stack_write ? {result_slot, result_pointer[4:0] | {5{result_pointer[5]}}} : pop_address;
+   assign ram_address = stack_write ? {result_slot, result_pointer[4:0]} : pop_address;
    assign ram_write_data = {12'd0, result_leaf, result_distance, result_reference};
- 
-   // Select the popped slot's t-max copy
-@@ -352,7 +374,7 @@ module rtu_stack_ctrl
-     if (reset) begin
-       retire_valid <= 1'b0;
-     end else begin
--      retire_valid <= pop_valid;
-+      retire_valid <= pop_valid || bypass_serve;
+@@ -334,18 +383,32 @@ module rtu_stack_ctrl
      end
    end
  
-@@ -360,7 +382,7 @@ module rtu_stack_ctrl
-     retire_select <= pop_select;
-     retire_commit <= pop_commit;
-     retire_fetch <= pop_to_fetch;
--    retire_leaf <= pop_to_leaf;
-+    retire_leaf <= pop_to_leaf || bypass_to_leaf;
-   end
- 
-   // Next-fetch channel
-@@ -388,10 +410,43 @@ module rtu_stack_ctrl
-     if (reset) begin
-       leaf_held <= 2'd0;
-     end else begin
--      leaf_held <= leaf_held + 2'(pop_to_leaf) - 2'(return_hit[0]) - 2'(return_hit[1]);
-+      leaf_held <= leaf_held + 2'(pop_to_leaf || bypass_to_leaf) - 2'(return_hit[0]) - 2'(return_hit[1]);
-     end
-   end
- 
-+  // Keep a leaf visit that meets a full stack
-+  // The visit takes the register when it is free or served in this cycle, and otherwise overwrites the top entry
-+  // and sets the overflow flag. No pop issues in the visit's own cycle, which counts as a stack write, nor while the
-+  // register is full, so the visit leaves before every entry of its slot. It is served only when no leaf is held,
-+  // which leaves the offer open and the backing register empty.
-+  assign bypass_room = !bypass_valid || bypass_serve;
-+  assign bypass_load = leaf_visit && !push_fits && bypass_room;
-+  assign visit_replace = leaf_visit && !push_fits && !bypass_room;
-+  assign bypass_serve = bypass_valid && leaf_held == 2'd0;
-+  assign bypass_culled = order_key(bypass_distance) > order_key(pop_tmax);
-+  assign bypass_to_leaf = bypass_serve && !bypass_culled;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      bypass_valid <= 1'b0;
-+    end else begin
-+      bypass_valid <= bypass_load || (bypass_valid && !bypass_serve);
++  // Select the served visit
++  always_comb begin
++    served_reference = '0;
++    served_distance = '0;
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      served_reference = served_reference | (held_reference[slot] & {32{pop_select[slot]}});
++      served_distance = served_distance | (held_distance[slot] & {19{pop_select[slot]}});
 +    end
 +  end
 +
-+  // Clock the register only when it loads
-+  rtu_clock_gate u_bypass_gate (
-+    .clk        (clk),
-+    .enable     (bypass_load),
-+    .test_enable(scan_en),
-+    .gated_clk  (bypass_clk)
-+  );
++  assign served_culled = order_key(served_distance) > order_key(pop_tmax);
 +
-+  always_ff @(posedge bypass_clk) begin
-+    bypass_reference <= result_reference;
-+    bypass_distance <= result_distance;
-+  end
-+
-   // Move leaves through offer and backing
-   assign offer_open = !offer_valid || offer_taken;
-   assign offer_from_backing = offer_open && backing_valid;
-@@ -403,7 +458,7 @@ module rtu_stack_ctrl
-       offer_valid <= 1'b0;
-       backing_valid <= 1'b0;
-     end else if (offer_open) begin
--      offer_valid <= backing_valid || pop_to_leaf;
-+      offer_valid <= backing_valid || pop_to_leaf || bypass_to_leaf;
-       backing_valid <= backing_valid && pop_to_leaf;
-     end else begin
-       backing_valid <= backing_valid || pop_to_leaf;
-@@ -419,8 +474,8 @@ module rtu_stack_ctrl
+   // Judge the popped entry
+   assign popped_reference = ram_read_data[31:0];
+   assign popped_distance = ram_read_data[50:32];
+   assign popped_leaf = ram_read_data[51];
+   assign popped_culled = order_key(popped_distance) > order_key(pop_tmax);
+-  assign pop_to_leaf = pop_valid && !popped_culled && popped_leaf;
+-  assign pop_to_node = pop_valid && !popped_culled && !popped_leaf;
++  assign pop_to_leaf = pop_valid && (serve_valid ? !served_culled : !popped_culled && popped_leaf);
++  assign pop_to_node = pop_valid && !serve_valid && !popped_culled && !popped_leaf;
++  assign leaf_reference = serve_valid ? served_reference : popped_reference;
++  assign leaf_distance = serve_valid ? served_distance : popped_distance;
+ 
+   // A tile visit owns the fetch channel, so a popped node entry that meets one stays on the stack and is read again.
+   assign pop_replay = pop_to_node && node_visit;
+   assign pop_to_fetch = pop_to_node && !node_visit;
+-  assign pop_commit = pop_valid && !pop_replay;
++  assign pop_commit = pop_valid && !serve_valid && !pop_replay;
+ 
+   // Apply the outcome to the slot a cycle later, which keeps the per-slot logic off the memory path.
+   always_ff @(posedge clk) begin
+@@ -419,8 +482,8 @@ module rtu_stack_ctrl
        offer_time <= attribute_time[1];
      end else if (offer_from_pop) begin
        offer_slot <= pop_slot;
 -      offer_reference <= popped_reference;
 -      offer_distance <= popped_distance;
-+      offer_reference <= bypass_serve ? bypass_reference : popped_reference;
-+      offer_distance <= bypass_serve ? bypass_distance : popped_distance;
++      offer_reference <= leaf_reference;
++      offer_distance <= leaf_distance;
        offer_tag <= attribute_tag[0];
        offer_time <= attribute_time[0];
      end
-@@ -505,12 +560,12 @@ module rtu_stack_ctrl
+@@ -429,8 +492,8 @@ module rtu_stack_ctrl
+   always_ff @(posedge clk) begin
+     if (backing_load) begin
+       backing_slot <= pop_slot;
+-      backing_reference <= popped_reference;
+-      backing_distance <= popped_distance;
++      backing_reference <= leaf_reference;
++      backing_distance <= leaf_distance;
+     end
+   end
+ 
+@@ -505,7 +568,7 @@ module rtu_stack_ctrl
  
        // Apply the tile result
        if (result_slot == 3'(slot)) begin
@@ -177,9 +170,3 @@ index fe83b57..41fb44f 100644
            pointer_next[slot] = pointer[slot] + 6'd1;
            filled_next[slot] = 1'b1;
            top_next[slot] = pointer[slot][4:0];
-         end
--        if (push_drop) begin
-+        if (push_drop || visit_replace) begin
-           overflow_next[slot] = 1'b1;
-         end
-         if (push_write || push_drop) begin

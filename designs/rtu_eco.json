@@ -67,22 +67,22 @@
       "build/eco/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=basic",
-      "+test=request_stalls",
-      "+test=port_stall",
-      "+test=leaf_backpressure",
-      "+test=stack_edges",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_config",
-      "+test=distance_updates",
-      "+test=axis_parallel",
-      "+test=east_stalls"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=basic +cases=build/eco/src/tests/cases",
+      "+test=request_stalls +cases=build/eco/src/tests/cases",
+      "+test=port_stall +cases=build/eco/src/tests/cases",
+      "+test=leaf_backpressure +cases=build/eco/src/tests/cases",
+      "+test=stack_edges +cases=build/eco/src/tests/cases",
+      "+test=core_reset +cases=build/eco/src/tests/cases",
+      "+test=ring_reset +cases=build/eco/src/tests/cases",
+      "+test=ring_config +cases=build/eco/src/tests/cases",
+      "+test=distance_updates +cases=build/eco/src/tests/cases",
+      "+test=axis_parallel +cases=build/eco/src/tests/cases",
+      "+test=east_stalls +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -177,7 +177,9 @@ Release 1.2 review
 
 The plan of the release 1.2 ECO (the east-stall count, :doc:`plan`) was reviewed before its RTL by a reviewer who had
 no part in it and got only the requirements, the changed specification and the plan. Each case was worked through
-and the plan was fixed.
+and the plan was fixed. Release 1.2's top is now laid out anew from the patched sources, so E1 to E7 and E11, which
+concern the ECO stage on release 1.1's routed top, have no run in the present build. They were covered by that stage
+and its checks, which run at commit ``cd11100``.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,74 @@ and the plan was fixed.
      - All 66 new ``clk`` flops join chain 48 and the 32 ``ring_clk`` flops chain 56, and every chain length is stated.
      - scan shift of the ECO top through every chain
 
+Release 1.2 faults
+------------------
+
+Two faults of the release 1.2 RTL and one gap in its constraints were found after the ECO, and the mends were
+reviewed by a reviewer who had no part in them, working cases through the patched RTL. Each row names the directed run
+that fails without the mend and passes with it, or the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - A ray completes in slot s at edge T, and a node return for s is accepted at T+1. The busy map still shows s
+       busy, so the node reaches the tile and its leaves leave with the finished ray's tag, or with the next ray's
+       when the slot is reused at T+4.
+     - high
+     - Each return is judged against the slot's outstanding request, not the busy map (``eco/rtl_returns.patch``).
+     - ``test=free_slot_returns`` at 7, 12 and 14 tiles
+   * - F2
+     - Every slot but s busy, s completes at T, two returns for busy slots of s's row at T+6 so that one waits in its
+       skid entry, strays for s on both ports at T+7, a new ray in s at T+8. The waiting strays are judged at the
+       head, when s is busy again, and one is tested as the new ray's node.
+     - high
+     - The verdict is taken in the cycle after acceptance and travels with the skid entry.
+     - ``test=free_slot_row`` at 7, 12 and 14 tiles, and ``test=stray_returns`` with strays at random edges
+   * - F3
+     - A distance update for s accepted at T+1 after s's completion lowers the freed slot's t-max, which could cut
+       the next ray's leaves.
+     - low
+     - None needed: the next ray's write replaces the t-max in the tile and in the stack controller before any of
+       its nodes is tested.
+     - ``test=late_updates`` (updates at T+1 to T+3, the next ray at T+4)
+   * - F4
+     - A ray pushes 32 entries. Pushes stopped at 31, so its last push was dropped and its completion carried the
+       overflow flag. Raising the limit alone writes a leaf visit on a full stack at entry 0.
+     - high
+     - A ray keeps 32 pushes, and a leaf visit on a full stack waits in its slot's holding register
+       (``eco/rtl_stack.patch``).
+     - ``test=stack_chains`` (32, 33 and 34 pushes, and 32 before a leaf visit), ``test=stack_edges``
+   * - F5
+     - The first mend judged a return from the ``nretK_slot`` pins into a flop on the skid entry's gated clock. The
+       layout could not meet both its setup, 455 ps into the cycle, and its hold against the earlier ``awaited``
+       flops.
+     - high
+     - The entries capture the pins straight, and the verdict comes from the registered slot a cycle later.
+     - the patched top's layout and sign-off slack
+   * - F6
+     - The first stack mend had one holding register per stack controller. Two rays of one tile push 32 entries and
+       meet a leaf visit while the register waits for the leaf credits, and the second ray loses its last push.
+     - medium
+     - One holding register for each slot.
+     - ``test=stack_chains`` with full loads of chain rays. A run that stalls the leaf ports while several full
+       stacks of one tile hold a visit is not in the bench
+   * - F7
+     - A memory answers a request at the edge that transfers it. The return is judged against the map as it stood
+       before the request, so it is discarded and the ray never completes.
+     - medium
+     - The interface requires a return to transfer at a later edge than its request.
+     - none: the bench's memory answers after 16 to 32 cycles
+   * - F8
+     - The shift mode held ``scan_en`` at 1 by case analysis, so no path from it was timed in any mode, while the
+       layout constraints took its setup off on the claim that the shift mode timed it.
+     - medium
+     - The shift mode of both levels times ``scan_en`` as a 4 ns input of the 10 ns shift clocks
+       (``eco/constraints.patch``).
+     - sign-off's shift mode at both levels, ``make scan-enable-ss-flat`` and ``scan-enable-ff-flat``

@@ -223,20 +223,27 @@ Rays
 
 Node requests and returns
    Each request port carries at most one request a cycle. A request may appear on either port. The memory may return
-   nodes on either return port in any order, tagged with the slot of the request. A return for a busy slot is the node
-   the slot asked for. Each return port accepts a node a cycle unless its skid buffer is full, which happens only when
+   nodes on either return port in any order, tagged with the slot of the request. A slot's request is outstanding
+   from the edge at which it transfers on a request port until a return for the slot is accepted. Each return is
+   judged in the cycle that accepts it and is kept only when its slot has a request outstanding and the core is not
+   halted. Any other return is accepted and discarded. When both return ports take a return for one slot in one
+   cycle, the one on ``nret0`` is judged first and the one on ``nret1`` is discarded. A return must transfer at a
+   later edge than its request, since one at the request's own edge is discarded and its ray then never completes.
+   Each return port accepts a node a cycle unless its skid buffer is full, which happens only when
    returns and ray writes keep arriving for one tile row faster than one a cycle. Tile ``t`` is on row ``t % 4``.
 
 Leaf candidates and completions
    A popped leaf whose entry distance is within the ray's t-max leaves as a leaf candidate on either leaf port. All leaf
-   candidates of a ray are transferred before its completion is offered. The completion reports the tag, the slot and
-   whether the ray's stack overflowed. The slot is reused only after the completion transfer.
+   candidates of a ray are transferred before its completion is offered. Each ray keeps up to 32 pushes on its slot's
+   stack, whatever the other rays do. A leaf visit takes no stack entry of its own and leaves before the ray's
+   remaining entries. A push is dropped only when the ray already has 32 entries on its stack, and the drop sets the
+   ray's overflow flag. The completion reports the tag, the slot and whether the ray's stack overflowed. The slot is reused only after the completion transfer.
 
 Distance updates
    An update lowers the slot's t-max to the smaller of the old and new values, in the tile and in the stack controller
    (rounded up to 19 bits there). Nodes and stack entries that the engine handles after the update use the new value.
    Work already under way may use the old one, which only costs extra candidates. You must send every update of a ray
-   before you accept its completion. An update for a free slot is accepted and ignored.
+   before you accept its completion. An update for a free slot is accepted and never reaches a ray.
 
 Ordering and conflicts
 ----------------------
@@ -253,7 +260,9 @@ Ordering and conflicts
    * - distance update and the completion of one slot
      - an update accepted before or in the cycle of the completion transfer belongs to the old ray and never reaches a
        new ray in that slot, because the new ray's write reaches the tile later and overwrites its t-max. An update
-       accepted later is ignored. The engine does not hold the completion for a late update.
+       accepted at the first edge after the transfer may still lower the free slot's old t-max, which the next ray's
+       write replaces before any of its nodes is tested, and a later one is ignored. The engine does not hold the
+       completion for a late update.
    * - pushes against pops at a tile's stack SRAM
      - pushes from the tile always win, since the tile's result stream cannot stall. Pops wait.
    * - both node returns for one row or one tile in one cycle
@@ -270,7 +279,8 @@ Ordering and conflicts
      - a slot freed by a completion transfer can take a new ray from the fourth edge after the transfer on. Its stack pointer, overflow
        flag and leaf count restart at zero when the new ray is accepted.
    * - node return for a free slot
-     - accepted and discarded.
+     - accepted and discarded at any edge after the completion transfer, also while a new ray enters the slot, because
+       the slot has no request outstanding until its next ray's first request transfers.
    * - node return or distance update while the core is halted after a reset
      - accepted and discarded.
    * - ring write against a core reset
@@ -377,7 +387,7 @@ byte 5. The frame is forwarded whether or not it was for this engine.
      - ``NODES``
      - read
      - 0
-     - node returns accepted for busy slots, wrapping
+     - node returns accepted and kept (for a slot with a request outstanding), wrapping
    * - 6
      - ``OVERFLOWS``
      - read
@@ -491,5 +501,6 @@ The top keeps this rule because a slot has at most one node request outstanding,
 per slot. The stack controller makes the slot's next request only from the closing result, at the earliest two cycles
 after it has left the tile: a visit of an internal node becomes the next fetch, and a pop request starts the pop whose
 internal entry becomes it. The request then passes the fetch arbiter, a request queue, the node memory and the west
-strip before the node reaches the tile's west pins. A return for a free slot, or one that arrives while the core is
-halted after a reset, is discarded in the west strip and never reaches a tile.
+strip before the node reaches the tile's west pins. A return for a slot that has no request outstanding, such as one
+for a free slot, or one that arrives while the core is halted after a reset, is discarded in the west strip and never
+reaches a tile.

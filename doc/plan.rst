@@ -54,8 +54,9 @@ A slot is free, fetching, testing, popping or completing.
 4. The tile tests the node's children one a cycle. Hits other than the nearest leave as pushes. The nearest leaves last
    as a visit, or the node ends with a pop request when nothing was hit.
 5. The tile's stack controller, in the east strip, writes pushes into the tile's SRAM. An internal visit becomes the
-   slot's next fetch. A leaf visit is pushed and popped first. Popping continues until an internal entry is found, which
-   becomes the next fetch, or the stack is empty, which ends the ray. Popped leaves within the slot's t-max become leaf
+   slot's next fetch. A leaf visit is pushed and popped first, or, when the slot's stack is full, it waits in the
+   slot's holding register and leaves ahead of the slot's entries. Popping continues until an internal entry is found,
+   which becomes the next fetch, or the stack is empty, which ends the ray. Popped leaves within the slot's t-max become leaf
    candidates, and entries beyond it are dropped.
 6. The completion is queued when the stack is empty, no leaf of the ray is still in flight and no pop of the slot is
    pending. The slot is free again once the completion is transferred.
@@ -247,15 +248,37 @@ because the SRAM's view charges its clock energy on every edge whatever the enab
 register tree and the gate alone drives the SRAM's clock pin. With the clock stopped the read data holds, and it is
 read only in the cycle after a read.
 
-Release 1.2: east-stall count
------------------------------
+Release 1.2
+-----------
 
-Release 1.2 changes the top's function by an ECO on the routed database of release 1.1, whose RTL, constraints and
-layout scripts stay as they are. The tile does not change. ``ID`` reads ``0x52540002``, whose low byte is the
-functional revision, and the ring register ``EAST_STALLS`` (index 7) counts the ``clk`` cycles in which an east port
-offers a transfer that its ready refuses (:doc:`interface`). The RTL change is ``eco/rtl.patch``, which the build
-applies to a copy of ``rtl/``. The Python model covers the records, the slab arithmetic and traversal but not the
-configuration ring, so it has no part in this change.
+Release 1.2 changes the top's function and is laid out anew. Release 1.1's RTL, constraints and layout scripts stay
+as they are, so that make still rebuilds release 1.1's databases. The changes are patches in ``eco/`` that the build
+applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``constraints/``, and the patched top is laid out by release
+1.1's flow scripts and settings unchanged, from its synthesis through the flow's last repair. The tile does not
+change. It is signed off again with the shift-mode constraints of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - patch
+     - what it does
+   * - east-stall count
+     - ``eco/rtl.patch``
+     - ``ID`` reads ``0x52540002``, whose low byte is the functional revision, and the ring register ``EAST_STALLS``
+       (index 7) counts the ``clk`` cycles in which an east port offers a transfer that its ready refuses
+   * - return check
+     - ``eco/rtl_returns.patch``
+     - a node return is judged in the cycle that accepts it, against the slot's outstanding request
+   * - full stack
+     - ``eco/rtl_stack.patch``
+     - a ray keeps 32 pushes, and a leaf visit on a full stack reaches the leaf offer without a stack entry
+   * - scan enable timing
+     - ``eco/constraints.patch``
+     - the shift mode of both levels times ``scan_en`` as a 10 ns input
+
+East-stall count
+~~~~~~~~~~~~~~~~
 
 .. list-table:: New registers
    :header-rows: 1
@@ -264,106 +287,92 @@ configuration ring, so it has no part in this change.
      - bits
      - clock and gate
      - place
-     - scan chain
    * - ``u_east_strip.stat_east_stall``
      - 1
-     - ``clk``, through a leaf buffer of its own, reset by the registered core reset
+     - ``clk``, reset by the registered core reset
      - east strip, beside the output registers of ``leaf0``, ``leaf1`` and ``done``
-     - chain 48
    * - ``u_core_ctrl.east_stall_q``
      - 1
-     - ``clk``, through a leaf buffer of its own, reset by the registered core reset
+     - ``clk``, reset by the registered core reset
      - core control, north strip
-     - chain 48, which holds core control
    * - ``u_core_ctrl.east_stalls``
      - 32
      - ``clk`` through the gate ``u_east_stalls_gate``, enabled by the registered core reset or the registered flag
      - core control, north strip
-     - chain 48
    * - ``u_core_ctrl.status_east_stalls``
      - 32
      - ``clk`` through ``u_status_stalls_gate``, enabled when the status word is sampled
      - core control, north strip
-     - chain 48
    * - ``u_ring.east_stalls``
      - 32
      - ``ring_clk`` through ``u_ring.u_east_stalls_gate``, enabled by the ring reset or the synchronized status request
      - ring, north strip
-     - chain 56, the ``ring_clk`` chain
 
 The flag is registered at the east edge because the ready inputs arrive 365 ps into the cycle, and it takes a whole
 cycle to cross the block to core control, as the completion and overflow events already do. The status crossing
 grows from 98 to 130 bits: the count travels as a word of its own, ``status_east_stalls``, sampled under the same
 condition as the status word and held until the handshake closes, so the ring takes it qualified by the same
 synchronized request, whose two-flop synchronizer the ring reset clears. The 909 ps bound on paths between the two
-clocks covers it unchanged. Three clock gates and 98 scan flops are new. The 66 new ``clk`` flops join chain 48,
-which already holds core control's flops, and the 32 ``ring_clk`` flops join chain 56, so that each chain takes an
-even number and keeps its end cell. Chain 48 grows from 2,537 to 2,603 flops and chain 56 from 224 to 256. Chains 49
-to 55 keep 2,354, 2,355, 2,538, 2,686, 2,685, 2,869 and 2,868, and chain 54 still sets the shift length.
+clocks covers it unchanged. The Python model covers the records, the slab arithmetic and traversal but not the
+configuration ring, so it has no part in this change.
 
-The cones that change are those of the new registers and the 32 bits of the ring's read word ``u_ring.frame_data``,
-whose multiplexer now has the new index and the new ``ID``. Every other register keeps its cone, since the
-status word keeps its 98 bits in place and the count has its own port.
+Return check
+~~~~~~~~~~~~
 
-ECO flow
-~~~~~~~~
+The west strip keeps one bit for each slot, ``awaited``, that is set when the slot's request transfers on either
+request port and cleared when a return for the slot is accepted on either return port, or by the core reset. A slot
+completes only after its last node has come back, so its bit is clear from before the completion until the next
+ray's first request transfers. The skid entries capture ``nretK_slot`` and ``nretK_data`` straight from the pins, as
+in release 1.1, and a return is judged in the cycle after its acceptance, from the slot in its entry. Both updates of
+the map come from registers (``sent``, ``sent_slot`` and the skid buffers' ``arrived``) and land one edge late, so in
+that cycle the map reads as it stood at the acceptance edge. A return is kept when its slot's bit is set, and a
+return on ``nret1`` for the slot that ``nret0`` took at the same edge is discarded. The verdict loads into the entry's
+``keep_value`` flop, clocked by ``clk`` and loaded only in the cycle after the arrival, and a return that went
+straight to the head uses the verdict directly in that cycle. The head is discarded, as in release 1.1, when it is
+not kept or the core is halted, and a lookup from a registered slot at the head is what release 1.1 already timed.
+A return accepted at the edge after its request transferred is kept, and one that transfers at the same edge as its
+request is discarded, which the interface forbids. The check adds 120 flops at 12 tiles.
 
-The ECO is a stage of its own on release 1.1's final routed top, ``eco/function.tcl`` with its settings in
-``eco/settings.tcl``, written as a script that
-finds every object by query:
+The distance update keeps its check against the intake's busy map, which frees a slot two edges after the
+completion transfer. An update accepted at the first edge after the transfer can still lower the freed slot's t-max
+in the tile and in the stack controller, and the next ray's write replaces both before any node of that ray is
+tested, so it never reaches the next ray.
 
-1. The patched RTL is synthesized with the base's synthesis settings. Synthesis builds many unchanged cones with
-   other gates, so each register input, clock gate enable and output port is compared by its values in both
-   netlists under the same 32,768 random values of the ports and register outputs. An endpoint whose values differ,
-   or that the base lacks, is changed. The proof of the final netlist against the patched RTL then catches a
-   change that the patterns missed.
-2. The fill is taken out. The new netlist's gates of the changed cones are added under names that begin with
-   ``eco_``, and their leaves are joined to the base's nets of the same registers and ports (behind a port's input
-   buffer). The new flops become scan flops. Each changed register's input moves to its new cone, and the base
-   gates that then drive nothing are removed; the sweep starts from the unhooked inputs only, so no clock, scan or
-   other cell is touched. The removed gates are listed for the sign-off's frozen comparison.
-3. Each new cell is placed at the mean of the cells and pins it connects to and legalized while every other cell is
-   locked. No base leaf net takes a new sink, because its extra load would move the latency of the leaf's flops,
-   among them the register that the port budgets count from. A clock gate takes the net above the leaf buffer of
-   the nearest base flop of its clock, in the place of a leaf buffer, and a flop on a free clock gets a leaf buffer
-   of its own on that net, so that every new flop sits as deep in the tree as its neighbours.
-4. Each new flop is stitched in front of the element of its chain where it lengthens the chain's path least.
-5. The spare cells are placed, with their inputs tied, and legalized the same way.
-6. Timing and electrical repair work on estimated wires for the new cells' paths alone, with every base cell kept
-   as it is. Only the nets that changed are routed again, the fill is redrawn, and the stream is merged.
+Full stack
+~~~~~~~~~~
 
-The ECO's budget, which its sign-off holds as goals on the frozen comparison with release 1.1's routed top:
+A ray keeps 32 pushes, whatever the other rays do. A leaf visit on a stack with room is written and popped first,
+as before. A leaf visit that meets a full stack is not written to the SRAM but waits in its slot's holding register
+(``held_valid``, ``held_reference``, ``held_distance``), whose data flops have one clock gate for each slot. A slot
+pops only after its leaf visit, so it holds at most one. Its next grant from the round-robin pop arbiter serves the
+held visit instead of reading an entry, so the visit leaves ahead of the slot's entries, and no slot waits more than
+seven other grants. The served visit takes a leaf credit, is judged against the slot's t-max and counts as a leaf in
+flight like a popped leaf, and the stack pointer stays. Pops of other slots go on while a visit is held, and the
+slot's full stack holds back its completion until the visit has been served. Only a 33rd push of a ray is dropped,
+and it sets the overflow flag. Each stack controller has 417 flops and 8 clock gates for this, 5,004 flops and 96
+gates in the east strip.
 
-.. list-table::
-   :header-rows: 1
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
 
-   * - figure
-     - at most
-     - from
-   * - cells added
-     - 1,100
-     - about 340 gates of the new cones, 98 flops and three clock gates, one tap buffer for each base net that the
-       cones read (about 190), 196 spare cells, and up to 250 repair, hold and leaf buffers
-   * - cells removed
-     - 200
-     - the old read multiplexer of ``u_ring.frame_data`` and its buffers, about 130 gates
-   * - cells resized or moved
-     - 0
-     - every base cell is locked, and repair touches only the ECO's own cells
-   * - nets routed again
-     - 3,000
-     - about 1,300 nets that the new cells touch, and the neighbours that the router moves
+The shift mode of both levels leaves ``scan_en`` free and times it as an input at 4 ns of the 10 ns shift clock, so
+its switch between shift and capture is checked at every scan flop and clock gate, against ``clk`` and, at the
+ring's flops, against ``ring_clk``. Both inputs of each scan flop are then timed at the shift clock. The layout
+constraints keep its hold at the core clock and take its setup off, since it switches only at the shift clocks. The
+tile's timing view is written from the layout constraints, so it has a hold arc for ``scan_en`` and no setup arc, and
+the tile's own shift mode times the enable inside the tile.
 
 Spare cells
 ~~~~~~~~~~~
 
-For later metal-only changes the ECO places sets of spare cells where the top's control logic sits. Each set has two
-``INVx2``, one ``INVx4``, two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``AOI21x1``, two
-``SDFHx1`` scan flops and one ``TIELOx1``, which ties every spare input, scan inputs and clocks included. No output
-is loaded, and the spare flops are the only flops on no chain. Sets stand in the west strip every 120 um of height
-(five), at the fetch arbiter, in core control (two), in the ring, and in the east strip every 120 um (five), 14 in
-all, so that every point of each region lies within 100 um of a set by Manhattan distance, which is the length of
-the wire that a metal change would add. ``doc/integration.rst`` lists their places and area.
+For later metal-only changes, ``eco/spares.tcl`` places sets of spare cells where the top's control logic sits, on
+the database of the flow's last repair, with every other cell locked. Each set has two ``INVx2``, one ``INVx4``, two
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``AOI21x1``, two ``SDFHx1`` scan flops and one
+``TIELOx1``, which ties every spare input, scan inputs and clocks included. No output is loaded, and the spare flops
+are the only flops on no chain. Sets stand in the west strip every 120 um of height (five), at the fetch arbiter, in
+core control (two), in the ring, and in the east strip every 120 um (five), 14 in all, so that every point of each
+region lies within 100 um of a set by Manhattan distance, which is the length of the wire that a metal change would
+add. ``doc/integration.rst`` lists their places and area.
 
 Verification
 ------------

@@ -13,23 +13,23 @@ the top's whole sign-off run of that release (``runs/excerpts/rtu_whole_run20.tx
 Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the DEF
 that the top sign-off judged.
 
-Release 1.2 changes the top by an ECO on release 1.1's routed top and leaves the tile as it is. It adds the ring
-register ``EAST_STALLS`` and the revision 2 in ``ID`` (:doc:`interface`), 98 scan flops, three clock gates and 14
-sets of spare cells. Outline, pins, pin order, supply grid, the tiles and SRAMs, and every base cell's place are those
-of release 1.1, which the ECO's sign-off checks against release 1.1's routed top. Figures of release 1.2 name their
-run (the ECO record, ``runs/21_release_1_2_eco.rst``); the others are release 1.1's and hold for both.
+Release 1.2 changes the top's function and leaves the tile's layout as it is. It adds the ring register
+``EAST_STALLS`` and the revision 2 in ``ID``, judges every node return against its slot's outstanding request, keeps
+32 pushes a ray, and times ``scan_en`` in the shift mode (:doc:`interface`, :doc:`plan`). Its top is laid out anew by
+release 1.1's flow from the patched sources, with 14 sets of spare cells, in the same outline, pins, pin order and
+supply grid. Release 1.2 has not been signed off: on the layout of run 24 (``runs/24_release_1_2_layout.rst``) the
+top's sign-off slack check misses setup at SS by 6.2 ps at the node-return inputs. Figures of release 1.2 name their
+run; the others are release 1.1's.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of each level into ``build/views/LEVEL/``. Integrate the ones of ``rtu``.
 The tile's views are used only inside the block, and its layout is already merged into the block's GDS. The views
-of release 1.2's top come from the ECO's final database, under the same names, in ``build/eco/views/rtu/`` (``make
+of release 1.2's top come from its final database, under the same names, in ``build/eco/views/rtu/`` (``make
 views-eco``), and ``make view-check-eco`` checks them against that layout as ``make view-check`` does for release
-1.1. The abstract of release 1.2 equals release 1.1's, because pins, outline and obstructions are unchanged. On
-release 1.2's build of run 22 (``runs/22_release_1_2.rst``), the view check found the top's timing views within
-3.11 ps of its routed netlist at SS, 3.02 ps at TT and 2.14 ps at FF over 7,648 arcs, and its LEF equal to its
-DEF; release 1.2 has had no release run yet, so these views are not yet those of a signed-off release.
+1.1. Neither has been run on release 1.2's present layout (run 24), so these views are not yet checked, and they
+are not those of a signed-off release.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,8 @@ Scan
 ----
 
 The block has 57 chains (``4 * 12 + 9``), all on the south edge. Shift them at 100 MHz with ``scan_en`` high, which
-also holds the clock gates open. Lengths are from the views' scan files of both levels, release run.
+also holds the clock gates open. The tiles' lengths are from the views' scan files of release 1.1's release run, and
+the top's from the scan record of release 1.2's layout (run 24).
 
 .. list-table::
    :header-rows: 1
@@ -149,23 +150,22 @@ also holds the clock gates open. Lengths are from the views' scan files of both 
    * - 48 to 51
      - top, west side, and core control
      - ``clk``
-     - 2,603 (release 1.1: 2,537), 2,354, 2,355, 2,538
+     - 2,486, 2,496, 2,496, 2,487
      - 1.9 to 41.3
    * - 52 to 55
      - top, east side and core control
      - ``clk``
-     - 2,686, 2,685, 2,869, 2,868
+     - 4,034, 4,034, 4,024, 4,025
      - 315.7 to 315.9
    * - 56
      - ring
      - ``ring_clk``
-     - 256 (release 1.1: 224)
+     - 256
      - 165.4 to 176.6
 
-The block has 149,062 scan flops in its chains (21,214 in the top and 10,654 in each tile), and a full load takes
-2,869 shift cycles. No chain has a lock-up latch. Release 1.2 stitches its 66 new ``clk`` flops into chain 48 and its
-32 new ``ring_clk`` flops into chain 56, an even number each, so no chain's end cell changed. The 28 spare flops are
-scan flops on no chain, with every input tied low.
+The block has 154,186 scan flops in its chains (26,338 in the top and 10,654 in each tile), and a full load takes
+4,034 shift cycles, since the stack controllers' holding registers lengthen the east chains (release 1.1: 2,869). No
+chain has a lock-up latch. The 28 spare flops are scan flops on no chain, with every input tied low.
 
 The kit's scan flop has only an inverted output, and each flop feeds the next from it, so polarity alternates along a
 chain. Counting positions from 0 at ``scan_in``, a flop at an even position stores the bit you shifted in and a flop
@@ -176,7 +176,7 @@ and marks their polarity.
 Spare cells
 -----------
 
-Release 1.2 places 14 sets of spare cells for later metal-only changes where the top's control logic sits. Every
+Release 1.2 places 14 sets of spare cells for later metal-only changes where the top's control logic sits, after the layout's last repair. Every
 input of a set is tied low by the set's own tie cell, no output is loaded, and no spare is used. A set holds 14 cells
 of 1.79 um2 (25.1 um2 in all, 196 cells):
 
@@ -426,7 +426,7 @@ Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 
 they pass two-flop synchronizers.
 
 In scan shift ``scan_en`` is timed as an input, for setup and hold, at every scan flop and clock gate it reaches
-(149,062 flops and 539 clock gates with the tiles'). When you switch between shift and capture, change it 0 to 4 ns
+(149,062 flops and 539 clock gates with the tiles' on the ECO layout of run 23). When you switch between shift and capture, change it 0 to 4 ns
 after the rising edge of ``clk`` and of ``ring_clk`` alike, counted as every budget from the mean flop arrival. Its
 arrival counted from one clock at the other clock's flops is bounded by one shift period. The shift constraints of
 release 1.1 hold it at 1 and time neither its setup nor its hold.
@@ -453,7 +453,7 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
    * - setup slack, ``shift``
      - SS +406.3 ps
      - top sign-off
-   * - ``scan_en`` in ``shift``, release 1.2, top with tiles
+   * - ``scan_en`` in ``shift``, release 1.2's ECO layout, top with tiles
      - setup SS +3,776.7 ps against each flop's own clock and +3,255.5 ps on the one-period bound, hold FF +84.5 ps
      - ``make scan-enable-ss-flat``, ``scan-enable-ff-flat`` (run 23)
    * - port register skew from the mean, ``clk``

@@ -322,3 +322,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 
      - 7,129
+   * - :doc:`24_release_1_2_layout` (release 1.2 laid out anew with the return check and the full stack)
+     - ``rtu`` (release 1.2)
+     - finish with spares; sign-off slack check
+     - -6.18
+     - -63.6
+     - +3.09 (FF)
+     - 
+     - 0
+     - 23,529

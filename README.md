@@ -6,48 +6,37 @@ directed-rounding 1-8-10 arithmetic, keeps per-ray stacks in SRAM, and streams l
 unit. It is hardened on ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) in two levels: a tile `rtu_tile`,
 placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 
-![Floorplan of the routed top: west strip, 3 x 4 tiles with 8 um channels, east strip with two SRAM columns, north strip with the ring](doc/images/rtu_floorplan.png)
+![Floorplan of release 1.2's routed top: west strip, 3 x 4 tiles with 8 um channels, east strip with two SRAM columns, north strip with the ring](doc/images/rtu_eco.png)
 
-The floorplan picture is drawn by `scripts/floorplan_picture.py` (as `make floorplan-picture` runs it) from
-`build/rtu/finish.def` of the release run; the top's cells are coloured by region, tiles and SRAMs outlined.
-`doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png` show the routed top and tile of the same build
-(`scripts/layout_picture.tcl`).
+The picture is drawn by `scripts/floorplan_picture.py` (`make eco-picture`) from release 1.2's routed top of run 24,
+its cells coloured by region, tiles and SRAMs outlined. `doc/images/rtu_floorplan.png` (`make floorplan-picture`)
+shows release 1.1's top of its release run, and `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png`
+the routed top and tile of that build (`scripts/layout_picture.tcl`).
 
-**Status: release 1.2 is built by the ECO, and its release run has not yet been made; release 1.1 (below) is the last
-release signed off.** `runs/22_release_1_2.rst` gives what ran on release 1.2's build: CI by hand, the ECO
-configuration's record, and the own checks of the ECO top, each passing. Release 1.2 changes the top's function by an
-ECO on release 1.1's routed top: `ID` reads `0x52540002`, whose low byte is the functional revision, and the new ring
-register `EAST_STALLS` (index 7) counts the `clk` cycles in which `leaf0`, `leaf1` or `done` offered a transfer that its
-ready refused ([doc/interface.rst](doc/interface.rst)). The tile is release 1.1's.
+**Status: release 1.2 is laid out, and its sign-off is not finished; release 1.1 (below) is the last release signed
+off.** On release 1.2's layout (`runs/24_release_1_2_layout.rst`), the flow's own timing meets setup (+0.3 ps at SS)
+and hold (+12.9 ps SS, +3.7 ps FF), but sign-off's slack check misses setup at SS by 6.2 ps on 38 node-return inputs
+into the skid entries (`signoff/pending`), and the release run has not been made. The tile's layout is release 1.1's,
+and its timing checks pass with the new shift-mode constraints (`runs/23_scan_enable_shift.rst`).
 
-What changed, and why: the specification of release 1.2 adds a count of the cycles in which the intersection unit holds
-the engine back, and a revision that software can read. Release 1.1's RTL, constraints and layout scripts are locked, so
-that make rebuilds its databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). The change is a patch,
-`eco/rtl.patch`, that make applies to a copy, and an ECO stage, `eco/function.tcl`, on release 1.1's final top
-([doc/plan.rst](doc/plan.rst), "Release 1.2: east-stall count"; `runs/21_release_1_2_eco.rst`). The patched top is
-synthesized with the base's settings; the ECO compares both netlists endpoint by endpoint, takes in the 237 changed
-endpoints' cones (339 gates), sweeps the 129 gates of the old read multiplexer of `u_ring.frame_data`, adds 98 scan
-flops in chains 48 and 56 and three clock gates, clocks them through leaf buffers and gates of their own, places 14 sets
-of spare cells, repairs only its own cells and routes only the changed nets. Every base cell keeps its place and size.
-The test change is `eco/tb.patch`, and the sign-off of the ECO'd top is `signoff/rtu_eco.toml`, with the same limits, a
-frozen comparison against release 1.1's routed top, and the ECO's budget as goals.
+What changed, and why. Release 1.1's RTL, constraints and layout scripts are locked, so that make rebuilds its
+databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). Release 1.2's changes are patches that make
+applies to a copy of the sources (`make eco-src`), and its top is laid out anew from them by release 1.1's flow,
+with 14 sets of spare cells placed after the flow's last repair (`eco/spares.tcl`; [doc/plan.rst](doc/plan.rst),
+"Release 1.2").
 
-| ECO figure, frozen check against release 1.1's routed top | budget | release 1.2's build (run 22) |
+| patch | change | why |
 |---|---|---|
-| cells added (of them 196 spare cells) | <= 1,100 | 967 |
-| cells removed | <= 200 | 129 |
-| cells resized or moved | 0 | 0 and 0 |
-| nets routed again | <= 3,000 | 1,376 |
+| `eco/rtl.patch` | `ID` reads `0x52540002`, and the ring register `EAST_STALLS` (index 7) counts the `clk` cycles in which `leaf0`, `leaf1` or `done` offered a transfer that its ready refused | a count of the cycles in which the intersection unit holds the engine back, and a revision that software can read |
+| `eco/rtl_returns.patch` | each node return is judged, a cycle after its acceptance, against its slot's outstanding request | a return accepted at the first edge after a completion, or one that waited in a skid entry while the slot was reused, reached a tile and gave its leaves to the wrong ray |
+| `eco/rtl_stack.patch` | a ray keeps 32 pushes, and a leaf visit on a full stack waits in its slot's holding register instead of taking an entry | pushes stopped at 31, so a ray with 32 pushes lost its last one and reported overflow |
+| `eco/constraints.patch` | the shift mode of both levels times `scan_en` as a 4 ns input of the 10 ns shift clocks | the shift mode held it at 1, so no mode timed it |
+| `eco/tb.patch` | the benches' runs for each change, at 7, 12 and 14 tiles, and case sets from the model's 32-push rule | each run fails on the RTL without its mend |
 
-The function's cells and the spares are counted apart: the top's synthesized netlist grows from 75,216 to 75,301
-cells (sign-off's count), and the ECO's final DEF holds 771 new function cells (gates, taps, registers, clock gates
-and buffers, repair and hold cells, as `reports/eco_cells.txt` lists them) and 196 spare cells (14 sets of 14,
-25.1 um2), which the integration notes list. The frozen check passed on release 1.2's build with the figures above
-(`runs/excerpts/rtu_eco_frozen_run22.txt`); on run 21's last development layout, before one spare set moved, it
-counted 968 cells added and 1,366 nets. `doc/images/rtu_eco.png` (`make eco-picture`) shows them
-over release 1.1's cells.
-
-![Release 1.2's ECO: release 1.1's cells pale, the ECO's 771 cells in red, mostly in the north strip's core control and ring, and its 14 spare sets in blue](doc/images/rtu_eco.png)
+The first release 1.2 was made by a functional ECO on release 1.1's routed top (`eco/function.tcl`, runs 21 and 22),
+which covered the east-stall count alone. With the two mends it would have taken in the whole cones of 6,339 changed
+endpoints (19,493 gates and 9,018 tap buffers), so the top is now laid out anew. The ECO stage and its scripts stay in
+the tree outside the build; they run at commit `cd11100` (`make eco-function`).
 
 **Release 1.1** is commit `9de1eef`, signed off at both levels with every own check passing
 (`runs/20_release_1_1_all_checks.rst`). To build it, clone this repository, check out `9de1eef`, link `build` to an
@@ -103,9 +92,9 @@ recorded in `runs/`.
 ## Targets and results
 
 Every figure comes from the release run of release 1.1, commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`),
-unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far, from CI by hand and
-the own checks on its build, are in `runs/22_release_1_2.rst` (flat timing at SS setup +2.48 ps and hold
-+15.41 ps, FF hold +6.21 ps, flop spread 82.29 ps, SLVT 16.97%, view check within 3.11 ps). Timing is at SS with
+unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far are in
+`runs/24_release_1_2_layout.rst` (flow timing setup +0.3 ps at SS, hold +12.9 ps SS and +3.7 ps FF; sign-off's slack
+check setup -6.2 ps at SS and hold +3.1 ps; 85,604 synthesized cells in the top's own logic). Timing is at SS with
 5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
@@ -142,18 +131,20 @@ the own checks on its build, are in `runs/22_release_1_2.rst` (flat timing at SS
 
 Closed:
 
-- Release 1.2's specification, its review before the RTL (E1 to E11 in `doc/design_review.rst`), the RTL patch and
-  the bench patch, whose new run checks the count with no stall, on each east port alone and on all three, the
-  unused indices, and the count against a core reset and a ring reset with a read in the first cycle after each; a
-  unit bench checks the count across its wrap. The patched benches pass on the patched RTL (12 runs in 13.1 s in
-  sign-off's build), and the ECO configuration's coverage (99.4% of lines, 97.1% of branches) and mutants (29 of 30,
-  18 of 20; survivors top 14, 99 and 109, as at release 1.1) pass their bars.
+- Release 1.2's east-stall count: its specification, its review before the RTL (E1 to E11 in
+  `doc/design_review.rst`), the RTL patch and the bench run `east_stalls`, which checks the count with no stall, on
+  each east port alone and on all three, the unused indices, and the count against a core reset and a ring reset
+  with a read in the first cycle after each; a unit bench checks the count across its wrap.
+- Release 1.2's faults F1 to F8 (`doc/design_review.rst`): node returns are judged against their slot's outstanding
+  request, a ray keeps 32 pushes with a holding register for each slot, and `scan_en` is timed in the shift mode.
+  Each mend has directed runs in the bench patch that fail without it (`free_slot_returns`, `free_slot_row`,
+  `stray_returns`, `stack_chains`, `stack_edges`, and `late_updates` for the distance update, which needed no mend),
+  at 7, 12 and 14 tiles, and the model and case sets follow the 32-push rule. The mends were reviewed, and the two
+  faults that the review found in the first mends (F5, F6) are mended too.
 - The rebuilt base equals release 1.1: netlists and DEFs of both levels have release 1.1's SHA-256, and the streams
   differ only in their dates (`runs/21_release_1_2_eco.rst`).
-- The ECO configuration's record, in a run of its own on release 1.2's build (`--record`, run 22): the slack, bench,
-  exceptions and constraint figures, beside those of power, size, placement and routing from run 21.
-- The ECO stage on release 1.1's routed top, with every base cell kept, the 98 new flops in chains 48 and 56, and
-  14 spare sets within 100 um of every point of the control regions (`make spare-check-eco`).
+- Release 1.2's top laid out by release 1.1's flow from the patched sources, with the 14 spare sets within 100 um of
+  every point of the control regions (`make spare-check-eco`), in CI.
 - Specification, interface, arithmetic and review table, with the second review round (S1 to S6) and the review of
   the plan's own changes (C1 to C10). The interface states the tile's rules on node-buffer entries and result
   fields, and the top bench asserts the first at every tile.
@@ -179,25 +170,30 @@ Closed:
 - RTL freeze of release 1.1 (commit `14413b2`).
 - `scan_en` is timed in the shift mode of both levels: release 1.1's constraints held it at 1, and
   `eco/constraints.patch` frees it in the copy that the tile's and the ECO top's sign-off and views read. Its setup
-  and hold are met at SS and FF at all 10,681 pins it reaches in the tile and 149,601 at the top with its tiles
-  (worst hold +60.5 ps in the tile and +84.5 ps at the top, at FF), and the tile's timing checks pass in sign-off
-  with it (`runs/23_scan_enable_shift.rst`).
+  and hold are met at SS and FF at all 10,681 pins it reaches in the tile and 149,601 at the ECO top of run 23 with
+  its tiles (worst hold +60.5 ps in the tile and +84.5 ps at the top, at FF), and the tile's timing checks pass in
+  sign-off with it (`runs/23_scan_enable_shift.rst`). On release 1.2's new layout the two flat checks run in CI.
 
 Open:
 
+- Sign-off's slack check misses setup at SS by 6.2 ps on release 1.2's layout (run 24): 38 ends from the
+  `nretK_data` inputs into the skid entries, -63.6 ps in all, listed in `signoff/pending`. The port budgets count
+  from the flop nearest the mean clock arrival, and the 5,004 new flops of the stack controllers' holding registers,
+  behind gates of their own in the east strip, move that reference 92 ps later than the skid entries' clock. The
+  flow's own timing reads +0.3 ps there, because its reference is not sign-off's. The mend is a scripted repair on
+  the routed top against sign-off's reference; it is not written yet.
 - Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
-  release 1.2 has no SIGNOFF PASS yet. Its build, CI by hand, the ECO configuration's record and the own checks that CI
-  does not run (but for the tile's views) passed on its build (`runs/22_release_1_2.rst`); the tile's whole sign-off
-  under `--release` passed on run 21's release build at commit `ed4ad89` (its log was not kept).
-- The ECO top's sign-off has not run with the patched shift constraints: its crossing, constraint and exception
-  checks, and its record, whose exception count, bounded delays and timed endpoints will move, are still to come
-  (`runs/23_scan_enable_shift.rst`).
-- The top's setup margin is thin: +0.58 ps at SS in release 1.2's record run (release 1.1: +1.23 ps) at the same
-  `nret0_data` input ends into the first skid buffer. Their budget counts from the flop nearest the mean clock
-  arrival, which the ECO's new flops move.
+  release 1.2 has no SIGNOFF PASS. Its record (`runs/signoff.csv`) is that of the ECO top of run 22 and will move
+  with the new layout (cells, exceptions, timed endpoints, bench cycles). The own checks that CI does not run
+  (views, view check, fairness on the patched RTL by `make signoff`) have not run on the new layout.
+- A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
+  interface requires a later edge, and no run applies a return at the request's own edge (F7).
+- No bench run stalls the leaf ports while several full stacks of one tile hold a leaf visit, the case that the
+  per-slot holding registers mend (F6); a scratch unit bench showed it, and `stack_chains` fills full loads of chain
+  rays without such stalls.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
   `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
-  configuration fell in the new logic, so that draw does not measure the new checks.
+  configuration in run 22 fell in the east-stall logic; the mutant draw has not run on the mended RTL.
 - The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
   not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
   around it with one-leaf rays (`tb/README.rst` in the bench patch).
@@ -224,12 +220,12 @@ to a folder outside the checkout (for example under `/var/cache`).
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
-| `make signoff` | the sign-off of record: release 1.1's levels to GDS, the ECO to release 1.2's top, a whole sign-off run of the tile and of the ECO's top (`SIGNOFF_CONFIGS`, default `rtu_tile rtu_eco`), then the own checks on the ECO's top, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | the sign-off of record: release 1.1's levels to GDS, release 1.2's top to GDS, a whole sign-off run of the tile and of release 1.2's top (`SIGNOFF_CONFIGS`, default `rtu_tile rtu_eco`), then the own checks on release 1.2's top, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
 | `make base-check` | the rebuilt release 1.1 netlists and DEFs against `eco/base_1_1.sha256` |
-| `make eco-src`, `synth-eco`, `eco-function`, `eco-finish` | the patched sources and constraints in `build/eco/src`, their synthesis, the ECO stage on release 1.1's final top and the finish stage on its result, in `build/eco/rtu` |
-| `make bench-eco`, `function-eco` | the patched benches on the patched RTL, and the ECO configuration's lock, design, bench, coverage and mutant checks |
-| `make equiv-eco`, `flat-timing-ss-eco`, `scan-shift-top-eco`, `spare-check-eco`, `views-eco`, `view-check-eco` | own checks of the ECO's top, as their release 1.1 counterparts do for the base |
-| `make scan-enable-ss-flat`, `scan-enable-ff-flat` | the own check of `scan_en` in the shift mode of the patched constraints: setup and hold at every scan flop and clock gate it reaches, on the ECO's top flat with its tiles (`-tile` and `-eco` for the tile alone and the top with the tiles' views) |
+| `make eco-src`, `synth-eco`, `eco-STAGE`, `eco-spares`, `eco-finish` | the patched sources and constraints in `build/eco/src`, their synthesis, release 1.2's layout stages in `build/eco/layout/rtu`, the spare cells on its last repair and the finish stage on their result, in `build/eco/rtu` |
+| `make bench-eco`, `function-eco` | the patched benches on the patched RTL, and release 1.2's configuration's lock, design, bench, coverage and mutant checks |
+| `make equiv-eco`, `flat-timing-ss-eco`, `scan-shift-top-eco`, `spare-check-eco`, `views-eco`, `view-check-eco` | own checks of release 1.2's top, as their release 1.1 counterparts do for the base |
+| `make scan-enable-ss-flat`, `scan-enable-ff-flat` | the own check of `scan_en` in the shift mode of the patched constraints: setup and hold at every scan flop and clock gate it reaches, on release 1.2's top flat with its tiles (`-tile` and `-eco` for the tile alone and the top with the tiles' views) |
 | `make views`, `make view-check` | the hand-off views in `build/views/LEVEL/`, and their check against the layouts |
 | `make flat-timing-ss`, `flat-timing-ff`, `cell-mix`, `routed-check` | own checks of the routed build |
 | `make fairness-check` | the own check of the fairness bound: `tb/run.sh rtu_tb rtu_tiles14_tb`, every run passing and `grant_wait_max` at most 48 in both stress runs (`FAIRNESS_MAX`) |

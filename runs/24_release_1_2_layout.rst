@@ -78,7 +78,9 @@ reference is now ``u_east_strip.gen_tile[9].control.held_reference[172]`` at 692
 clock (600.5 ps). The two clock paths part near the root, so 5% derates on both leave the node-return inputs a
 window of about 22 ps at SS between setup (-6.2 ps) and hold (+16.2 ps), with the hold delay cells that the flow put
 on them. The flow reads +0.3 ps on the same paths, because its reference is taken before routing and repair. The
-miss stands in ``signoff/pending``. Its mend is a scripted repair of these paths on the routed top against sign-off's
+miss stands in ``signoff/pending``. Timed again in OpenROAD from sign-off's database, parasitics and constraints, one
+corner a session, the same paths read -6.18 ps of setup at SS, as the check does, and the node-return inputs' least
+hold is +16.15 ps at SS and +7.62 ps at FF, so a few picoseconds can move from hold to setup on the failing ends. Its mend is a scripted repair of these paths on the routed top against sign-off's
 reference, or a reference that does not move with the holding registers; neither was tried in this run.
 
 What was not run

@@ -83,9 +83,38 @@ corner a session, the same paths read -6.18 ps of setup at SS, as the check does
 hold is +16.15 ps at SS and +7.62 ps at FF, so a few picoseconds can move from hold to setup on the failing ends. Its mend is a scripted repair of these paths on the routed top against sign-off's
 reference, or a reference that does not move with the holding registers; neither was tried in this run.
 
+CI and own checks
+-----------------
+
+CI by hand from a clean clone of commit ``ad1b246`` with an empty HOME built the same layout (its synthesized netlist
+and final DEF have the SHA-256 of the development build) and passed 83 of 84 checks in 49 minutes. The patched
+benches passed 34 runs, among them the new ones at 7, 12 and 14 tiles::
+
+    PASS rtu_tiles7_tb    +test=free_slot_returns      4.10 s
+    PASS rtu_tiles7_tb    +test=free_slot_row          2.76 s
+    PASS rtu_tiles7_tb    +test=stack_chains           8.16 s
+    PASS rtu_tiles14_tb   +test=stray_returns          7.32 s
+    PASS rtu_tiles11_tb   +test=workload               9.06 s  visits_per_cycle 1.634
+    34 passed, 0 failed
+
+The one failure was the early sign-off of the new top, whose exceptions check reported the shift mode's two
+one-period bounds on ``scan_en`` as matching no path::
+
+    fail paths: 2 of 7 exceptions match no path in any mode: set_max_delay at .../rtu_shift.sdc:25,
+        set_max_delay at .../rtu_shift.sdc:27
+
+OpenSTA, on the routed top at SS with the same constraints, times those paths under the bounds
+(``report_checks -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]``: 10 ns required,
+4,330.69 ps of slack), and the same bounds written through the port's net crashed the check's own timing run. The item
+is a ``tool:`` row of the early run in ``signoff/pending`` (commit ``d2d55ab``), with ``make scan-enable-ss-flat`` and ``-ff-flat``
+judging those paths instead. The early sign-off, run again in CI's build folder at that commit, ended SIGNOFF PARTIAL with the item open.
+
+On the development build, ``make views-eco`` wrote the views, ``make view-check-eco`` found the timing views within
+2.97 ps at SS, 3.02 ps at TT and 2.17 ps at FF of the routed netlist over 7,648 arcs and the LEF equal to the DEF, and
+``make gds-cells-eco`` passed (305 cells, each once).
+
 What was not run
 ----------------
 
 No release run and no whole sign-off of release 1.2's new top were made, so its record in ``runs/signoff.csv`` is
-still the ECO top's of run 22. The views, the view check, the flat timing and the scan-shift and reset simulations of
-the new top ran only where CI runs them.
+still the ECO top's of run 22.

@@ -186,6 +186,11 @@ Open:
   release 1.2 has no SIGNOFF PASS. Its record (`runs/signoff.csv`) is that of the ECO top of run 22 and will move
   with the new layout (cells, exceptions, timed endpoints, bench cycles). The own checks that CI does not run
   (views, view check, fairness on the patched RTL by `make signoff`) have not run on the new layout.
+- The exceptions check of release 1.2's top reports its two one-period bounds on `scan_en` in the shift mode as
+  matching no path, while OpenSTA times scan_en's cross-clock paths under them; a `tool:` row of the early run in
+  `signoff/pending` (the whole run's exceptions check has not run on this layout),
+  with the own checks `make scan-enable-ss-flat` and `-ff-flat` judging those paths against the bound instead. Written
+  through the port's net, the check's own timing run crashes.
 - A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
   interface requires a later edge, and no run applies a return at the request's own edge (F7).
 - No bench run stalls the leaf ports while several full stacks of one tile hold a leaf visit, the case that the
@@ -197,12 +202,10 @@ Open:
 - The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
   not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
   around it with one-leaf rays (`tb/README.rst` in the bench patch).
-- CI takes 1 h 6 min by hand (commit `e525fac`, 71 passed), against the aim of 30 minutes and 52 minutes at
-  release 1.1, with more checks than then. Its longest lane runs the patched benches (66 min: four simulator builds
-  of 10 to 20 minutes in turn, since the bench script builds each bench before its runs); the locked benches' lane
-  takes 34 min and each fairness check, which builds two of the benches again, 20 to 40 min in a lane of its own.
-  The bench builds are the rest of the gap: the fairness checks could read the bench runs' figures instead of
-  building again, and the benches could build side by side. Neither is made.
+- CI takes 49 min by hand (commit `ad1b246`), against the aim of 30 minutes. The patched bench script compiles the
+  benches without optimization (two minutes a bench where the default took over 15), so the patched benches' lane
+  takes 17 min; the locked benches' lane, whose script is release 1.1's, takes 30 min, and the sign-off function
+  checks of release 1.2's top 29 min.
 - The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
   (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
 - Peak current and dynamic drop are not measured; figures through the SRAMs rest on their typical-only view and are
@@ -216,7 +219,7 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (71 checks passed from a clean clone of commit `e525fac` with an empty build folder and an empty HOME, in 1 h 6 min while the ECO record's sign-off run shared the 15 cores; `runs/22_release_1_2.rst`; later commits add the two flat checks of `scan_en` in shift, which CI has not yet run, `runs/23_scan_enable_shift.rst`): nine lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and the ECO's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of both levels with the routed ECO, the functional ECO and its finish stage, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, and the spare check |
+| `make ci` | the test command (CI by hand from a clean clone of commit `ad1b246` with an empty HOME: 83 of 84 checks passed in 49 min; the early sign-off of release 1.2's top failed on the exceptions check's tool fault, which `signoff/pending` lists from commit `d2d55ab`, and passed (open) when run again there; `runs/24_release_1_2_layout.rst`): eleven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and release 1.2's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of release 1.1's tile and top and of release 1.2's top with its spare cells, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, the spare check and the flat checks of `scan_en` in shift |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |

@@ -44,7 +44,8 @@ that covers it. Test names are the testbench runs in ``tb/README.rst``.
      - A slot holds 31 or 32 entries and a node's nearest hit is a leaf. The farther hits fill the stack and the nearest
        leaf is lost.
      - high
-     - Pushes from the tile stop at 31 entries, so the leaf visit always fits. A dropped push sets the overflow flag.
+     - Release 1.2: a ray keeps 32 pushes, and a leaf visit on a full stack waits in its slot's holding register, so
+       it needs no entry (F4). A dropped push sets the overflow flag.
      - ``test=stack_edges`` (case set ``stack_edges``)
    * - R6
      - ``rst_n`` low for 10 cycles while node returns are offered, and the plan accepted returns during reset.
@@ -312,8 +313,8 @@ that fails without the mend and passes with it, or the check that covers it.
        meet a leaf visit while the register waits for the leaf credits, and the second ray loses its last push.
      - medium
      - One holding register for each slot.
-     - ``test=stack_chains`` with full loads of chain rays. A run that stalls the leaf ports while several full
-       stacks of one tile hold a visit is not in the bench
+     - ``test=stack_chains``, whose full loads of chain rays failed with the shared register at 7 and 12 tiles (a
+       ray of the 32-push chain lost its 32nd push and reported overflow) and pass with one register a slot
    * - F7
      - A memory answers a request at the edge that transfers it. The return is judged against the map as it stood
        before the request, so it is discarded and the ray never completes.

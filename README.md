@@ -193,9 +193,6 @@ Open:
   through the port's net, the check's own timing run crashes.
 - A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
   interface requires a later edge, and no run applies a return at the request's own edge (F7).
-- No bench run stalls the leaf ports while several full stacks of one tile hold a leaf visit, the case that the
-  per-slot holding registers mend (F6); a scratch unit bench showed it, and `stack_chains` fills full loads of chain
-  rays without such stalls.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
   `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
   configuration in run 22 fell in the east-stall logic; the mutant draw has not run on the mended RTL.

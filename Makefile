@@ -257,9 +257,13 @@ top: top-finish
 ECO_DIR := $(BUILD)/eco/rtu
 SPARES_SCRIPT := eco/spares.tcl
 
-$(BUILD)/eco/rtu_tile $(BUILD)/eco/layout/rtu_tile:
+$(BUILD)/eco/rtu_tile:
 	@mkdir -p $(@D)
-	ln -sfn $(if $(findstring layout,$@),../../rtu_tile,../rtu_tile) $@
+	ln -sfn ../rtu_tile $@
+
+$(TILE_LINK_eco):
+	@mkdir -p $(@D)
+	ln -sfn ../../rtu_tile $@
 
 $(STAGE_DIR_eco)/synth.v: $(ECO_DIR)/synth.v
 	@mkdir -p $(@D)

@@ -73,7 +73,7 @@ help:
 	@echo "make fairness-check                    the arbiter's worst grant wait in the stress runs (bound 48)"
 	@echo "make eco-src                           the sources with the ECO's patches in build/eco/src"
 	@echo "make synth-eco, bench-eco              synthesis and benches of the patched sources"
-	@echo "make eco-STAGE, eco-spares, eco-finish the patched top's layout stages, spare cells and finish stage"
+	@echo "make eco-STAGE, eco-spares, eco-repair, eco-finish the patched top's layout stages, spare cells, setup repair and finish stage"
 	@echo "make equiv-eco-synth, equiv-eco        the ECO's netlists against the patched RTL"
 	@echo "make base-check                        the rebuilt base against release 1.1's sums"
 	@echo "make signoff                           sign-off of record: build, sign off and own checks"
@@ -252,10 +252,12 @@ top: top-finish
 
 # Patched top
 # The patched sources are laid out by the same stages as release 1.1's top, up to the last repair. The spare cells
-# are then placed on that database, and the finish stage runs on theirs in the level's own folder. Every stage takes
-# the tile's views from beside its build folder, so both folders get a link to the tile's.
+# are then placed on that database, its setup is repaired by threshold voltage against wires extracted as sign-off
+# extracts them, and the finish stage runs on the result in the level's own folder. Every stage takes the tile's
+# views from beside its build folder, so both folders get a link to the tile's.
 ECO_DIR := $(BUILD)/eco/rtu
 SPARES_SCRIPT := eco/spares.tcl
+REPAIR_SCRIPTS := eco/parasitics.tcl eco/repair.tcl
 
 $(BUILD)/eco/rtu_tile:
 	@mkdir -p $(@D)
@@ -269,17 +271,35 @@ $(STAGE_DIR_eco)/synth.v: $(ECO_DIR)/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_DIR)/eco.sha256: $(STAGE_DIR_eco)/eco.odb $(TILE_VIEWS) FORCE
+$(ECO_DIR)/spares.sha256: $(STAGE_DIR_eco)/eco.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(STAGE_DIR_eco)/eco.odb $(SPARES_SCRIPT) eco/settings.tcl $(FLOW_SHARED) $(CONSTRAINTS_eco) \
 	    tools/tools.mk $(TILE_VIEWS),$(THREADS))
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256 | $(BUILD)/eco/rtu_tile
+$(ECO_DIR)/spares.odb: $(ECO_DIR)/spares.sha256 | $(BUILD)/eco/rtu_tile
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "rtu: spare cells"
 	DESIGN=rtu BUILD_DIR=$(ECO_DIR) LAYOUT_DB=$(STAGE_DIR_eco)/eco.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SDC_FILE=$(FLOW_SDC_eco) $(PNR) -log $(ECO_DIR)/logs/spares.log $(SPARES_SCRIPT)
 	@test -f $@ || { echo "$(SPARES_SCRIPT) wrote no $@"; exit 1; }
 	cp $(STAGE_DIR_eco)/scan_chains.json $(ECO_DIR)/scan_chains.json
+
+# The router's own extraction leaves out the vias' resistance, which puts the clock tree's mean arrival, and so the
+# ports' reference register, 15 ps early against sign-off's (run 25). OpenROAD extracts the DEF for the repair.
+$(ECO_DIR)/eco.sha256: $(ECO_DIR)/spares.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(ECO_DIR)/spares.odb $(ECO_DIR)/spares.def $(REPAIR_SCRIPTS) eco/settings.tcl $(FLOW_SHARED) \
+	    $(CONSTRAINTS_eco) tools/tools.mk $(TILE_VIEWS),$(THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256 | $(BUILD)/eco/rtu_tile
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "rtu: parasitics for the repair"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(ECO_DIR)/spares.def \
+	    SPEF_OUT=$(ECO_DIR)/spares.spef openroad -exit -no_splash -threads $(THREADS) eco/parasitics.tcl \
+	    > $(ECO_DIR)/logs/parasitics.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/parasitics.log; exit 1; }
+	@test -f $(ECO_DIR)/spares.spef || { echo "eco/parasitics.tcl wrote no $(ECO_DIR)/spares.spef"; exit 1; }
+	@echo "rtu: setup repair"
+	DESIGN=rtu BUILD_DIR=$(ECO_DIR) LAYOUT_DB=$(ECO_DIR)/spares.odb SPEF=$(ECO_DIR)/spares.spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FLOW_SDC_eco) $(PNR) -log $(ECO_DIR)/logs/repair.log eco/repair.tcl
+	@test -f $@ || { echo "eco/repair.tcl wrote no $@"; exit 1; }
 
 $(ECO_DIR)/finish.sha256: $(ECO_DIR)/eco.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(ECO_DIR)/eco.odb $(ECO_DIR)/scan_chains.json flow/finish.tcl $(STAGE_INPUTS_finish) $(FLOW_SHARED) \
@@ -292,8 +312,9 @@ $(ECO_DIR)/finish.odb: $(ECO_DIR)/finish.sha256 | $(BUILD)/eco/rtu_tile
 	    $(PNR) -log $(ECO_DIR)/logs/finish.log flow/finish.tcl
 	@test -f $@ || { echo "flow/finish.tcl wrote no $@"; exit 1; }
 
-.PHONY: eco-spares eco-finish
-eco-spares: $(ECO_DIR)/eco.odb
+.PHONY: eco-spares eco-repair eco-finish
+eco-spares: $(ECO_DIR)/spares.odb
+eco-repair: $(ECO_DIR)/eco.odb
 eco-finish: $(ECO_DIR)/finish.odb
 
 # Databases as DEF
@@ -438,7 +459,7 @@ SPARE_KINDS := INVx2_ASAP7_75t_R=2,INVx4_ASAP7_75t_R=1,BUFx4_ASAP7_75t_R=2,NAND2
 SPARE_REGIONS := --region west_strip 0 0 60 602.64 --region east_strip 316 0 375.84 602.64 \
     --region north_strip 60 587 316 602.64 --region arbiter 0 241 31 323
 .PHONY: spare-check-eco
-spare-check-eco: $(ECO_DIR)/eco.odb
+spare-check-eco: $(ECO_DIR)/spares.odb
 	python3 scripts/spare_check.py $(ECO_DIR)/reports/eco_spares.txt --kinds $(SPARE_KINDS) --reach 100 $(SPARE_REGIONS)
 
 # Fairness of the fetch arbiter
@@ -717,7 +738,7 @@ CI_CHECKS_fairness-eco = fairness-check-eco:eco-src
 CI_CHECKS_layout = synth-tile tile-floorplan:synth-tile $(call chain,tile) \
     synth-top:tile-finish top-floorplan:synth-top $(call chain,top)
 CI_CHECKS_layout-eco = eco-src synth-eco:tile-finish eco-floorplan:synth-eco \
-    $(filter-out eco-finish:%,$(call chain,eco)) eco-spares:eco-eco eco-finish:eco-spares
+    $(filter-out eco-finish:%,$(call chain,eco)) eco-spares:eco-eco eco-repair:eco-spares eco-finish:eco-repair
 
 # Checks of the base levels
 CI_CHECKS_checks = netlist-tile:synth-tile equiv-tile:synth-tile \

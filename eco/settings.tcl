@@ -64,3 +64,15 @@ set eco(spare_places) {
   east_5       345 540
 }
 set eco(spare_reach) 100
+
+# Setup repair
+# Cells on paths short of the margin at the slow corner go from RVT to LVT, one at a time, slowest first. A swap
+# that leaves less than the hold margin through its cell at any corner is undone.
+set eco(repair_corner) SS
+set eco(repair_hold_corners) {FF TT}
+set eco(repair_setup_margin) 3
+set eco(repair_hold_margin) 5
+set eco(repair_rounds) 3
+set eco(repair_endpoints) 1000
+set eco(repair_from_vt) R
+set eco(repair_to_vt) L

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-flow::begin eco
+flow::begin spares
 namespace eval eco {}
 
 if {![info exists ::env(LAYOUT_DB)] || ![file exists $::env(LAYOUT_DB)]} {

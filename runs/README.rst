@@ -331,3 +331,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 0
      - 23,529
+   * - :doc:`25_release_1_2_setup_repair` (setup repair against sign-off's parasitics)
+     - ``rtu`` (release 1.2)
+     - finish with spares and setup repair; sign-off slack check
+     - +2.84
+     - 0
+     - +3.09 (FF)
+     - 
+     - 0
+     - 23,529

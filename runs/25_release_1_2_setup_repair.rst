@@ -1,0 +1,99 @@
+Run 25: setup repair of release 1.2's top against sign-off's parasitics
+=======================================================================
+
+Run 24 laid release 1.2's top out anew, and sign-off's slack check missed setup at SS by 6.18 ps on 38 node-return
+inputs into the skid entries, while the flow's own timing read +0.3 ps. This run found why the two differ, added a
+scripted repair stage to the patched top's build (``make eco-repair``) and signed the slack check off on its result.
+Every layout below was built at ``THREADS=8`` in a development folder from run 24's databases.
+
+Why the flow read better
+------------------------
+
+The port budgets count from the register clock nearest the mean clock arrival. Timed at SS alone in OpenROAD's
+timer with the flow's constraints, run 24's final database gives these figures for the worst end, first with the
+router's own extraction and then with sign-off's SPEF read in its place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - port reference (clock arrival)
+     - capture clock
+     - data path
+     - setup slack
+   * - the router's extraction (``flow/finish.tcl``)
+     - ``u_west_strip.u_fetch_arbiter.priority_mask[14]``, 677.6 ps
+     - 596.9 ps
+     - 310.1 ps
+     - +9.25 ps
+   * - sign-off's ``parasitics/SS.spef``
+     - ``u_east_strip.gen_tile[2].control.held_reference[34]``, 692.8 ps
+     - 600.6 ps
+     - 313.6 ps
+     - -6.03 ps
+
+Both sessions ran the same reference search from the same constraints, so the 15 ps come from the wires. The router's
+extraction gave the same delays to 0.01 ps whether or not the cut layers' resistance had been set from the kit's
+``setRC.tcl``, with and without ``-for_timing``, and also when written to SPEF and read back. OpenROAD's extraction of
+the same DEF with those via resistances wrote a SPEF equal to sign-off's line for line after the date; without them it
+wrote a different one. With the router's wires the clock tree is about 2% faster, and the reference moves most,
+since it sits 690 ps down the tree. Sign-off itself reads -6.18 ps on this end.
+
+The repair stage
+----------------
+
+``eco/parasitics.tcl`` reads the spare cells' DEF in OpenROAD, sets the cut layers' resistance from the kit, extracts
+with coupling and writes a SPEF. ``eco/repair.tcl`` then loads the spares' database in the router at SS with that SPEF
+and the flow's constraints, reads the constraints again so that the reference follows the extracted tree, and repeats:
+take the worst endpoint below 3 ps and swap the slowest cell on its path that has an LVT twin of the same footprint
+(RVT to LVT, so no wire moves; flops and clock cells stay). It then checks the hold slack through every swapped cell
+at SS in its own session and at FF and TT in a session each, and would undo and bar any swap below 5 ps before picking
+again. The finish stage runs on its database as before.
+
+One round sufficed::
+
+    [eco] round 1: 113 swaps, 0 endpoints below 3 ps with no cell left
+    [eco] swapped 113 cells to L, listed in build/eco/rtu/reports/repair.txt
+    worst slack max 3.01
+    worst slack min 16.23
+
+The swaps are 54 ``HB4xp67``, 45 ``HB3xp67`` and 7 ``HB2xp67`` hold cells and 7 ``BUFx2`` and ``BUFx4`` buffers, on
+paths into the skid entries of both return ports (98), the intake's ray register (12) and three others. The least hold
+through a swapped cell is 13.99 ps at FF and 37.11 ps at TT, so none was undone. The cells keep their places and
+areas, and the router reports no new violation, since nothing was rerouted. The finish stage's own timing (the
+router's extraction, both corners in one session) reads setup +1.7 ps and hold +12.9 ps at SS and +3.7 ps at FF.
+
+Sign-off slack
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 24
+     - this run
+   * - setup, func, SS
+     - -6.182 ps (38 ends, -63.6 ps in all)
+     - +2.836 ps, ``nret1_data[155]`` into ``u_skid_buffer1.gen_entry[0]``
+   * - hold, func, SS
+     - +16.15 ps
+     - +16.15 ps
+   * - setup, func, TT and FF
+     - +122.96 and +185.05 ps
+     - +122.96 and +185.05 ps
+   * - hold, func, TT and FF
+     - +14.93 and +3.09 ps
+     - +14.93 and +3.09 ps
+
+``signoff run signoff/rtu_eco.toml --only slack`` (``runs/excerpts/rtu_eco_slack_run25.txt``) passed 36 of 37
+items. The one failure was the pending row of run 24's miss, which now has nothing under it; the row is gone from
+``signoff/pending``.
+
+The early run's exceptions item was tried again on run 24's placed DEF and ended as before (2 of 7 exceptions match no
+path), so its ``tool:`` row stays.
+
+What was not run
+----------------
+
+No release run was made in this record. The whole sign-off of the top and its record of figures are in
+the runs that follow it in ``runs/README.rst``.

@@ -17,9 +17,9 @@ Release 1.2 changes the top's function and leaves the tile's layout as it is. It
 ``EAST_STALLS`` and the revision 2 in ``ID``, judges every node return against its slot's outstanding request, keeps
 32 pushes a ray, and times ``scan_en`` in the shift mode (:doc:`interface`, :doc:`plan`). Its top is laid out anew by
 release 1.1's flow from the patched sources, with 14 sets of spare cells, in the same outline, pins, pin order and
-supply grid. Release 1.2 has not been signed off: on the layout of run 24 (``runs/24_release_1_2_layout.rst``) the
-top's sign-off slack check misses setup at SS by 6.2 ps at the node-return inputs. Figures of release 1.2 name their
-run; the others are release 1.1's.
+supply grid. Release 1.2 has not been signed off, since its release run has not been made. On its layout with the
+setup repair (``runs/25_release_1_2_setup_repair.rst``) the top's sign-off slack check passes. Figures of release
+1.2 name their run; the others are release 1.1's.
 
 Views
 -----
@@ -177,7 +177,7 @@ and marks their polarity.
 Spare cells
 -----------
 
-Release 1.2 places 14 sets of spare cells for later metal-only changes where the top's control logic sits, after the layout's last repair. Every
+Release 1.2 places 14 sets of spare cells for later metal-only changes where the top's control logic sits, after the flow's last repair. Every
 input of a set is tied low by the set's own tie cell, no output is loaded, and no spare is used. A set holds 14 cells
 of 1.79 um2 (25.1 um2 in all, 196 cells):
 

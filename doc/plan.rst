@@ -254,8 +254,8 @@ Release 1.2
 Release 1.2 changes the top's function and is laid out anew. Release 1.1's RTL, constraints and layout scripts stay
 as they are, so that make still rebuilds release 1.1's databases. The changes are patches in ``eco/`` that the build
 applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``constraints/``, and the patched top is laid out by release
-1.1's flow scripts and settings unchanged, from its synthesis through the flow's last repair. The tile does not
-change. It is signed off again with the shift-mode constraints of the patched copy.
+1.1's flow scripts and settings unchanged, from its synthesis through the flow's last repair, before the spare
+cells and a setup repair of its own (below). The tile does not change. It is signed off again with the shift-mode constraints of the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +373,20 @@ are the only flops on no chain. Sets stand in the west strip every 120 um of hei
 core control (two), in the ring, and in the east strip every 120 um (five), 14 in all, so that every point of each
 region lies within 100 um of a set by Manhattan distance, which is the length of the wire that a metal change would
 add. ``doc/integration.rst`` lists their places and area.
+
+Setup repair
+~~~~~~~~~~~~
+
+The node-return inputs count their 455 ps budget from the register clock nearest the mean clock arrival, which the
+holding registers' flops in the east strip set about 90 ps later than the skid entries' clock. With the hold delay
+cells that the flow put on those inputs, their setup at SS is a few picoseconds either way, and it depends on the
+clock tree's wires. The router's own extraction leaves out the vias' resistance and reads the tree about 2% fast, so
+the flow sees those ends pass where sign-off does not.
+
+``eco/repair.tcl`` therefore times the spare cells' database at SS with wires that OpenROAD extracts from its DEF
+with the kit's via resistances (``eco/parasitics.tcl``), as sign-off extracts them. On each path short of 3 ps it
+swaps the slowest cell that has an LVT twin for that twin, which keeps the footprint, so no wire moves. A swap that
+leaves less than 5 ps of hold through its cell at SS, TT or FF is undone. The finish stage runs on the result.
 
 Verification
 ------------

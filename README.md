@@ -13,17 +13,17 @@ its cells coloured by region, tiles and SRAMs outlined. `doc/images/rtu_floorpla
 shows release 1.1's top of its release run, and `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png`
 the routed top and tile of that build (`scripts/layout_picture.tcl`).
 
-**Status: release 1.2 is laid out, and its sign-off is not finished; release 1.1 (below) is the last release signed
-off.** On release 1.2's layout (`runs/24_release_1_2_layout.rst`), the flow's own timing meets setup (+0.3 ps at SS)
-and hold (+12.9 ps SS, +3.7 ps FF), but sign-off's slack check misses setup at SS by 6.2 ps on 38 node-return inputs
-into the skid entries (`signoff/pending`), and the release run has not been made. The tile's layout is release 1.1's,
-and its timing checks pass with the new shift-mode constraints (`runs/23_scan_enable_shift.rst`).
+**Status: release 1.2 is laid out, and its release run has not been made; release 1.1 (below) is the last release
+signed off.** On release 1.2's layout with its setup repair (`runs/25_release_1_2_setup_repair.rst`), sign-off's
+slack check passes (setup +2.84 ps at SS, hold +3.09 ps at FF), and the flow's own timing reads setup +1.7 ps and
+hold +12.9 ps at SS and +3.7 ps at FF. The tile's layout is release 1.1's, and its timing checks pass with the new
+shift-mode constraints (`runs/23_scan_enable_shift.rst`).
 
 What changed, and why. Release 1.1's RTL, constraints and layout scripts are locked, so that make rebuilds its
 databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). Release 1.2's changes are patches that make
 applies to a copy of the sources (`make eco-src`), and its top is laid out anew from them by release 1.1's flow,
-with 14 sets of spare cells placed after the flow's last repair (`eco/spares.tcl`; [doc/plan.rst](doc/plan.rst),
-"Release 1.2").
+with 14 sets of spare cells placed after the flow's last repair (`eco/spares.tcl`) and a setup repair that swaps
+cells for their LVT twins against sign-off's parasitics (`eco/repair.tcl`; [doc/plan.rst](doc/plan.rst), "Release 1.2").
 
 | patch | change | why |
 |---|---|---|
@@ -93,8 +93,8 @@ recorded in `runs/`.
 
 Every figure comes from the release run of release 1.1, commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`),
 unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far are in
-`runs/24_release_1_2_layout.rst` (flow timing setup +0.3 ps at SS, hold +12.9 ps SS and +3.7 ps FF; sign-off's slack
-check setup -6.2 ps at SS and hold +3.1 ps; 85,604 synthesized cells in the top's own logic). Timing is at SS with
+`runs/24_release_1_2_layout.rst` and `runs/25_release_1_2_setup_repair.rst` (sign-off's slack check setup +2.84 ps
+at SS and hold +3.09 ps at FF; 85,604 synthesized cells in the top's own logic). Timing is at SS with
 5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
@@ -145,6 +145,10 @@ Closed:
   differ only in their dates (`runs/21_release_1_2_eco.rst`).
 - Release 1.2's top laid out by release 1.1's flow from the patched sources, with the 14 spare sets within 100 um of
   every point of the control regions (`make spare-check-eco`), in CI.
+- Sign-off's setup at SS on release 1.2's top, which run 24 missed by 6.18 ps at 38 node-return inputs: the router's
+  extraction reads the clock tree about 2% fast, so a scripted repair (`make eco-repair`) times the routed top with
+  wires that OpenROAD extracts as sign-off does and swaps 113 cells on short paths for their LVT twins. The slack
+  check then passes with setup +2.84 ps at SS (`runs/25_release_1_2_setup_repair.rst`).
 - Specification, interface, arithmetic and review table, with the second review round (S1 to S6) and the review of
   the plan's own changes (C1 to C10). The interface states the tile's rules on node-buffer entries and result
   fields, and the top bench asserts the first at every tile.
@@ -176,12 +180,6 @@ Closed:
 
 Open:
 
-- Sign-off's slack check misses setup at SS by 6.2 ps on release 1.2's layout (run 24): 38 ends from the
-  `nretK_data` inputs into the skid entries, -63.6 ps in all, listed in `signoff/pending`. The port budgets count
-  from the flop nearest the mean clock arrival, and the 5,004 new flops of the stack controllers' holding registers,
-  behind gates of their own in the east strip, move that reference 92 ps later than the skid entries' clock. The
-  flow's own timing reads +0.3 ps there, because its reference is not sign-off's. The mend is a scripted repair on
-  the routed top against sign-off's reference; it is not written yet.
 - Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
   release 1.2 has no SIGNOFF PASS. Its record (`runs/signoff.csv`) is that of the ECO top of run 22 and will move
   with the new layout (cells, exceptions, timed endpoints, bench cycles). The own checks that CI does not run
@@ -216,13 +214,13 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI by hand from a clean clone of commit `ad1b246` with an empty HOME: 83 of 84 checks passed in 49 min; the early sign-off of release 1.2's top failed on the exceptions check's tool fault, which `signoff/pending` lists from commit `d2d55ab`, and passed (open) when run again there; `runs/24_release_1_2_layout.rst`): eleven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and release 1.2's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of release 1.1's tile and top and of release 1.2's top with its spare cells, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, the spare check and the flat checks of `scan_en` in shift |
+| `make ci` | the test command (CI by hand from a clean clone of commit `ad1b246` with an empty HOME: 83 of 84 checks passed in 49 min; the early sign-off of release 1.2's top failed on the exceptions check's tool fault, which `signoff/pending` lists from commit `d2d55ab`, and passed (open) when run again there; `runs/24_release_1_2_layout.rst`): eleven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and release 1.2's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of release 1.1's tile and top and of release 1.2's top with its spare cells and setup repair, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, the spare check and the flat checks of `scan_en` in shift |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |
 | `make signoff` | the sign-off of record: release 1.1's levels to GDS, release 1.2's top to GDS, a whole sign-off run of the tile and of release 1.2's top (`SIGNOFF_CONFIGS`, default `rtu_tile rtu_eco`), then the own checks on release 1.2's top, ending with each level's verdict and one line for the own checks (outside CI; `SIGNOFF_ARGS=--release` for a release) |
 | `make base-check` | the rebuilt release 1.1 netlists and DEFs against `eco/base_1_1.sha256` |
-| `make eco-src`, `synth-eco`, `eco-STAGE`, `eco-spares`, `eco-finish` | the patched sources and constraints in `build/eco/src`, their synthesis, release 1.2's layout stages in `build/eco/layout/rtu`, the spare cells on its last repair and the finish stage on their result, in `build/eco/rtu` |
+| `make eco-src`, `synth-eco`, `eco-STAGE`, `eco-spares`, `eco-repair`, `eco-finish` | the patched sources and constraints in `build/eco/src`, their synthesis, release 1.2's layout stages in `build/eco/layout/rtu`, the spare cells on its last repair, the setup repair on theirs against wires extracted as sign-off extracts them, and the finish stage on its result, in `build/eco/rtu` |
 | `make bench-eco`, `function-eco` | the patched benches on the patched RTL, and release 1.2's configuration's lock, design, bench, coverage and mutant checks |
 | `make equiv-eco`, `flat-timing-ss-eco`, `scan-shift-top-eco`, `spare-check-eco`, `views-eco`, `view-check-eco` | own checks of release 1.2's top, as their release 1.1 counterparts do for the base |
 | `make scan-enable-ss-flat`, `scan-enable-ff-flat` | the own check of `scan_en` in the shift mode of the patched constraints: setup and hold at every scan flop and clock gate it reaches, on release 1.2's top flat with its tiles (`-tile` and `-eco` for the tile alone and the top with the tiles' views) |

@@ -14,7 +14,7 @@
  set_false_path -setup -from [get_ports scan_en]
 --- a/constraints/rtu_shift.sdc
 +++ b/constraints/rtu_shift.sdc
-@@ -5,11 +5,23 @@
+@@ -5,11 +5,24 @@
  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
  
  # Mode
@@ -35,11 +35,12 @@
 +set_input_delay {*}$ring -max $delay(ring_scan) -add_delay [get_ports scan_en]
 +set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 +
-+# Bound scan_en from a clk edge to the ring's flops by one shift period, in place of the crossings' 909 ps, which
-+# no 4 ns input budget can meet. The two clocks are unrelated, so the ring_clk budget above sets the real limit.
-+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-+# Bound scan_en from a ring_clk edge to the core's flops and clock gates likewise, since the clk budget sets theirs.
-+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
++# Crossings
++# Bound every path between the two clocks by one shift period. These replace the core period that the functional
++# bounds of rtu_common.sdc give, since both clocks run at 10 ns in this mode, and scan_en's 4 ns budget against each
++# clock could never meet 909 ps at the flops of the other. Hold between them stays cut, as in the functional mode.
++set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
++set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 --- a/constraints/rtu_tile_flow.sdc
 +++ b/constraints/rtu_tile_flow.sdc
 @@ -14,8 +14,9 @@

@@ -423,8 +423,8 @@ of the port's clock, with 0 as the minimum (hold) delay. Inputs are driven by a 
      - held at 0
      - 4 ns against each clock, at that clock's flops and clock gates
 
-Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 909 ps, with hold not timed, because
-they pass two-flop synchronizers.
+Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 909 ps in the functional mode and by
+one shift period (10 ns) in the shift mode, with hold not timed, because they pass two-flop synchronizers.
 
 In scan shift ``scan_en`` is timed as an input, for setup and hold, at every scan flop and clock gate it reaches
 (149,062 flops and 539 clock gates with the tiles' on the ECO layout of run 23). When you switch between shift and capture, change it 0 to 4 ns

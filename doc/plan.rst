@@ -357,7 +357,9 @@ Scan enable timing
 
 The shift mode of both levels leaves ``scan_en`` free and times it as an input at 4 ns of the 10 ns shift clock, so
 its switch between shift and capture is checked at every scan flop and clock gate, against ``clk`` and, at the
-ring's flops, against ``ring_clk``. Both inputs of each scan flop are then timed at the shift clock. The layout
+ring's flops, against ``ring_clk``. Both inputs of each scan flop are then timed at the shift clock. Paths between the
+two clocks, ``scan_en``'s from one clock's budget to the other clock's flops among them, are bounded by one shift
+period in this mode, where the functional mode bounds them by 909 ps. The layout
 constraints keep its hold at the core clock and take its setup off, since it switches only at the shift clocks. The
 tile's timing view is written from the layout constraints, so it has a hold arc for ``scan_en`` and no setup arc, and
 the tile's own shift mode times the enable inside the tile.

@@ -89,8 +89,33 @@ Sign-off slack
 items. The one failure was the pending row of run 24's miss, which now has nothing under it; the row is gone from
 ``signoff/pending``.
 
-The early run's exceptions item was tried again on run 24's placed DEF and ended as before (2 of 7 exceptions match no
-path), so its ``tool:`` row stays.
+Shift-mode bounds
+-----------------
+
+The early run's exceptions item was tried again on run 24's placed DEF and ended as before::
+
+    fail paths: 2 of 7 exceptions match no path in any mode: set_max_delay at .../rtu_shift.sdc:25,
+        set_max_delay at .../rtu_shift.sdc:27
+
+Written ``-through`` the pins that the port's net drives, the two bounds failed the same way. Written ``-from`` the
+port to each clock, they passed, but then every path from ``scan_en`` was timed by the bound alone (``constrained``
+noted "timed by set_max_delay alone, with no port budget: scan_en"). The kept form bounds every path between
+``clk`` and ``ring_clk`` by one shift period in the shift mode, in place of the functional 909 ps, since both clocks
+run at 10 ns there. It covers ``scan_en``'s cross-clock paths with no exception on the port, so its 4 ns budget still
+times it at each clock's own flops::
+
+    PASS  exceptions   3 of 3 items passed, 357 s
+    PASS  constrained  19 of 19 items passed, 358 s
+    PASS  sdc          21 of 21 items passed, 360 s
+    figures: timed_endpoints=1.4956e+05 exceptions=7 excepted_endpoints=80838 max_delays_ns=10.909
+
+The ``tool:`` row of the early run is gone from ``signoff/pending``, which is now empty. ``make scan-enable-ss-flat``
+and ``-ff-flat`` pass 15 of 15 each on the repaired layout with these constraints: setup at SS +3,109.0 ps at the
+ring's flops from a ``clk`` edge and +3,339.2 ps at the core's from a ``ring_clk`` edge, hold +61.87 ps at FF. The
+layout does not read the shift constraints, so it is unchanged.
+
+CI by hand from a clean clone of commit ``aeec84d`` (the repair stage, with the earlier bounds) built the same final
+DEF as the development folder (SHA-256 ``f23c9648...``) and the same swap list.
 
 What was not run
 ----------------

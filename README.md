@@ -177,6 +177,9 @@ Closed:
   and hold are met at SS and FF at all 10,681 pins it reaches in the tile and 149,601 at the ECO top of run 23 with
   its tiles (worst hold +60.5 ps in the tile and +84.5 ps at the top, at FF), and the tile's timing checks pass in
   sign-off with it (`runs/23_scan_enable_shift.rst`). On release 1.2's new layout the two flat checks run in CI.
+  In the shift mode every path between `clk` and `ring_clk` is bounded by one shift period, which sign-off's
+  exceptions check matches to real paths; the earlier bounds written through the `scan_en` port were reported as
+  matching none (run 25).
 
 Open:
 
@@ -184,11 +187,6 @@ Open:
   release 1.2 has no SIGNOFF PASS. Its record (`runs/signoff.csv`) is that of the ECO top of run 22 and will move
   with the new layout (cells, exceptions, timed endpoints, bench cycles). The own checks that CI does not run
   (views, view check, fairness on the patched RTL by `make signoff`) have not run on the new layout.
-- The exceptions check of release 1.2's top reports its two one-period bounds on `scan_en` in the shift mode as
-  matching no path, while OpenSTA times scan_en's cross-clock paths under them; a `tool:` row of the early run in
-  `signoff/pending` (the whole run's exceptions check has not run on this layout),
-  with the own checks `make scan-enable-ss-flat` and `-ff-flat` judging those paths against the bound instead. Written
-  through the port's net, the check's own timing run crashes.
 - A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
   interface requires a later edge, and no run applies a return at the request's own edge (F7).
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in

@@ -20,19 +20,19 @@ rtu_eco,bench_cycles,6101
 rtu_eco,bench_visits_per_cycle,1.692
 rtu_eco,bench_window_end_ns,3833.3
 rtu_eco,bench_window_start_ns,1106.3
-rtu_eco,cell_area_um2,20103.4
+rtu_eco,cell_area_um2,23529.3
 rtu_eco,core_area_um2,224387
 rtu_eco,die_area_um2,226496
-rtu_eco,excepted_endpoints,684
-rtu_eco,exceptions,6
-rtu_eco,hold_slack_ns,0.006721
-rtu_eco,max_delays_ns,0.909
+rtu_eco,excepted_endpoints,80838
+rtu_eco,exceptions,7
+rtu_eco,hold_slack_ns,0.00309
+rtu_eco,max_delays_ns,10.909
 rtu_eco,period_ns,0.909
-rtu_eco,power_mw,187.594
-rtu_eco,setup_slack_ns,0.000584
-rtu_eco,synth_cells,75301
-rtu_eco,timed_endpoints,102224
-rtu_eco,wire_length_um,2.72184e+06
+rtu_eco,power_mw,189.785
+rtu_eco,setup_slack_ns,0.002836
+rtu_eco,synth_cells,85580
+rtu_eco,timed_endpoints,149561
+rtu_eco,wire_length_um,2.87919e+06
 rtu_tile,bench_cycles,10088
 rtu_tile,bench_tile_latency_max,14
 rtu_tile,cell_area_um2,7128.63

@@ -18,7 +18,7 @@ Release 1.2 changes the top's function and leaves the tile's layout as it is. It
 32 pushes a ray, and times ``scan_en`` in the shift mode (:doc:`interface`, :doc:`plan`). Its top is laid out anew by
 release 1.1's flow from the patched sources, with 14 sets of spare cells, in the same outline, pins, pin order and
 supply grid. Release 1.2 has not been signed off, since its release run has not been made. On its layout with the
-setup repair (``runs/25_release_1_2_setup_repair.rst``) the top's sign-off slack check passes. Figures of release
+setup repair (``runs/25_release_1_2_setup_repair.rst``) the top's whole sign-off passes. Figures of release
 1.2 name their run; the others are release 1.1's.
 
 Views

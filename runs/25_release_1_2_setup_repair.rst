@@ -117,8 +117,61 @@ layout does not read the shift constraints, so it is unchanged.
 CI by hand from a clean clone of commit ``aeec84d`` (the repair stage, with the earlier bounds) built the same final
 DEF as the development folder (SHA-256 ``f23c9648...``) and the same swap list.
 
+Whole sign-off and record
+-------------------------
+
+With the tile's whole run of this build (SIGNOFF PASS, 28 checks, unchanged since run 23) in place, the top's whole
+sign-off ran alone on the development folder at commit ``4c916d6`` with ``--record``
+(``runs/excerpts/rtu_eco_whole_run25.txt``)::
+
+    PASS  exceptions   3 of 3 items passed, 8644 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rtu_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 2 h 24 min, most of it in the constraint audit of the two modes. An earlier attempt on run 24's layout, beside
+CI by hand, was stopped by the machine's memory limit (the kernel ended the command's own process at 11.5 GB) and
+left no result.
+
+.. list-table:: Record of release 1.2's top (``runs/signoff.csv``)
+   :header-rows: 1
+
+   * - figure
+     - run 22 (ECO top)
+     - this run
+   * - synthesized cells
+     - 75,301
+     - 85,580
+   * - cell area
+     - 20,103.4 um2
+     - 23,529.3 um2
+   * - wire length
+     - 2.72184e6 um
+     - 2.87919e6 um
+   * - power at TT
+     - 187.594 mW
+     - 189.785 mW (goal 231)
+   * - setup and hold slack
+     - +0.584 ps, +6.721 ps
+     - +2.836 ps, +3.09 ps
+   * - timed endpoints
+     - 102,224
+     - 149,561
+   * - exceptions, excepted endpoints, largest bound
+     - 6, 684, 0.909 ns
+     - 7, 80,838, 10.909 ns
+   * - bench cycles
+     - 6,101
+     - 6,101
+
+On a second development folder the patched top was laid out again from the changed shift constraints, and its final
+DEF had the same SHA-256. There ``make views-eco`` and ``make view-check-eco`` passed (timing views within 2.97 ps at
+SS, 3.02 ps at TT and 2.17 ps at FF over 7,648 arcs, LEF equal to DEF), and ``make gds-cells-eco`` passed with 308
+cells, each once.
+
 What was not run
 ----------------
 
-No release run was made in this record. The whole sign-off of the top and its record of figures are in
-the runs that follow it in ``runs/README.rst``.
+No release run (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a new clone) was made, so release 1.2 is not
+signed off yet. The whole run above is not under ``--release`` and is not that run.

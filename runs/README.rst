@@ -340,3 +340,12 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 0
      - 23,529
+   * - :doc:`25_release_1_2_setup_repair` (whole sign-off of release 1.2's top with ``--record``)
+     - ``rtu`` (release 1.2)
+     - whole sign-off, SIGNOFF PASS (29 checks), not under ``--release``
+     - +2.84
+     - 0
+     - +3.09 (FF)
+     - 
+     - 0
+     - 23,529

@@ -13,10 +13,10 @@ its cells coloured by region, tiles and SRAMs outlined. `doc/images/rtu_floorpla
 shows release 1.1's top of its release run, and `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png`
 the routed top and tile of that build (`scripts/layout_picture.tcl`).
 
-**Status: release 1.2 is laid out, and its release run has not been made; release 1.1 (below) is the last release
-signed off.** On release 1.2's layout with its setup repair (`runs/25_release_1_2_setup_repair.rst`), sign-off's
-slack check passes (setup +2.84 ps at SS, hold +3.09 ps at FF), and the flow's own timing reads setup +1.7 ps and
-hold +12.9 ps at SS and +3.7 ps at FF. The tile's layout is release 1.1's, and its timing checks pass with the new
+**Status: release 1.2's top passes its whole sign-off, and its release run has not been made; release 1.1 (below)
+is the last release signed off.** On release 1.2's layout with its setup repair, the top's whole sign-off gave SIGNOFF
+PASS with 29 checks (setup +2.84 ps at SS, hold +3.09 ps at FF, power 189.79 mW at TT), outside `--release`
+(`runs/25_release_1_2_setup_repair.rst`). The tile's layout is release 1.1's, and its whole run passes with the new
 shift-mode constraints (`runs/23_scan_enable_shift.rst`).
 
 What changed, and why. Release 1.1's RTL, constraints and layout scripts are locked, so that make rebuilds its
@@ -93,8 +93,8 @@ recorded in `runs/`.
 
 Every figure comes from the release run of release 1.1, commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`),
 unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far are in
-`runs/24_release_1_2_layout.rst` and `runs/25_release_1_2_setup_repair.rst` (sign-off's slack check setup +2.84 ps
-at SS and hold +3.09 ps at FF; 85,604 synthesized cells in the top's own logic). Timing is at SS with
+`runs/24_release_1_2_layout.rst` and `runs/25_release_1_2_setup_repair.rst` (the top's whole sign-off: setup +2.84 ps
+at SS, hold +3.09 ps at FF, power 189.79 mW at TT, 85,580 synthesized cells in the top's own logic). Timing is at SS with
 5% OCV derates and the specification's uncertainty.
 
 | target | limit | measured | from |
@@ -184,9 +184,9 @@ Closed:
 Open:
 
 - Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
-  release 1.2 has no SIGNOFF PASS. Its record (`runs/signoff.csv`) is that of the ECO top of run 22 and will move
-  with the new layout (cells, exceptions, timed endpoints, bench cycles). The own checks that CI does not run
-  (views, view check, fairness on the patched RTL by `make signoff`) have not run on the new layout.
+  release 1.2 has no SIGNOFF PASS under `--release`. Its record in `runs/signoff.csv` is that of the whole run of
+  run 25. The views, the view check and the stream cell check passed on that layout in a development folder; the
+  fairness check on the patched RTL runs in CI.
 - A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
   interface requires a later edge, and no run applies a return at the request's own edge (F7).
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in

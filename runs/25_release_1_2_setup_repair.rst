@@ -170,6 +170,10 @@ DEF had the same SHA-256. There ``make views-eco`` and ``make view-check-eco`` p
 SS, 3.02 ps at TT and 2.17 ps at FF over 7,648 arcs, LEF equal to DEF), and ``make gds-cells-eco`` passed with 308
 cells, each once.
 
+CI by hand from a clean clone of commit ``aca57a9`` with an empty HOME passed 85 of 85 checks in 35 minutes, among
+them the repair stage, the early sign-off of the new top (no pending row left) and both flat checks of ``scan_en``,
+and its final DEF of the patched top had the same SHA-256 again.
+
 What was not run
 ----------------
 

@@ -195,10 +195,8 @@ Open:
 - The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
   not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
   around it with one-leaf rays (`tb/README.rst` in the bench patch).
-- CI takes 49 min by hand (commit `ad1b246`), against the aim of 30 minutes. The patched bench script compiles the
-  benches without optimization (two minutes a bench where the default took over 15), so the patched benches' lane
-  takes 17 min; the locked benches' lane, whose script is release 1.1's, takes 30 min, and the sign-off function
-  checks of release 1.2's top 29 min.
+- CI takes 35 min by hand on an idle machine (commit `aca57a9`), against the aim of 30 minutes, and took 52 min at
+  commit `aeec84d` beside other runs. The locked benches' lane, whose script is release 1.1's, takes 18 min of it.
 - The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
   (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
 - Peak current and dynamic drop are not measured; figures through the SRAMs rest on their typical-only view and are
@@ -212,7 +210,7 @@ to a folder outside the checkout (for example under `/var/cache`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI by hand from a clean clone of commit `ad1b246` with an empty HOME: 83 of 84 checks passed in 49 min; the early sign-off of release 1.2's top failed on the exceptions check's tool fault, which `signoff/pending` lists from commit `d2d55ab`, and passed (open) when run again there; `runs/24_release_1_2_layout.rst`): eleven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and release 1.2's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of release 1.1's tile and top and of release 1.2's top with its spare cells and setup repair, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, the spare check and the flat checks of `scan_en` in shift |
+| `make ci` | the test command (CI by hand from a clean clone of commit `aca57a9` with an empty HOME: 85 of 85 checks passed in 35 min, and the final DEF of release 1.2's top had the development build's SHA-256; `runs/25_release_1_2_setup_repair.rst`): eleven lanes side by side, the sign-off configuration, lock, design, bench, coverage and mutant checks of the tile, release 1.1's top and release 1.2's top, the benches locked and patched, the fairness checks, the unit checks, synthesis and equivalence of every netlist, every layout stage of release 1.1's tile and top and of release 1.2's top with its spare cells and setup repair, the early sign-off, the floorplan, routed and route checks, flat timing at SS and FF, scan shift and four-state reset of release 1.1's and 1.2's tops, the spare check and the flat checks of `scan_en` in shift |
 | `make bench` | all bench runs in the simulator (`tb/run.sh`) |
 | `make synth-tile`, `make synth-top` | synthesis of a level |
 | `make tile-STAGE`, `make top-STAGE` | one layout stage (floorplan, scan_swap, pdn, place, scan_stitch, cts, route, eco, finish), restarting from the stage before |

@@ -255,7 +255,8 @@ Release 1.2 changes the top's function and is laid out anew. Release 1.1's RTL, 
 as they are, so that make still rebuilds release 1.1's databases. The changes are patches in ``eco/`` that the build
 applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``constraints/``, and the patched top is laid out by release
 1.1's flow scripts and settings unchanged, from its synthesis through the flow's last repair, before the spare
-cells and a setup repair of its own (below). The tile does not change. It is signed off again with the shift-mode constraints of the patched copy.
+cells and a setup repair of its own (below). The tile does not change. It is signed off again with the shift-mode
+constraints of the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +383,8 @@ Setup repair
 The node-return inputs count their 455 ps budget from the register clock nearest the mean clock arrival, which the
 holding registers' flops in the east strip set about 90 ps later than the skid entries' clock. With the hold delay
 cells that the flow put on those inputs, their setup at SS is a few picoseconds either way, and it depends on the
-clock tree's wires. The router's own extraction leaves out the vias' resistance and reads the tree about 2% fast, so
-the flow sees those ends pass where sign-off does not.
+clock tree's wires. The router's own extraction gives the same delays with or without the vias' resistance and reads
+the tree about 2% fast, so the flow sees those ends pass where sign-off does not.
 
 ``eco/repair.tcl`` therefore times the spare cells' database at SS with wires that OpenROAD extracts from its DEF
 with the kit's via resistances (``eco/parasitics.tcl``), as sign-off extracts them. On each path short of 3 ps it

@@ -474,9 +474,10 @@ not pass through an SRAM.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels are SIGNOFF PASS under ``--release`` and every own check passes. The
-top's setup at SS has little margin: +1.23 ps at an ``nret0_data`` input end into the first skid buffer (top
-sign-off), so time your paths into the node return ports with the block's Liberty view.
+``signoff/pending`` is empty. Release 1.2's top passes its whole sign-off outside ``--release`` (run 25), and its
+release run has not been made, so release 1.2 is not yet signed off. Its setup at SS has little margin: +2.84 ps at
+``nret1_data[155]`` into the skid entry of ``nret1`` (``runs/25_release_1_2_setup_repair.rst``), so time your paths
+into the node return ports with the block's Liberty view.
 
 The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
 limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What

@@ -270,13 +270,13 @@ constraints of the patched copy.
        (index 7) counts the ``clk`` cycles in which an east port offers a transfer that its ready refuses
    * - return check
      - ``eco/rtl_returns.patch``
-     - a node return is judged in the cycle that accepts it, against the slot's outstanding request
+     - a node return is judged against its slot's outstanding request as it stood at the return's acceptance
    * - full stack
      - ``eco/rtl_stack.patch``
      - a ray keeps 32 pushes, and a leaf visit on a full stack reaches the leaf offer without a stack entry
    * - scan enable timing
      - ``eco/constraints.patch``
-     - the shift mode of both levels times ``scan_en`` as a 10 ns input
+     - the shift mode of both levels times ``scan_en`` as a 4 ns input of the 10 ns shift clocks
 
 East-stall count
 ~~~~~~~~~~~~~~~~

@@ -135,8 +135,9 @@ Closed:
   `doc/design_review.rst`), the RTL patch and the bench run `east_stalls`, which checks the count with no stall, on
   each east port alone and on all three, the unused indices, and the count against a core reset and a ring reset
   with a read in the first cycle after each; a unit bench checks the count across its wrap.
-- Release 1.2's faults F1 to F8 (`doc/design_review.rst`): node returns are judged against their slot's outstanding
-  request, a ray keeps 32 pushes with a holding register for each slot, and `scan_en` is timed in the shift mode.
+- Release 1.2's faults F1 to F6 and F8 (`doc/design_review.rst`): node returns are judged against their slot's
+  outstanding request, a ray keeps 32 pushes with a holding register for each slot, and `scan_en` is timed in the
+  shift mode.
   Each mend has directed runs in the bench patch that fail without it (`free_slot_returns`, `free_slot_row`,
   `stray_returns`, `stack_chains`, `stack_edges`, and `late_updates` for the distance update, which needed no mend),
   at 7, 12 and 14 tiles, and the model and case sets follow the 32-push rule. The mends were reviewed, and the two
@@ -187,8 +188,8 @@ Open:
   release 1.2 has no SIGNOFF PASS under `--release`. Its record in `runs/signoff.csv` is that of the whole run of
   run 25. The views, the view check and the stream cell check passed on that layout in a development folder; the
   fairness check on the patched RTL runs in CI.
-- A return that transfers at the same edge as its request is discarded, and its ray then never completes. The
-  interface requires a later edge, and no run applies a return at the request's own edge (F7).
+- Fault F7 is not mended: a return that transfers at the same edge as its request is discarded, and its ray then
+  never completes. The interface forbids such a return, and no run applies one.
 - Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
   `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
   configuration in run 22 fell in the east-stall logic. The mutant check of the whole run of run 25 passed on the

@@ -5,32 +5,27 @@ You place ``rtu`` as one hard block in the streaming multiprocessor. It holds it
 so you need only the block's own views. This guide gives what the block expects from its surroundings and the figures
 you plan with. The ports, records and ring registers are specified in :doc:`interface`.
 
-Every figure names the run that made it. Release 1.1 is commit ``9de1eef``, signed off by ``make signoff`` under
-``--release`` from a clean clone (the record "Release 1.1 with every check passing" in ``runs/``). "Top sign-off" is
-the top's whole sign-off run of that release (``runs/excerpts/rtu_whole_run20.txt``), "tile sign-off" is the tile's
-(``runs/excerpts/rtu_tile_whole_run20.txt``), and "release run" is the whole ``make signoff`` run with its own checks
-(``runs/excerpts/make_signoff_run20.txt``).
-Outline, pins and scan chains were read from ``build/rtu/finish.def`` and the views' scan files of that build, the DEF
-that the top sign-off judged.
+These notes hand off release 1.2, commit ``32891d6``, signed off by ``make signoff`` under ``--release`` from a clean
+clone (the record "Run 26: release 1.2 signed off" in ``runs/``). Every figure names the run that made it. "Top
+sign-off" is the whole sign-off run of release 1.2's top in that release run
+(``runs/excerpts/rtu_eco_whole_run26_32891d6.txt``), "tile sign-off" is the tile's
+(``runs/excerpts/rtu_tile_whole_run26_32891d6.txt``), and "release run" is the whole ``make signoff`` run with its
+own checks (``runs/excerpts/make_signoff_run26_32891d6.txt``).
 
 Release 1.2 changes the top's function and leaves the tile's layout as it is. It adds the ring register
 ``EAST_STALLS`` and the revision 2 in ``ID``, judges every node return against its slot's outstanding request, keeps
 32 pushes a ray, and times ``scan_en`` in the shift mode (:doc:`interface`, :doc:`plan`). Its top is laid out anew by
-release 1.1's flow from the patched sources, with 14 sets of spare cells, in the same outline, pins, pin order and
-supply grid. Release 1.2 has not been signed off, since its release run has not been made. On its layout with the
-setup repair (``runs/25_release_1_2_setup_repair.rst``) the top's whole sign-off passes. Figures of release
-1.2 name their run; the others are release 1.1's.
+release 1.1's flow from the patched sources, with 14 sets of spare cells and a setup repair, in the same outline,
+pins, pin order and supply grid as release 1.1, whose DEF (``build/rtu/finish.def``) gave the pin places below.
 
 Views
 -----
 
-``make views`` writes the hand-off views of each level into ``build/views/LEVEL/``. Integrate the ones of ``rtu``.
-The tile's views are used only inside the block, and its layout is already merged into the block's GDS. The views
-of release 1.2's top come from its final database, under the same names, in ``build/eco/views/rtu/`` (``make
-views-eco``), and ``make view-check-eco`` checks them against that layout as ``make view-check`` does for release
-1.1. On the layout of run 24 the view check found the top's timing views within 2.97 ps of its routed netlist at
-SS, 3.02 ps at TT and 2.17 ps at FF over 7,648 arcs, and its LEF equal to its DEF. They are not yet the views of a
-signed-off release.
+``make views-eco`` writes the hand-off views of release 1.2's top into ``build/eco/views/rtu/``, and ``make
+views-tile`` the tile's into ``build/views/rtu_tile/``. Integrate the top's. The tile's views are used only inside the
+block, and its layout is already merged into the block's GDS. ``make view-check-eco`` checks both against their
+layouts. In the release run it found the top's timing views within 2.97 ps of its routed netlist at SS, 3.02 ps at TT
+and 2.17 ps at FF over 7,648 arcs, and its LEF equal to its DEF. ``make views`` writes release 1.1's views.
 
 .. list-table::
    :header-rows: 1
@@ -73,18 +68,19 @@ Clocks and resets
      - domain
    * - ``clk``
      - 909 ps functional, 10 ns in scan shift
-     - 711.0 / 517.9 / 407.4 ps
+     - 689.4 / 501.6 / 397.2 ps
      - tiles, west and east strips, core side of the ring crossing
    * - ``ring_clk``
      - 10 to 19 ns, asynchronous to ``clk``
-     - 106.6 / 76.5 / 59.7 ps
+     - 124.4 / 86.9 / 66.1 ps
      - configuration ring in the north strip
 
-Insertion delays are the clock tree paths of the block's Liberty views, at the smallest input slew. The timing assumes
+Insertion delays are the late clock tree paths of a rising edge in release 1.2's Liberty views, at the smallest
+input slew. The timing assumes
 27 ps of setup and 8 ps of hold uncertainty on both clocks. The port budgets count from the block's mean flop arrival,
 not from the ``clk`` pin, so drive the block's clock pins earlier than your own flops' clock by the insertion delay,
 which the Liberty carries as the clock tree path. Flop skew across the top and the tiles, the spread of late flop
-arrivals, is 82.6 ps at SS and 49.1 ps at FF (``make flat-timing-ss``, ``flat-timing-ff``, release run).
+arrivals, is 94.5 ps at SS and 63.1 ps at FF (``make flat-timing-ss-eco``, ``flat-timing-ff-eco``, release run).
 
 ``ring_clk`` must not be slower than 19 ns. After a core reset the core holds its first status word for 64 ``clk``
 cycles, which covers three ``ring_clk`` cycles of up to 19 ns, the time in which the ring can still take a request
@@ -131,8 +127,7 @@ Scan
 ----
 
 The block has 57 chains (``4 * 12 + 9``), all on the south edge. Shift them at 100 MHz with ``scan_en`` high, which
-also holds the clock gates open. The tiles' lengths are from the views' scan files of release 1.1's release run, and
-the top's from the scan record of release 1.2's layout (run 24).
+also holds the clock gates open. The lengths are those that the scan shift checks measured in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -245,35 +240,35 @@ is the TT figure at every corner.
      - FF
      - source
    * - block power
-     - 162.49 mW
-     - 187.91 mW
-     - 233.97 mW
-     - top sign-off; ``make power-breakdown``
+     - 164.44 mW
+     - 189.79 mW
+     - 236.45 mW
+     - top sign-off; ``make power-breakdown`` (run 26)
    * - supply current
-     - 258 mA
-     - 268 mA
-     - 304 mA
+     - 261 mA
+     - 271 mA
+     - 307 mA
      - the power above at 0.63, 0.70 and 0.77 V
    * - the top's own cells
-     - 37.88 mW
-     - 42.52 mW
-     - 54.39 mW
+     - 39.83 mW
+     - 44.46 mW
+     - 56.88 mW
      - the block power less the tiles and SRAMs
    * - 12 stack SRAMs (estimate)
-     - 28.55 mW
-     - 28.55 mW
-     - 28.55 mW
-     - 4.55 mW from the SRAMs' typical view, plus the 2 mW each that the limits add
+     - 28.49 mW
+     - 28.49 mW
+     - 28.49 mW
+     - 4.49 mW from the SRAMs' typical view, plus the 2 mW each that the limits add
    * - 12 tiles
-     - 96.06 mW
+     - 96.12 mW
      - 116.84 mW
-     - 151.03 mW
+     - 151.08 mW
      - 8.01, 9.74 and 12.59 mW each, on the tile bench's own vectors, not on the top's workload
    * - leakage of the top's own cells and SRAMs
-     - 5.69 mW
-     - 2.17 mW
-     - 1.94 mW
-     - ``make power-breakdown``
+     - 6.26 mW
+     - 2.26 mW
+     - 2.00 mW
+     - ``make power-breakdown`` (run 26)
    * - peak current, dynamic drop
      - not measured
      -
@@ -281,7 +276,8 @@ is the TT figure at every corner.
      -
 
 Release 1.0 drew 257.1 mW at TT, 140.5 of them in the tiles and 61.2 in the SRAMs; release 1.1 gates the clocks of
-the tiles' input registers and slab tester, the top's row registers and the SRAMs (``runs/18_power_recovery.rst``).
+the tiles' input registers and slab tester, the top's row registers and the SRAMs (``runs/18_power_recovery.rst``),
+and drew 187.9 mW. Release 1.2 draws 1.9 mW more, in its top's own cells.
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static IR-drop limit of the block is 3% of the supply on each rail, shared as 1% inside the tile and 2% at the
@@ -302,29 +298,29 @@ tile, M7 for the block), at TT (0.70 V) with the power above.
      - 0.22% (1.56 mV)
    * - top (top sign-off)
      - 2%
-     - 0.93% (6.5 mV)
-     - 0.99% (6.9 mV)
+     - 1.08% (7.6 mV)
+     - 1.19% (8.3 mV)
    * - block, sum of both
      - 3%
-     - 1.13%
-     - 1.21%
+     - 1.28%
+     - 1.41%
 
 The sum adds the worst point of each level, so it bounds the block from above. The drop of your grid up to the M7
 pins comes on top of the block's. Plan your grid for whatever your chip allows at the cells less the block's full
-3% (21 mV at 0.70 V) less the 1.21% measured on ``VSS`` (top sign-off), which leaves you 1.79% (12.5 mV).
+3% (21 mV at 0.70 V) less the 1.41% measured on ``VSS``, which leaves you 1.59% (11.1 mV).
 
 Placement
 ---------
 
-.. image:: images/rtu_floorplan.png
+.. image:: images/rtu_eco.png
    :width: 480
-   :alt: Floorplan of the routed top with its strips, tiles, channels and SRAMs
+   :alt: Floorplan of release 1.2's routed top with its strips, tiles, channels and SRAMs
 
 The outline is 375.84 x 602.64 um (226,496 um2), with the west and east edges 1.603 times the others, and the
 origin at the south-west corner. Inside are the twelve tiles (80.352 x 136.08 um each) in three columns and four rows,
 with channels of 8.2 um between columns and 8.6 um between rows, and the twelve SRAMs (16.72 x 42 um) in two columns
 in the east strip. The picture is drawn from the DEF of the release run by ``scripts/floorplan_picture.py``, as
-``make floorplan-picture`` runs it.
+``make eco-picture`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +423,11 @@ Paths between ``clk`` and ``ring_clk`` stay inside the block and are bounded by 
 one shift period (10 ns) in the shift mode, with hold not timed, because they pass two-flop synchronizers.
 
 In scan shift ``scan_en`` is timed as an input, for setup and hold, at every scan flop and clock gate it reaches
-(149,062 flops and 539 clock gates with the tiles' on the ECO layout of run 23). When you switch between shift and capture, change it 0 to 4 ns
-after the rising edge of ``clk`` and of ``ring_clk`` alike, counted as every budget from the mean flop arrival. Its
-arrival counted from one clock at the other clock's flops is bounded by one shift period. The shift constraints of
-release 1.1 hold it at 1 and time neither its setup nor its hold.
+(154,186 scan flops and 635 clock gates with the tiles', ``make scan-enable-ss-flat`` in the release run). When you
+switch between shift and capture, change it 0 to 4 ns after the rising edge of ``clk`` and of ``ring_clk`` alike,
+counted as every budget from the mean flop arrival. Its arrival counted from one clock at the other clock's flops is
+bounded by one shift period. The shift constraints of release 1.1 hold it at 1 and time neither its setup nor its
+hold.
 
 The Liberty views hold, for every input, setup and hold against its clock, and for every output the clock-to-output
 delay. They also hold each clock's insertion delay (clock tree path), minimum pulse width and minimum period, and the
@@ -446,26 +443,26 @@ shift mode. Time the shift mode from the netlist, the SPEF and ``rtu_shift.sdc``
      - value
      - source
    * - setup slack, ``func``
-     - SS +1.23 ps, TT +130.4 ps, FF +195.2 ps
+     - SS +2.84 ps, TT +123.0 ps, FF +185.0 ps
      - top sign-off
    * - hold slack, ``func``
-     - SS +13.9 ps, TT +17.7 ps, FF +6.39 ps
+     - SS +16.15 ps, TT +14.93 ps, FF +3.09 ps
      - top sign-off
    * - setup slack, ``shift``
-     - SS +406.3 ps
+     - SS +3,153.5 ps, from ``scan_en`` into a ring flop
      - top sign-off
-   * - ``scan_en`` in ``shift``, release 1.2's ECO layout, top with tiles
-     - setup SS +3,776.7 ps against each flop's own clock and +3,255.5 ps on the one-period bound, hold FF +84.5 ps
-     - ``make scan-enable-ss-flat``, ``scan-enable-ff-flat`` (run 23)
+   * - ``scan_en`` in ``shift``, top with tiles
+     - setup at SS +3,272.6 ps, hold at FF +61.87 ps, at every scan flop and clock gate against each clock
+     - ``make scan-enable-ss-flat``, ``scan-enable-ff-flat``, release run
    * - port register skew from the mean, ``clk``
-     - 34.3 ps at SS (limit 45.5 ps)
+     - 24.5 ps at SS (limit 45.5 ps)
      - top sign-off
    * - tile setup and hold
      - +25.9 ps at SS, +6.8 ps at FF
      - tile sign-off
    * - flat timing, top with tiles
-     - SS setup +3.56 ps, hold +16.30 ps; FF setup +191.51 ps, hold +6.43 ps
-     - ``make flat-timing-ss``, ``flat-timing-ff``, release run
+     - SS setup +4.81 ps, hold +12.85 ps; FF setup +186.92 ps, hold +3.70 ps
+     - ``make flat-timing-ss-eco``, ``flat-timing-ff-eco``, release run
 
 The SRAMs have a typical-only timing view, derated by 10% both ways in the block's constraints. Slack on any path
 through an SRAM, and the SRAMs' share of power and IR drop, are therefore estimates. The Liberty's port arcs do
@@ -474,10 +471,9 @@ not pass through an SRAM.
 Open items
 ----------
 
-``signoff/pending`` is empty. Release 1.2's top passes its whole sign-off outside ``--release`` (run 25), and its
-release run has not been made, so release 1.2 is not yet signed off. Its setup at SS has little margin: +2.84 ps at
-``nret1_data[155]`` into the skid entry of ``nret1`` (``runs/25_release_1_2_setup_repair.rst``), so time your paths
-into the node return ports with the block's Liberty view.
+``signoff/pending`` is empty: both levels of release 1.2 are SIGNOFF PASS under ``--release`` and every own check
+passes (release run). The top's setup at SS has little margin: +2.84 ps at ``nret1_data[155]`` into the skid entry of
+``nret1`` (top sign-off), so time your paths into the node return ports with the block's Liberty view.
 
 The fetch arbiter's fairness bound (no pending slot waits more than 48 grant cycles) has no goal in the sign-off
 limits, because it is counted inside the arbiter, at its pending bits and grant cycles, which no port shows. What

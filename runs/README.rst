@@ -349,3 +349,21 @@ worse of SS and FF where both were read. Area is the standard-cell area of the l
      - 
      - 0
      - 23,529
+   * - :doc:`26_release_1_2_signed_off` (first release run of release 1.2, at ``9b00d12``, ``make signoff`` under ``--release``)
+     - ``rtu`` (release 1.2)
+     - whole sign-off: SIGNOFF PASS (30 checks); power 189.79 mW; own checks 20 of 20; mutants 27 of 30, two survivors in new logic
+     - +2.84
+     - 0
+     - +3.09 (FF)
+     - 0
+     - 0
+     - 23,529
+   * - :doc:`26_release_1_2_signed_off` (second release run, at ``32891d6``, with the bench that catches them)
+     - ``rtu_tile`` and ``rtu`` (release 1.2)
+     - whole sign-off of both levels: SIGNOFF PASS (28 and 30 checks); own checks 20 of 20; mutants 29 of 30 and 18 of 20
+     - +2.84
+     - 0
+     - +3.09 (FF)
+     - 0
+     - 0
+     - 23,529

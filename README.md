@@ -8,16 +8,17 @@ placed 12 times, and the top `rtu` with its 12 stack SRAMs.
 
 ![Floorplan of release 1.2's routed top: west strip, 3 x 4 tiles with 8 um channels, east strip with two SRAM columns, north strip with the ring](doc/images/rtu_eco.png)
 
-The picture is drawn by `scripts/floorplan_picture.py` (`make eco-picture`) from release 1.2's routed top of run 24,
-its cells coloured by region, tiles and SRAMs outlined. `doc/images/rtu_floorplan.png` (`make floorplan-picture`)
-shows release 1.1's top of its release run, and `doc/images/rtu_routed.png` and `doc/images/rtu_tile_routed.png`
-the routed top and tile of that build (`scripts/layout_picture.tcl`).
+The picture is drawn by `scripts/floorplan_picture.py` (`make eco-picture`) from release 1.2's routed top of its
+release run (run 26), its cells coloured by region, tiles and SRAMs outlined. `doc/images/rtu_floorplan.png` (`make
+floorplan-picture`) shows release 1.1's top of its release run, and `doc/images/rtu_routed.png` and
+`doc/images/rtu_tile_routed.png` the routed top and tile of that build (`scripts/layout_picture.tcl`).
 
-**Status: release 1.2's top passes its whole sign-off, and its release run has not been made; release 1.1 (below)
-is the last release signed off.** On release 1.2's layout with its setup repair, the top's whole sign-off gave SIGNOFF
-PASS with 29 checks (setup +2.84 ps at SS, hold +3.09 ps at FF, power 189.79 mW at TT), outside `--release`
-(`runs/25_release_1_2_setup_repair.rst`). The tile's layout is release 1.1's, and its whole run passes with the new
-shift-mode constraints (`runs/23_scan_enable_shift.rst`).
+**Status: release 1.2 is signed off.** It is commit `32891d6`. One run of `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a new clone gave SIGNOFF PASS at the tile (28 checks) and at release 1.2's top (30
+checks), and all 20 own checks passed (`runs/26_release_1_2_signed_off.rst`). The top has setup +2.84 ps at SS and
+hold +3.09 ps at FF, and draws 189.79 mW at TT. The tile's layout is release 1.1's. To build release 1.2, clone this
+repository, link `build` to an empty folder and run `make signoff THREADS=8` at `32891d6` or any later commit; the
+commits after it change documents and run records only.
 
 What changed, and why. Release 1.1's RTL, constraints and layout scripts are locked, so that make rebuilds its
 databases byte for byte (`eco/base_1_1.sha256`, `make base-check`). Release 1.2's changes are patches that make
@@ -47,18 +48,18 @@ Power at TT, with sign-off's activity (the top's workload run, `test=workload`, 
 `test=vectors`, for the tile). The units are the first level of the hierarchy; cells that synthesis or layout made
 without a hierarchical name count as the level's own.
 
-| level and unit | release 1.0 (mW) | release 1.1 (mW) |
-|---|---|---|
-| `rtu_tile` | 11.71 | 9.74 |
-| tile: slab tester (`tester`) | 4.10 | 3.20 |
-| tile: input registers, logic and clock tree without a unit | 6.29 | 5.26 |
-| tile: node buffer, scheduler, hit keeper, ray file | 1.32 | 1.28 |
-| `rtu` with tiles and SRAMs | 257.09 | 187.91 |
-| top: 12 tiles | 140.50 | 116.84 |
-| top: east strip (`u_east_strip`: stack controllers, SRAMs with their 24 mW allowance, queues) | 71.95 | 39.19 |
-| top: repeaters, clock tree and logic without a unit | 35.89 | 25.64 |
-| top: west strip (`u_west_strip`) | 8.40 | 5.89 |
-| top: core control and ring | 0.36 | 0.36 |
+| level and unit | release 1.0 (mW) | release 1.1 (mW) | release 1.2 (mW) |
+|---|---|---|---|
+| `rtu_tile` | 11.71 | 9.74 | 9.74 |
+| tile: slab tester (`tester`) | 4.10 | 3.20 | 3.20 |
+| tile: input registers, logic and clock tree without a unit | 6.29 | 5.26 | 5.26 |
+| tile: node buffer, scheduler, hit keeper, ray file | 1.32 | 1.28 | 1.28 |
+| `rtu` with tiles and SRAMs | 257.09 | 187.91 | 189.79 |
+| top: 12 tiles | 140.50 | 116.84 | 116.84 |
+| top: east strip (`u_east_strip`: stack controllers, SRAMs with their 24 mW allowance, queues) | 71.95 | 39.19 | 39.37 |
+| top: repeaters, clock tree and logic without a unit | 35.89 | 25.64 | 27.18 |
+| top: west strip (`u_west_strip`) | 8.40 | 5.89 | 6.03 |
+| top: core control and ring | 0.36 | 0.36 | 0.37 |
 
 What changed, and why: the power breakdown of release 1.0 (`runs/17_power_breakdown_1_0.rst`, `make
 power-breakdown`) put most of the power that the design can change into clocks that run while their data is of no
@@ -91,46 +92,51 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.1, commit `9de1eef` (`runs/20_release_1_1_all_checks.rst`),
-unless the row says otherwise: release 1.2 has had no release run yet. Its figures so far are in
-`runs/24_release_1_2_layout.rst` and `runs/25_release_1_2_setup_repair.rst` (the top's whole sign-off: setup +2.84 ps
-at SS, hold +3.09 ps at FF, power 189.79 mW at TT, 85,580 synthesized cells in the top's own logic). Timing is at SS with
-5% OCV derates and the specification's uncertainty.
+Every figure comes from the release runs of release 1.2 (`runs/26_release_1_2_signed_off.rst`), unless the row
+says otherwise. The first, at commit `9b00d12`, and the second, at `32891d6`, signed off the same layout. Release
+1.1's figures are in `runs/20_release_1_1_all_checks.rst`. Timing is at SS with 5% OCV derates and the
+specification's uncertainty.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| Power at TT | tile <= 10.5 mW, block <= 231 mW (goals of release 1.1) | tile 9.74 mW (1.0: 11.71); block 187.91 mW with tiles and SRAMs (1.0: 257.09; SRAMs an estimate) | whole sign-off runs, power check |
-| Power at SS and FF | reported | tile 8.01 and 12.59 mW; block 162.49 and 233.97 mW (estimates) | `make power-breakdown`, same activity |
-| Core clock | 909 ps at SS, setup slack >= 0 | tile +25.85 ps; top +1.23 ps (TT +130.4, FF +195.2) | whole sign-off runs |
-| Hold | >= 0 at SS and FF | tile +25.04 ps SS, +6.77 ps FF; top +13.9 ps SS, +6.39 ps FF (an `nret0_data` end), +17.7 ps TT | whole sign-off runs |
-| Sustained workload | >= `0.8 * min(2, TILES / 4)` node visits a cycle, 1.6 from 8 tiles up | 1.692 at 12 tiles; 1.634 at 11 tiles. The rate holds from 11 tiles up. Below that the engine reaches an estimated `8 * TILES / 54` (1.48 at 10 tiles against 1.6), from the 54 cycles a visit of run 10 at 11 tiles | sign-off bench `test=workload`; `tb/run.sh rtu_tiles11_tb` (run 18) |
+| Power at TT | tile <= 10.5 mW, block <= 231 mW (goals of release 1.1) | tile 9.74 mW; block 189.79 mW with tiles and SRAMs (1.1: 187.91; 1.0: 257.09; SRAMs an estimate) | whole sign-off runs, power check |
+| Power at SS and FF | reported | tile 8.01 and 12.59 mW (run 19); block 164.44 and 236.45 mW (estimates) | `make power-breakdown` on the first release run's sign-off folder, same activity |
+| Core clock | 909 ps at SS, setup slack >= 0 | tile +25.85 ps; top +2.84 ps at `nret1_data[155]` (TT +123.0, FF +185.0) | whole sign-off runs |
+| Hold | >= 0 at SS and FF | tile +25.04 ps SS, +6.77 ps FF; top +16.15 ps SS (an `nret0_data` end), +3.09 ps FF (a slot-table scan input), +14.93 ps TT | whole sign-off runs |
+| Sustained workload | >= `0.8 * min(2, TILES / 4)` node visits a cycle, 1.6 from 8 tiles up | 1.692 at 12 tiles; 1.634 at 11 tiles (release 1.1). The rate holds from 11 tiles up. Below that the engine reaches an estimated `8 * TILES / 54` (1.48 at 10 tiles against 1.6), from the 54 cycles a visit of run 10 at 11 tiles | sign-off bench `test=workload`; `tb/run.sh rtu_tiles11_tb` (run 18) |
 | Tile latency | <= 15 cycles | 14 | sign-off bench of `rtu_tile`, `test=latency` |
-| Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`, `both_ports_stall`); the arbiter's assertion holds in every RTL run | `make fairness-check` |
+| Fairness | no pending slot waits over 48 grant cycles | `FIGURE grant_wait_max` 46 at 12 tiles (`rtu_tb`, `port_stall`) and 46 at 14 tiles (`rtu_tiles14_tb`, `both_ports_stall`); the arbiter's assertion holds in every RTL run | `make fairness-check-eco` |
 | Outline | tile <= 11,000 um2, top <= 231,000 um2 | tile 10,934 um2, top 226,496 um2 | whole sign-off runs |
-| SLVT share | <= 28% of cells at each level | tile 7.38% of 43,656, top 17.01% of 130,701 logic cells (final netlists) | `make cell-mix` |
-| Tile utilization | 68% routed | 68.6% | `make routed-check` |
-| Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make routed-check` |
+| SLVT share | <= 28% of cells at each level | tile 7.38% of 43,656, top 15.09% of 149,470 logic cells (final netlists) | `make cell-mix-eco` |
+| Tile utilization | 68% routed | 68.6% | `make routed-check-eco` |
+| Channels between tiles | <= 10 um | 8.2 um between columns, 8.6 um between rows | `make routed-check-eco` |
 | Block aspect | west and east edges 1.6 x the others | 375.8 x 602.6 um (1.603) | `make top-floorplan` report |
-| Flop skew, top and tiles | <= 120 ps | 82.6 ps late and 63.2 ps early at SS, 49.1 and 39.0 ps at FF (routed, flat) | `make flat-timing-ss`, `flat-timing-ff` |
-| Flat timing, top with tiles | setup and hold >= 0 | SS setup +3.56 ps, hold +16.30 ps; FF setup +191.51 ps, hold +6.43 ps (first 1.1 build `10760bb`: SS setup -9.03 ps) | `make flat-timing-ss`, `flat-timing-ff` |
-| View check | each view within 5 ps of its layout | tile within 3.05 ps, top within 3.11 ps of 2,706 and 7,648 arcs at each corner; both LEFs equal to their DEFs | `make view-check` |
-| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top` |
-| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top` |
-| Final netlist equivalence | equal to the RTL | tile and top proved (42,755 and 93,712 points) | `make equiv-final-tile`, `equiv-final-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.22% (1.56 mV); top 0.93% VDD (6.49 mV), 0.99% VSS (6.91 mV), with each tile's 9.74 mW | whole sign-off runs |
-| Clock slew | <= 60 ps at TT | tile 31.6 ps, top 33.6 ps | whole sign-off runs, clocks check |
-| Port register skew | <= 45.5 ps from the mean at SS | tile 12.4 ps, top 34.3 ps | whole sign-off runs, clocks check |
-| Each kit cell once in the stream | no cell or shape twice | tile 238 cells, top 309 cells | `make gds-cells` |
+| Flop skew, top and tiles | <= 120 ps | 94.5 ps late and 82.7 ps early at SS, 63.1 and 50.8 ps at FF (routed, flat) | `make flat-timing-ss-eco`, `flat-timing-ff-eco` |
+| Flat timing, top with tiles | setup and hold >= 0 | SS setup +4.81 ps, hold +12.85 ps; FF setup +186.92 ps, hold +3.70 ps | `make flat-timing-ss-eco`, `flat-timing-ff-eco` |
+| View check | each view within 5 ps of its layout | tile within 3.05 ps, top within 3.02 ps of 2,706 and 7,648 arcs at each corner; both LEFs equal to their DEFs | `make view-check-eco` |
+| Scan shift, every chain | all chains shift | tile 4 of 4, top 57 of 57 | `make scan-shift-tile`, `scan-shift-top-eco` |
+| Four-state reset | no control output unknown after reset | passes at both levels | `make reset-known-tile`, `reset-known-top-eco` |
+| Final netlist equivalence | equal to the RTL | tile proved (42,755 points); release 1.2's top proved against the patched RTL, synthesized (62,278) and final (115,009) | `make equiv-final-tile`, `equiv-eco-synth`, `equiv-eco` |
+| Static IR drop | 1% tile, 2% top | tile 0.22% (1.56 mV); top 1.08% VDD (7.55 mV), 1.19% VSS (8.30 mV), with each tile's 9.74 mW | whole sign-off runs |
+| Clock slew | <= 60 ps at TT | tile 31.6 ps, top 54.0 ps | whole sign-off runs, clocks check |
+| Port register skew | <= 45.5 ps from the mean at SS | tile 12.4 ps, top 24.5 ps | whole sign-off runs, clocks check |
+| Each kit cell once in the stream | no cell or shape twice | tile 238 cells, top 308 cells | `make gds-cells-eco` |
 | Router and DRC violations | 0 | tile 0 and 0, top 0 and 0 | whole sign-off runs |
-| Cells | about 318,000 for the engine | tile 35,788 (x 12), top 75,216 of its own, 504,672 in all | synthesized cells, whole sign-off runs |
-| Coverage | 90% of lines and branches | top 99.4% lines, 97.0% branches (mutant and coverage run of the same RTL); tile 100% lines, 98.6% branches | whole sign-off runs |
-| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20; tile 28 of 30 (one more proved equivalent) and 20 of 20 | whole sign-off runs |
+| Cells | about 318,000 for the engine | tile 35,788 (x 12), top 85,580 of its own, 515,036 in all; 196 spare cells besides | synthesized cells, whole sign-off runs |
+| Coverage | 90% of lines and branches | top 99.4% lines, 97.2% branches; tile 100% lines, 98.6% branches | whole sign-off runs |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20 (first release run: 27 of 30); tile 28 of 30 (one more proved equivalent) and 20 of 20 | whole sign-off runs |
 | Equivalence | synthesized netlist equal to the RTL | proved at both levels | whole sign-off runs |
 
 ## What is closed and what is open
 
 Closed:
 
+- Sign-off of release 1.2 under `--release`: SIGNOFF PASS at the tile (28 checks) and the patched top (30 checks),
+  and all 20 own checks passing, in one run of `make signoff` at commit `32891d6`
+  (`runs/26_release_1_2_signed_off.rst`).
+  The two mutants that the first release run left in release 1.2's new logic, the return check's bit of slot 119
+  and the holding register of tile 1's local slot 7, are caught by `stack_edges`, which now offers a return to every
+  free slot and fills every slot with a ray whose leaf visit comes on a full stack.
 - Release 1.2's east-stall count: its specification, its review before the RTL (E1 to E11 in
   `doc/design_review.rst`), the RTL patch and the bench run `east_stalls`, which checks the count with no stall, on
   each east port alone and on all three, the unused indices, and the count against a core reset and a ring reset
@@ -162,44 +168,41 @@ Closed:
   (`runs/17_power_breakdown_1_0.rst`, `runs/18_power_recovery.rst`). The power at SS and FF is measured.
 - Sign-off of release 1.1 under `--release`: SIGNOFF PASS at the tile (28 checks) and the top (30 checks), and all
   14 own checks passing, in one run of `make signoff` (`runs/20_release_1_1_all_checks.rst`).
-- Flat timing of the top with its tiles at SS and FF (+3.56 ps setup at SS), which the first 1.1 build missed by
-  9.03 ps.
-- The top's hold at FF has room: +6.39 ps against +0.87 ps at release 1.0.
+- Flat timing of the top with its tiles at SS and FF (+4.81 ps setup at SS in release 1.2, +3.56 ps in release 1.1),
+  which the first 1.1 build missed by 9.03 ps.
+- The top's hold at FF: +3.09 ps in release 1.2, +6.39 ps in release 1.1 and +0.87 ps in release 1.0.
 - The top's stream holds each kit cell once, and the own check `make gds-cells` fails on the 1.0 stream, which held
   220 kit cells' shapes twice.
 - The fairness bound: the sign-off limits carry no goal on it, since it is counted inside the arbiter; the
   fairness check among the own checks reads 46 against 48 at 12 and 14 tiles, and is seen to fail at a bound of 45
   (`runs/excerpts/fairness_check_bound45.txt`) and on broken outputs (`tests/unit/fairness_check`).
-- The top's static IR drop (0.99% on VSS), hand-off views of both levels (`make views`) and their check against the
-  layouts (`make view-check`), the integration notes (`doc/integration.rst`).
+- The top's static IR drop (1.19% on VSS in release 1.2), hand-off views of both levels (`make views-eco` and
+  `views-tile`, `make views` for release 1.1) and their check against the layouts (`make view-check-eco`,
+  `view-check`), the integration notes (`doc/integration.rst`).
 - RTL freeze of release 1.1 (commit `14413b2`).
 - `scan_en` is timed in the shift mode of both levels: release 1.1's constraints held it at 1, and
   `eco/constraints.patch` frees it in the copy that the tile's and the ECO top's sign-off and views read. Its setup
-  and hold are met at SS and FF at all 10,681 pins it reaches in the tile and 149,601 at the ECO top of run 23 with
-  its tiles (worst hold +60.5 ps in the tile and +84.5 ps at the top, at FF), and the tile's timing checks pass in
-  sign-off with it (`runs/23_scan_enable_shift.rst`). On release 1.2's new layout the two flat checks run in CI.
+  and hold are met at SS and FF at all 10,681 pins it reaches in the tile (worst hold +60.5 ps at FF, run 23) and at
+  all 154,821 at release 1.2's top with its tiles in the release run (worst hold +61.87 ps at FF), and both levels'
+  timing checks pass in sign-off with it (`runs/23_scan_enable_shift.rst`, run 26). The two flat checks run in CI.
   In the shift mode every path between `clk` and `ring_clk` is bounded by one shift period, which sign-off's
   exceptions check matches to real paths; the earlier bounds written through the `scan_en` port were reported as
   matching none (run 25).
 
 Open:
 
-- Release 1.2's release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a new clone, has not been made, so
-  release 1.2 has no SIGNOFF PASS under `--release`. Its record in `runs/signoff.csv` is that of the whole run of
-  run 25. The views, the view check and the stream cell check passed on that layout in a development folder; the
-  fairness check on the patched RTL runs in CI.
 - Fault F7 is not mended: a return that transfers at the same edge as its request is discarded, and its ray then
   never completes. The interface forbids such a return, and no run applies one.
-- Surviving mutants of the locked benches (tile 4 and 11, top 14, 99 and 109) are listed with their reasons in
-  `tb/README.rst`; no check of the bench patch reaches them, and none of the 50 mutants drawn for the ECO
-  configuration in run 22 fell in the east-stall logic. The mutant check of the whole run of run 25 passed on the
-  mended RTL (2 of 2 items).
+- Surviving mutants (tile 4 and 11; release 1.1's top 14, 99 and 109; release 1.2's top 14, 98 and 106, the same
+  three) are listed with their reasons in `tb/README.rst` and its patched copy. The top's 106 was proved harmless on
+  release 1.1's skid buffer only. The directed runs of release 1.2 are not among the sign-off bench's twelve runs,
+  the command's limit, so no mutant is judged by them.
 - The locked scoreboard requires a ray's leaves in order across the two leaf ports, which the specification does
   not; with one leaf port stalled and the other free, it fails on the engine's free order. The release 1.2 run works
   around it with one-leaf rays (`tb/README.rst` in the bench patch).
 - CI takes 35 min by hand on an idle machine (commit `aca57a9`), against the aim of 30 minutes, and took 52 min at
   commit `aeec84d` beside other runs. The locked benches' lane, whose script is release 1.1's, takes 18 min of it.
-- The engine has about 505,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
+- The engine has about 515,000 cells against the 318,000 of the plan's estimate. The tile count stays 12
   (`doc/plan.rst`, `runs/10_tiles11_workload.rst`).
 - Peak current and dynamic drop are not measured; figures through the SRAMs rest on their typical-only view and are
   estimates.
